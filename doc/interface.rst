@@ -1,0 +1,160 @@
+Getxo-MCE interface
+===================
+
+This is what is seen at the ports and registers of ``mce``, with enough
+detail to verify the block from outside. The function behind it is in the
+Getxo-MCE block specification.
+
+Ports
+-----
+
+================ ===== ====== ======================================================
+Port             Dir   Width  Function
+================ ===== ====== ======================================================
+pix_clk          in    1      pixel clock, 1.176 ns
+pix_rst_n        in    1      pixel reset, active low, asynchronous at the port
+in_valid         in    1      input beat valid
+in_ready         out   1      input beat accepted when valid and ready are high
+in_data          in    60     two pixels ``{Cr, Cb, Y}``, left pixel in bits 29:0
+in_sof           in    1      first beat of a frame
+in_eol           in    1      last beat of a line
+out_valid        out   1      output beat valid
+out_ready        in    1      output beat taken when valid and ready are high
+out_data         out   60     two pixels, same format
+out_sof          out   1      first beat of a frame
+out_eol          out   1      last beat of a line
+hclk             in    1      AHB-Lite clock, 2.5 ns, asynchronous to ``pix_clk``
+hresetn          in    1      bus reset, active low, deasserted synchronously to ``hclk``
+hsel             in    1      slave select
+haddr            in    12     byte address
+htrans           in    2      transfer type (IDLE, BUSY, NONSEQ, SEQ)
+hwrite           in    1      write transfer
+hsize            in    3      transfer size, only word (2) is accepted
+hwdata           in    32     write data
+hready           in    1      previous transfer complete on the bus
+hreadyout        out   1      this slave's transfer complete
+hrdata           out   32     read data
+hresp            out   1      ERROR when high
+scan_en          in    1      scan shift enable
+test_mode        in    1      test mode (bypasses reset synchronizers, macros off)
+scan_in          in    8      scan chain inputs
+scan_out         out   8      scan chain outputs
+================ ===== ====== ======================================================
+
+Every stream input goes straight into a flop and every stream output comes
+straight from one. A reset holds ``in_ready`` and ``out_valid`` low, and the
+AHB-Lite side keeps ``hreadyout`` high and ``hresp`` low during ``hresetn``.
+
+Bus transfers
+-------------
+
+The slave accepts 32-bit word transfers (``hsize`` 2, ``haddr[1:0]`` 0).
+IDLE and BUSY transfers complete with OKAY in zero wait states. Every other
+transfer is answered with the two-cycle AHB-Lite ERROR response and changes
+nothing when any of these holds:
+
+* the size is not a word, or the address is not aligned or not mapped;
+* the pixel domain is in reset, as seen in ``hclk``;
+* the address is a table entry and a frame is active in the lanes (the
+  decision is made in the pixel domain, see Tables below).
+
+A transfer to the ID register completes with OKAY and one wait state. A
+transfer to any other mapped address crosses into the pixel domain, so
+``hreadyout`` stays low for roughly 8 to 12 ``hclk`` cycles (about 19 to 26
+``pix_clk`` cycles). A new transfer issued while the handshake of the previous
+one is still returning waits with ``hreadyout`` low.
+
+Register map
+------------
+
+Registers are in the pixel domain unless marked. "Prog" registers are part of
+the update group (see Update group below). Reset values apply at the bus
+reset. Unused bits read 0 and are ignored on write.
+
+====== ============= ====== ============ ============================================
+Offset Name          Access Reset        Fields
+====== ============= ====== ============ ============================================
+0x000  CTRL          RW     0x0000_0001  [0] UPDATE: write 1 to commit the group at the next start of frame; reads 1 while pending
+0x004  STATUS        RW1C   0x0000_0000  [0] BAD_FRAME sticky, write 1 to clear; [1] FRAME_ACTIVE (RO); [2] STATES_VALID (RO)
+0x008  LINE_BEATS    Prog   960          [11:0] beats per line
+0x00C  FRAME_LINES   Prog   1080         [12:0] lines per frame
+0x010  GRID          Prog   0x0000_1D3B  [5:0] COLS - 1; [12:8] ROWS - 1
+0x014  BLOCK         Prog   0x0024_0004  [7:0] BLOCK_W in 8-pixel groups; [23:16] BLOCK_H in lines
+0x018  STEP          Prog   0x071C_0800  [15:0] H_STEP; [31:16] V_STEP
+0x01C  FILTER        Prog   3            [2:0] FILTER_SHIFT
+0x020  MIN_MASS      Prog   0x0000_1000  [31:0] MIN_MASS
+0x040  TEMPLATE      Prog   0            word ``4 c + j`` at ``0x040 + 4 (4 c + j)``, byte i = bin ``4 j + i`` of class c
+0x400  TABLE         RW     none         class c, entry e at ``0x400 + 0x100 c + 4 e``; [27:14] a, [13:0] b, signed
+0xFFC  ID            RO     see text     ``0x4D43_0100 + NUM_CLASSES``, in the ``hclk`` domain
+====== ============= ====== ============ ============================================
+
+Templates and tables exist for classes 0 to NUM_CLASSES - 1 only. Every other
+offset is unmapped. The reset values describe a 1920 x 1080 frame on a 60 x
+30 grid of 32 x 36 pixel blocks, with all templates zero, so that every pixel
+leaves unchanged until software programs the block. The tables are memories
+with no reset, so software must write them before templates are made nonzero.
+The reset value of CTRL.UPDATE is 1, so the defaults are committed at the
+first start of frame after a bus reset.
+
+STATUS.STATES_VALID is 1 when the frame that is streaming at the input has
+valid states, so its pixels are weighted and its filter uses history.
+
+Update group
+------------
+
+Writes to LINE_BEATS through TEMPLATE change only the programming registers.
+Writing 1 to CTRL.UPDATE sets the pending bit. The next start of frame that
+the block accepts copies every programming register into the committed copy
+and clears the bit, and the units use the committed copy from that frame on.
+A write to any programming register clears a pending bit, so only a later
+write of CTRL.UPDATE commits the group, and until then the settings in use
+stay as they were. A read of a programming register returns the written
+value, not the committed one.
+
+Tables
+------
+
+A write to a table entry writes the same word into both lanes' tables. A read
+returns lane 0's word. A frame is active in the lanes from the table read of
+its start of frame beat to the table read of its last beat, the ``in_eol`` beat
+that ends line FRAME_LINES - 1 by the lanes' own count. The window stays open
+after a frame that is cut short, until the next frame ends. STATUS.FRAME_ACTIVE
+shows it. An access outside the window holds the pixel pipeline for one cycle
+to use the table port.
+
+Where requests meet
+-------------------
+
+================================== ===================================================================
+Requests                           Outcome
+================================== ===================================================================
+Programming write and an accepted  The commit copies the values from before the write and clears the
+start of frame in one cycle        pending bit. The write then lands in the programming registers.
+CTRL.UPDATE write and an accepted  The commit happens only if the bit was already set before that
+start of frame in one cycle        cycle. The write sets the bit again, for the next frame.
+Table access and a start of frame  The access is performed first, in a cycle in which the pipeline
+beat at the table stage            holds, so it lands before that frame and completes with OKAY.
+Table access during a frame        ERROR, nothing changes, and the pipeline does not hold.
+BAD_FRAME write-1-to-clear and a   The bit stays set.
+new bad frame in one cycle
+Sample update and bin clear        Never on one set: a set is either accumulating or being read and
+                                   cleared by the classifier. The sweep runs only while ``in_ready``
+                                   is low and no sample is in flight.
+Frame memory requests              Fixed priority per memory: filter write, filter read, upsampler
+                                   read. The loser waits. No read and write meet on one word.
+Pixel reset during a transfer      ERROR from the cycle that the bus side sees the reset. A write in
+                                   flight may or may not have landed.
+Bus reset during a transfer        The transfer is lost on the bus. A write already handed to the
+                                   pixel domain lands as issued or not at all, never with changed
+                                   address or data.
+================================== ===================================================================
+
+Resets
+------
+
+Both resets must be held low for at least 4 ``hclk`` cycles. A pixel reset
+takes effect at the third rising edge of ``pix_clk`` after ``pix_rst_n`` is
+first sampled low. From then until the histogram sweep after the reset ends
+(256 cycles plus a few), ``in_ready`` is low. Beats accepted before that edge
+are dropped, and ``out_valid`` is low from the same edge. The first transfer
+in the first ``hclk`` cycle after ``hresetn`` rises is served.

@@ -1,0 +1,424 @@
+Getxo-MCE block specification
+=============================
+
+Getxo-MCE is the memory-color enhancer of one ISP pipe. It sits between chroma
+denoise and the tone mapper, and the SoC carries two copies, one per pipe. The
+block takes a stream of 10-bit YCbCr 4:4:4 pixels, two per beat, gathers hue
+histograms over a grid of blocks, scores each block against programmable sky,
+foliage and skin templates, filters the scores over frames, and uses the
+filtered weights of the previous frame to scale and rotate the chroma of every
+pixel. Luma passes unchanged. Statistics of frame N give the weights used on
+frame N+1.
+
+The block is hardened as one flat level on ASAP7 with RVT and LVT cells only,
+at an 850 MHz pixel clock (1.176 ns at SS, 0.63 V, 100 C). Ports and registers
+are listed in the Getxo-MCE interface description. This document gives the
+function, the arithmetic that the reference model and the RTL share bit for
+bit, the behaviour at frame boundaries, errors and resets, and the floorplan
+and clocking.
+
+Pixel stream
+------------
+
+A beat carries two pixels on 60 bits. Each pixel is ``{Cr, Cb, Y}`` with Y in
+bits 9:0, Cb in 19:10 and Cr in 29:20, and bits 29:0 of the beat carry the left
+(earlier) pixel. ``in_sof`` marks the first beat of a frame and ``in_eol`` the
+last beat of every line. The output stream has the same format, the same
+flags and the same beats in the same order. Only Cb and Cr of a pixel change.
+
+Both streams use valid/ready. A beat moves when valid and ready are both high
+at a rising edge of ``pix_clk``. ``in_ready``, ``out_valid`` and ``out_data``
+come straight from flops, and ``in_valid``, ``in_data`` and ``out_ready`` go
+straight into flops, through a two-entry skid buffer at each edge. With the
+source offering a beat every cycle and the sink always ready, the block passes
+one beat per cycle (two pixels per cycle, 1.7 Gpixel/s) within a frame.
+
+Frame geometry
+--------------
+
+Software programs the frame size and the block grid:
+
+============== ===================================================== ==========
+Setting        Meaning                                               Range
+============== ===================================================== ==========
+LINE_BEATS     beats per line (half the line width in pixels)        4 to 4095
+FRAME_LINES    lines per frame                                       8 to 8191
+COLS           block columns                                         1 to 64
+ROWS           block rows                                            4 to 32
+BLOCK_W        block width in groups of 8 pixels (4 beats)           1 to 255
+BLOCK_H        block height in lines                                 2 to 255
+H_STEP         horizontal interpolation step, 65536 / (8 BLOCK_W)    1 to 65535
+V_STEP         vertical interpolation step, 65536 / BLOCK_H          1 to 65535
+============== ===================================================== ==========
+
+A grid is legal when ``COLS x BLOCK_W x 4 <= LINE_BEATS``,
+``ROWS x BLOCK_H <= FRAME_LINES`` and the classifier can finish a block row
+within the next one (see Block size limit below). The last block column takes
+every group that remains in the line, and the last block row takes every line
+that remains in the frame. For example a 3840 x 2160 frame (LINE_BEATS 1920)
+on a 64 x 32 grid can use BLOCK_W 7 (56 pixels) and BLOCK_H 67, so that the
+last column is 312 pixels wide and the last row 83 lines high. With a grid
+outside these rules every pixel still passes in order and the block never
+hangs, but the weights are not specified.
+
+A frame is good when it has exactly FRAME_LINES lines of exactly LINE_BEATS
+beats, with ``in_eol`` on the last beat of each line and nowhere else, and the
+next beat after its last one is a start of frame. Any other frame is bad. A bad
+frame still passes every pixel, in order, through the lanes, but its statistics
+are discarded, the frame memories do not change roles, and the sticky status
+bit BAD_FRAME is set. Whether a frame is good is known when the next start of
+frame arrives.
+
+Statistics front end
+--------------------
+
+Statistics are taken on the even lines of the frame (line 0, 2, 4 and so on).
+Each line is cut into groups of 8 pixels (4 beats), starting at the line's
+first beat. A group that the line does not complete is ignored. For each group
+the front end sums the 8 Cb and the 8 Cr values and takes the means
+``cb = sum_cb >> 3`` and ``cr = sum_cr >> 3``. It then forms the signed chroma
+``u = cb - 512`` and ``v = cr - 512``, the hue bin ``bin = hue6(u, v) >> 2``
+(16 bins) and the saturation weight::
+
+    sat = max(|u|, |v|) + (min(|u|, |v|) >> 1)        (0 to 768)
+
+Group ``g`` of line ``y`` belongs to block column ``min(g / BLOCK_W, COLS - 1)``
+and block row ``min(y / BLOCK_H, ROWS - 1)`` (integer division). A sample is
+produced every fourth cycle at most.
+
+Hue index
+~~~~~~~~~
+
+The lanes and the statistics share one hue function of the signed chroma
+``(u, v)``, which cuts the plane into 64 sectors of 5.625 degrees, counted
+counterclockwise from the positive u axis. It uses no division or table:
+
+1. Quadrant ``q``: 0 for u >= 0 and v >= 0, 1 for u < 0 and v >= 0, 2 for
+   u < 0 and v < 0, 3 for u >= 0 and v < 0.
+2. In quadrants 0 and 2, ``x = |u|`` and ``y = |v|``. In quadrants 1 and 3,
+   ``x = |v|`` and ``y = |u|``.
+3. Half ``h`` is 1 when ``y > x`` and 0 otherwise.
+4. With the thresholds ``T = {25, 51, 78, 106, 137, 171, 210}`` (256 times the
+   tangents of 5.625 to 39.375 degrees), the sector ``s`` is the number of
+   thresholds with ``256 y >= T[k] x`` when h is 0, and 7 minus the number of
+   thresholds with ``256 x >= T[k] y`` when h is 1.
+5. ``hue6 = 16 q + 8 h + s``.
+
+For example (u, v) = (100, 30) gives q 0, h 0, and 256 x 30 = 7680 is at least
+25 x 100, 51 x 100 and 78 x 100 but less than 106 x 100, so s is 3 and hue6 is
+3 (the sector from 16.9 to 22.5 degrees). The origin (0, 0) gives hue6 7.
+
+Histogram accumulator
+---------------------
+
+Each block has 16 bins of 32 bits. Two sets of four single-port 256 x 32
+memories hold them: one set accumulates the current block row while the
+classifier reads and clears the other. Bin ``k`` of block column ``c`` is word
+``4 c + (k >> 2)`` of bank ``k & 3``. A sample adds its saturation weight to
+its bin, saturating at 2^32 - 1. The update is a read, an add and a write on
+one bank in three cycles of the sample's four-cycle slot, and the path from
+the memory's read data through the saturating add and the write-data select
+(sum, or zero while clearing) is one cycle. Samples are at least four cycles
+apart, so the next sample always reads the written value and no forwarding is
+needed.
+
+A block row is complete at the ``in_eol`` beat of its last line (for the last
+row, the frame's last beat). The sets then swap: the classifier takes the
+complete row, and the next row accumulates in the other set. If the classifier
+has not yet released that set, the front end stalls and ``in_ready`` drops
+until it has. With a legal grid this never happens.
+
+Both sets start clear. After a pixel reset, and before a start of frame that
+follows a bad frame, a sweep writes zero to every word of both sets (256
+cycles, all eight banks together) while ``in_ready`` is low.
+
+Block classifier
+----------------
+
+For each block of a complete row, in column order, the classifier reads and
+clears the 16 bins (two cycles a word on each bank, so eight cycles a block and
+``8 COLS`` cycles a row) and computes, for each class ``c``::
+
+    N_c  = sum over k of TEMPLATE[c][k] x h[k]        (TEMPLATE 8 bits, 0 to 255)
+    D    = max(sum over k of h[k], MIN_MASS)
+    q_c  = min(255, floor(Nn_c / Dn))   with   s = max(0, bitlength(D) - 16),
+           Dn = D >> s, Nn_c = N_c >> s, and q_c = 0 when D = 0
+
+``q_c`` is the block's membership of class ``c`` in 1/255 steps. MIN_MASS
+keeps nearly grey blocks, whose histograms hold little weight, from scoring
+high. The scores of a block are then limited so that their sum is at most
+255, in class order::
+
+    r = 255
+    for c = 0 .. NUM_CLASSES - 1:  p_c = min(q_c, r);  r = r - p_c
+
+Software therefore puts the class that should win an overlap first. The
+classifier and the filter load their own copy of the programming (templates,
+MIN_MASS, COLS, FILTER_SHIFT and the grid) when they start the first block row
+of a frame.
+
+Temporal filter
+---------------
+
+The filter state of a block is ``WF = floor(39 / NUM_CLASSES)`` bits a class
+(13 at 3 classes), with 1.0 at 2^WF, kept in two 2048 x 39 frame memories
+(word ``64 row + column``, class ``c`` in bits ``[c WF +: WF]``, unused bits
+zero). The target of a class is ``t_c = p_c << (WF - 8)``, and with history the
+new state is::
+
+    f'_c = f_c + ((t_c - f_c) >>> FILTER_SHIFT)        (arithmetic shift, floor)
+
+Without history ``f'_c = t_c``. Each new state lies between the old state and
+the target, so the sum over the classes stays at most ``255 x 2^(WF - 8)``,
+below 1.0.
+
+Each frame has a state memory, the one that holds the states its weights come
+from. It is the same as the previous frame's when that frame was bad, and the
+other memory when it was good. During frame N the upsampler reads the frame's
+state memory, and the filter reads the history of each block from it and
+writes the new state to the other memory. The classifier finishes the last
+block row of frame N while frame N+1 already streams, so for a while the
+filter still writes the memory that the upsampler of frame N+1 reads, but
+only rows that the upsampler does not need until late in that frame.
+
+The filter uses history for frame N exactly when the states of frame N are
+valid, as defined under Weight upsampler: the states in the frame's state
+memory then belong to the same grid. After a pixel reset and after any change
+of the grid (LINE_BEATS, FRAME_LINES, COLS, ROWS, BLOCK_W or BLOCK_H) they are
+not valid.
+
+Each frame memory has a fixed-priority arbiter: filter write first, then
+filter read, then upsampler read. A request that loses waits. The filter reads
+and writes different memories, and the upsampler reads a memory that the
+filter writes only for rows that the filter finished earlier, so no read and
+write ever meet on one word.
+
+Weight upsampler
+----------------
+
+The upsampler turns the block states of the previous good frame into weights
+for every pixel. A line-buffer word holds ``WL = floor(28 / NUM_CLASSES)`` bits
+a class (9 at 3 classes), ``w = f >> (WF - WL)``, with 1.0 at 2^WL. Three 64 x
+28 line buffers hold two block rows in use and a third being fetched.
+
+The position of line ``y`` and pixel ``x`` relative to the centre of block row
+0 and column 0, in 1/65536 of a block, is::
+
+    pv = y V_STEP + (V_STEP >> 1) - 32768
+    ph = x H_STEP + (H_STEP >> 1) - 32768
+
+From ``pv`` the upsampler takes the row ``r = pv >> 16`` and the fraction
+``fv = (pv >> 8) & 255``. When ``pv < 0`` it uses row 0 alone (r 0, fv 0), and
+when ``r >= ROWS - 1`` row ROWS-1 alone (fv 0). The column ``c`` and fraction
+``fh`` follow from ``ph`` and COLS in the same way. Then, per class::
+
+    wv[c] = w[r][c] + (((w[r+1][c] - w[r][c]) x fv) >>> 8)
+    wp    = wv[c] + (((wv[c+1] - wv[c]) x fh) >>> 8)
+
+where an index past the last row or column is clamped to it. The weights of a
+pixel therefore never add up to more than 1.0. Positions count from the start
+of frame beat and from each line's first beat, so a bad frame is weighted by
+where its pixels fall.
+
+The weights are zero (every pixel unchanged) while the upsampler holds no
+valid states: after a pixel reset, and for the first frame after a change of
+the grid. The states of frame N are valid when frame N-1 was good and had the
+same grid, or when frame N-1 was bad, had the same grid and its states were
+valid. The upsampler loads its own copy of the programming at each start of
+frame that reaches it.
+
+The upsampler fetches rows ahead. While it uses rows r and r+1 it fetches r+2
+into the third buffer, and once it is on the last row alone it fetches rows 0
+and 1 of the next frame from the memory that the filter is writing. With at
+least 4 block rows the filter has written both of them by then. A start of
+frame waits (``in_ready`` low) until rows 0 and 1 are in place.
+
+Pixel lanes
+-----------
+
+Lane 0 processes the left pixel of each beat and lane 1 the right one. Each
+lane has one 64 x 28 table per class, indexed by ``hue6`` of the pixel's own
+``(u, v) = (Cb - 512, Cr - 512)``. A table word holds two signed 14-bit
+coefficients ``a`` (bits 27:14) and ``b`` (bits 13:0), ``(a, b) = gain x
+(cos, sin)`` with 1.0 at 4096, so the neutral entry is ``(4096, 0)``. With the
+pixel's weights ``w_c``::
+
+    wn = max(0, 2^WL - sum of w_c)
+    A  = sum of w_c a_c + wn x 4096          B = sum of w_c b_c
+    A' = (A + 2^(WL-1)) >>> WL                B' = (B + 2^(WL-1)) >>> WL
+    Cb' = clamp(512 + ((A' u - B' v + 2048) >>> 12), 0, 1023)
+    Cr' = clamp(512 + ((B' u + A' v + 2048) >>> 12), 0, 1023)
+
+The sum of the weights never exceeds 1.0, as shown above, so ``wn`` is never
+clamped in practice and A' and B' stay within 14 bits. With every weight zero
+a pixel leaves unchanged.
+
+Both lanes hold identical tables, and one bus write updates both copies. A
+frame is active in the lanes from the table read of its start of frame beat to
+the table read of its last beat (the ``in_eol`` beat that ends line
+FRAME_LINES - 1 of the lanes' own count). A table access while a frame is
+active ends with ERROR and changes nothing. Outside that window an access
+takes the table port for one cycle, during which the pixel pipeline holds.
+
+Programming and the update bit
+------------------------------
+
+The programming registers (controls and templates) are clocked by ``pix_clk``
+and reset by the bus reset. Software writes a group of them and then writes 1
+to CTRL.UPDATE. The next start of frame that the block accepts copies the
+whole programming into a committed copy and clears the bit, so the settings
+apply from that frame on. A write to any programming register while the bit is
+set clears it, so that a group is never committed half written: the settings
+in use stay until the next write of CTRL.UPDATE. The committed copy is not
+cleared by a pixel reset, and every unit reloads from it at each of its own
+frame boundaries, so after a pixel reset alone the block resumes with the
+settings that software last committed.
+
+Starts of frame and the hold
+----------------------------
+
+A start of frame is accepted only when the block is ready for it. After a
+good frame it waits only for the upsampler's rows 0 and 1, which are normally
+in place. After a bad frame (including one cut short by an early start of
+frame, and the first frame after a pixel reset), ``in_ready`` stays low until
+the classifier has finished, both histogram sets are cleared, and the
+upsampler has fetched rows 0 and 1 again from the memory that it keeps using.
+The new frame then starts clean.
+
+Resets
+------
+
+``pix_rst_n`` is asynchronous at the port and enters the pixel domain through a
+two-flop synchronizer. ``hresetn`` is deasserted synchronously to ``hclk`` as
+AHB-Lite requires, resets the bus side directly, and reaches the pixel domain
+through its own two-flop synchronizer. ``test_mode`` bypasses both
+synchronizers. Every flop has a synchronous reset or none, and every clock
+gate is enabled during its bank's reset.
+
+Pixel reset alone
+    It takes effect at the third rising edge of ``pix_clk`` after
+    ``pix_rst_n`` is first sampled low. From that edge ``in_ready`` and
+    ``out_valid`` are low. Beats accepted before it are dropped. The pipeline,
+    the skid buffers, the frame position, the history and the upsampler's
+    valid states are cleared, and a sweep clears both histogram sets after the
+    reset ends, with ``in_ready`` low (about 260 cycles). The programming, the
+    committed copy, the tables and the frame memories keep their contents. The
+    bus side sees the pixel reset through a synchronizer in ``hclk``: while it
+    sees it, an access in flight to the pixel domain and every new one ends
+    with ERROR. A write in flight when the pixel reset asserts may or may not
+    have landed.
+Bus reset alone
+    The bus side is reset at the first ``hclk`` edge with ``hresetn`` low, and
+    the first transfer after ``hresetn`` rises is served. Held address, data
+    and direction flops have no reset and load only while the handshake with
+    the pixel domain is idle, so a table write in flight lands as issued or
+    not at all. In the pixel domain the programming returns to its defaults
+    and CTRL.UPDATE is set, so the defaults take effect from the next start
+    of frame. The stream carries on without a break.
+Minimum lengths
+    Each reset must be held low for at least 4 ``hclk`` cycles (10 ns, 9
+    ``pix_clk`` cycles). That covers both synchronizers and the bus side's view
+    of the pixel reset.
+
+Block size limit
+----------------
+
+The classifier needs ``8 COLS`` cycles a block row to read and clear the
+bins, plus at most 64 cycles of scoring and filter latency. A block row lasts
+at least ``BLOCK_H x LINE_BEATS`` cycles, so a legal grid has::
+
+    BLOCK_H x LINE_BEATS >= 8 COLS + 64
+
+At full width (64 columns of 8 pixels, LINE_BEATS 256) the smallest block is
+therefore 8 x 3 pixels. With fewer rows than 4 the prefetch of rows 0 and 1
+for the next frame would read rows that the filter has not written, so ROWS
+is at least 4.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``pix_clk`` (1.176 ns) and ``hclk`` (2.5 ns, the AHB-Lite fabric) are
+asynchronous, and both run at 10 ns in scan shift. The bridge is the only data
+crossing: a bus access to a pixel-domain address is held in ``hclk`` flops, a
+request level crosses through a two-flop synchronizer, the pixel side performs
+the access and returns an acknowledge level, and the read data is held in
+pixel-domain flops until the acknowledge is seen. The pixel side acts only on a
+request level that it has seen low since its own reset.
+
+Every register bank with an enable is clocked through a clock gate (the
+kit's ICG, with its test enable on ``scan_en``). The flow swaps every flop for
+an SDFH scan flop after the floorplan and stitches eight chains by placement:
+chain 0 holds the ``hclk`` domain, chains 1 to 7 the pixel domain, balanced
+within one flop. No chain ends on a synchronizer's first stage. ``test_mode``
+bypasses the reset synchronizers and holds every macro's chip enable low.
+
+Implementation
+--------------
+
+The RTL has one module per unit. Every unit in the pixel domain takes
+``pix_clk``, the synchronized pixel reset ``rst_n`` (active low, synchronous),
+``scan_en`` for its clock gates, and ``test_mode`` where it holds memories.
+
+============== ================= ==========================================================
+Instance       Module            Work
+============== ================= ==========================================================
+u_skid_in      mce_skid          two-entry input buffer, ``in_ready`` from a flop
+u_stats        mce_stats         frame position and checks, groups, hue bin and saturation,
+                                 the start-of-frame hold, each frame's state memory and
+                                 validity
+u_hist         mce_hist          two sets of four 256 x 32 banks, bin update, read-and-clear
+                                 sequencer, sweep
+u_classify     mce_classify      template products, division, score limit
+u_filter       mce_filter        recursive filter, two 2048 x 39 frame memories and their
+                                 arbiters
+u_upsample     mce_upsample      row fetch, three 64 x 28 line buffers, interpolation
+u_lane0/1      mce_lane          hue index, class tables, blend, chroma rotation
+u_skid_out     mce_skid          two-entry output buffer
+u_ahb          mce_ahb           AHB-Lite slave in ``hclk``, ID register, error responses
+u_bridge       mce_bridge        four-phase request/acknowledge crossing
+u_regs         mce_regs          programming registers, update bit, committed copy, status,
+                                 table access
+============== ================= ==========================================================
+
+The pixel path (upsampler and lanes) is one pipeline that stalls as a whole.
+Its stages load on ``pipe_advance``, which is the output buffer's registered
+ready, low for the one cycle of a table access. A beat leaves the input buffer
+(``beat_take``) when the statistics front end and the upsampler are both ready
+for it and ``pipe_advance`` is high. Each unit's ready may depend on whether
+the waiting beat is a start of frame, which is how the start-of-frame hold
+works. The statistics path after the front end runs at its own pace, and its
+only way to slow the stream is the front end's ready.
+
+Unit boundaries (pixel domain):
+
+================== ================= ==================================================================
+Signal             From, to          Meaning
+================== ================= ==================================================================
+in_beat[61:0]      skid to units     ``{eol, sof, data[59:0]}`` of the waiting beat, with its valid
+beat_take          top               the waiting beat moves this cycle
+stats_ready        u_stats           the front end can take the waiting beat
+upsample_ready     u_upsample        the upsampler can take the waiting beat (rows 0 and 1 in place
+                                     for a start of frame)
+pipe_advance       top               output buffer ready and no table access this cycle
+sof_take           top               ``beat_take`` of a start of frame beat; commits the update group
+cfg_next           u_regs            the settings that a start of frame taken now will use
+cfg                u_regs            the committed copy
+next_bank          u_stats           state memory (0 A, 1 B) of a frame that starts now
+next_valid         u_stats           its states are valid
+frame_valid        u_stats           the streaming frame's states are valid (STATUS.STATES_VALID)
+bad_frame          u_stats           one-cycle pulse when a frame is found bad (sets BAD_FRAME)
+up_read_*          u_upsample to     read request (``req``, ``bank``, ``addr[10:0]``), combinational
+                   u_filter          ``grant``, and ``valid`` with ``data[38:0]`` one cycle after it
+up_valid, up_beat  u_upsample to     the beat and, for its two pixels, the weights
+up_weights0/1      lanes             ``[NUM_CLASSES x WEIGHT_BITS]`` (class c in bits ``[c WL +: WL]``)
+table_*            u_regs to lanes   table request pulse with ``write``, ``class``, ``entry``,
+                                     ``wdata``; lanes answer with ``ack``, ``error``, ``rdata``
+table_hold         lanes             the lanes use the table port this cycle (from a flop)
+frame_active       u_lane0           STATUS.FRAME_ACTIVE
+reg_*              u_bridge to       one register access (``req`` pulse, ``write``, ``addr``, ``wdata``)
+                   u_regs            and its answer (``ack`` pulse, ``error``, ``rdata``)
+================== ================= ==================================================================
+
+The weights that the upsampler gives a beat belong to that beat, so the lanes
+apply them without lookup by position. The lanes count lines themselves only
+for their active window.
