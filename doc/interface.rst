@@ -94,7 +94,12 @@ offset is unmapped. The reset values describe a 1920 x 1080 frame on a 60 x
 leaves unchanged until software programs the block. The tables are memories
 with no reset, so software must write them before templates are made nonzero.
 The reset value of CTRL.UPDATE is 1, so the defaults are committed at the
-first start of frame after a bus reset.
+first start of frame after a bus reset, unless a programming register is
+written first. The committed copy itself has no reset, so after power-up
+software that writes a programming register must write CTRL.UPDATE before the
+first start of frame. Writing 0 to CTRL.UPDATE has no effect, and writes to
+ID and to the read-only STATUS bits complete with OKAY and are ignored.
+BAD_FRAME is cleared by a bus reset but not by a pixel reset.
 
 STATUS.STATES_VALID is 1 when the frame that is streaming at the input has
 valid states, so its pixels are weighted and its filter uses history.
@@ -120,7 +125,8 @@ its start of frame beat to the table read of its last beat, the ``in_eol`` beat
 that ends line FRAME_LINES - 1 by the lanes' own count. The window stays open
 after a frame that is cut short, until the next frame ends. STATUS.FRAME_ACTIVE
 shows it. An access outside the window holds the pixel pipeline for one cycle
-to use the table port.
+to use the table port, or two when it meets the table read of a start of
+frame beat.
 
 Where requests meet
 -------------------

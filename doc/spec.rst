@@ -104,9 +104,10 @@ counterclockwise from the positive u axis. It uses no division or table:
    thresholds with ``256 x >= T[k] y`` when h is 1.
 5. ``hue6 = 16 q + 8 h + s``.
 
-For example (u, v) = (100, 30) gives q 0, h 0, and 256 x 30 = 7680 is at least
-25 x 100, 51 x 100 and 78 x 100 but less than 106 x 100, so s is 3 and hue6 is
-3 (the sector from 16.9 to 22.5 degrees). The origin (0, 0) gives hue6 7.
+For example (u, v) = (100, 30) gives q 0 and h 0, and 256 x 30 = 7680 is at
+least 25 x 100 and 51 x 100 but less than 78 x 100, so s is 2 and hue6 is 2
+(the sector from 11.25 to 16.875 degrees, which holds the true angle of 16.7
+degrees). The origin (0, 0) gives hue6 7.
 
 Histogram accumulator
 ---------------------
@@ -258,7 +259,9 @@ frame is active in the lanes from the table read of its start of frame beat to
 the table read of its last beat (the ``in_eol`` beat that ends line
 FRAME_LINES - 1 of the lanes' own count). A table access while a frame is
 active ends with ERROR and changes nothing. Outside that window an access
-takes the table port for one cycle, during which the pixel pipeline holds.
+takes the table port for one cycle, during which the pixel pipeline holds. An
+access that meets the table read of a start of frame beat goes first, and the
+beat's word is then read again, so the pipeline holds for two cycles.
 
 Programming and the update bit
 ------------------------------
@@ -269,10 +272,31 @@ to CTRL.UPDATE. The next start of frame that the block accepts copies the
 whole programming into a committed copy and clears the bit, so the settings
 apply from that frame on. A write to any programming register while the bit is
 set clears it, so that a group is never committed half written: the settings
-in use stay until the next write of CTRL.UPDATE. The committed copy is not
-cleared by a pixel reset, and every unit reloads from it at each of its own
-frame boundaries, so after a pixel reset alone the block resumes with the
-settings that software last committed.
+in use stay until the next write of CTRL.UPDATE. Writing 0 to CTRL.UPDATE
+has no effect. The committed copy has no reset and changes only at a commit.
+A bus reset sets the pending bit, so the defaults are committed at the next
+start of frame, unless software writes a programming register first. After
+power-up, software that writes any programming register must therefore write
+CTRL.UPDATE before the first start of frame. A pixel reset alone leaves the
+committed copy as it was, so the block resumes with the settings that
+software last committed.
+
+The front end and the upsampler take their own copy of the settings when
+they accept a start of frame, and the lanes when that beat reaches their
+table stage. The classifier and filter take theirs when they start the
+frame's first block row, and the column count comes with each row from the
+front end. The committed copy changes only at a start of frame, so a unit
+never mixes the settings of two frames, even while the classifier finishes
+the previous frame's last row under the new frame.
+
+A frame is checked against the settings committed at its own start of frame.
+It is bad from the first beat that breaks a rule (an ``in_eol`` at the wrong
+beat, a missing ``in_eol`` at beat LINE_BEATS - 1, or any beat after the last
+line), or at the next start of frame when it has too few lines. Beats that
+arrive after a pixel reset and before the first start of frame belong to no
+frame: they pass unchanged and give no statistics. A frame cut off by a pixel
+reset is never judged. BAD_FRAME is cleared by a bus reset, not by a pixel
+reset.
 
 Starts of frame and the hold
 ----------------------------

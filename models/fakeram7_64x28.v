@@ -1,0 +1,35 @@
+// Behavioural model of fakeram7_64x28 with a plain write
+module fakeram7_64x28 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+  parameter BITS = 28;
+  parameter WORD_DEPTH = 64;
+  parameter ADDR_WIDTH = 6;
+
+  output reg [BITS-1:0] rd_out;
+  input [ADDR_WIDTH-1:0] addr_in;
+  input we_in;
+  input [BITS-1:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  // Read data is only valid after a read, as on the macro
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {BITS{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {BITS{1'bx}};
+    end
+  end
+
+endmodule
