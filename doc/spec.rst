@@ -162,7 +162,7 @@ Temporal filter
 ---------------
 
 The filter state of a block is ``WF = floor(39 / NUM_CLASSES)`` bits a class
-(13 at 3 classes), with 1.0 at 2^WF, kept in two 2048 x 39 frame memories
+(19 at the built 2 classes, 13 at 3), with 1.0 at 2^WF, kept in two 2048 x 39 frame memories
 (word ``64 row + column``, class ``c`` in bits ``[c WF +: WF]``, unused bits
 zero). The target of a class is ``t_c = p_c << (WF - 8)``, and with history the
 new state is::
@@ -199,7 +199,8 @@ Weight upsampler
 
 The upsampler turns the block states of the previous good frame into weights
 for every pixel. A line-buffer word holds ``WL = floor(28 / NUM_CLASSES)`` bits
-a class (9 at 3 classes), ``w = f >> (WF - WL)``, with 1.0 at 2^WL. Three 64 x
+a class (9 at 3 classes), ``w = f >> (WF - WL)``, with 1.0 at 2^WL
+(14 bits at 2 classes). Three 64 x
 28 line buffers hold two block rows in use and a third being fetched.
 
 The position of line ``y`` and pixel ``x`` relative to the centre of block row
@@ -375,6 +376,19 @@ an SDFH scan flop after the floorplan and stitches eight chains by placement:
 chain 0 holds the ``hclk`` domain, chains 1 to 7 the pixel domain, balanced
 within one flop. No chain ends on a synchronizer's first stage. ``test_mode``
 bypasses the reset synchronizers and holds every macro's chip enable low.
+
+Class count
+-----------
+
+The number of classes is a parameter (``NUM_CLASSES``, 2 to 4) that sets the
+memory and multiplier sizes but not the throughput. Trial synthesis of the
+whole RTL at each value (Trial synthesis and the class count, in runs/) gave
+57,961, 60,849 and 68,176 cells for 2, 3 and 4 classes, all above the planned
+50,000 placed cells once scan, clock and repair cells are added, so the block
+is built with 2 classes. Software loads the two templates that matter for
+the product (for example skin and sky). The block then holds 17 macros: eight
+256 x 32 histogram banks, two 2048 x 39 frame memories, three 64 x 28 line
+buffers and two 64 x 28 tables in each lane.
 
 Implementation
 --------------

@@ -1,0 +1,44 @@
+BUILD ?= build
+THREADS ?= 8
+DESIGN = mce
+
+STAMPS = $(BUILD)/stamps
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# Content stamps. $(STAMPS)/NAME.sha256 holds one hash over the content of the files given (and any settings in
+# the third argument), and is rewritten only when that hash changes. A stage depends on its stamp, so it reruns
+# when its inputs change in content, whatever their dates.
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.files
+	@echo '$(3)' | cat $$@.files - | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+include flow/tech.mk flow/synth.mk
+-include flow/layout.mk
+include $(filter-out flow/tech.mk flow/synth.mk flow/layout.mk,$(wildcard flow/*.mk))
+
+# Vt mix of every netlist, database and GDS built so far
+VT_FILES = $(wildcard $(BUILD)/$(DESIGN)/1_synth.v $(BUILD)/$(DESIGN)/[2-9]_*.odb $(BUILD)/$(DESIGN)/final.gds)
+
+.PHONY: vt
+vt: $(BUILD)/$(DESIGN)/1_synth.v
+	$(PYTHON) scripts/vt_report.py $(VT_FILES)
+
+# Sign-off
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_DIR = $(BUILD)/signoff
+
+# Landing checks: bench and mutants on the RTL, the flow through placement,
+# then constraints, taps, macros and the grid judged on the placed database
+.PHONY: ci
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+	$(MAKE) place vt check-floorplan check-floorplan-selftest
+	$(SIGNOFF) --early $(BUILD)/$(DESIGN)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
+	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout

@@ -1,0 +1,74 @@
+include = "signoff/mce.limits.toml"
+design = "design.json"
+patience = 4
+
+# The layout stage that is judged: CI judges the placed database
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/mce/1_synth.v"
+odb = "build/mce/$stage.odb"
+gds = "build/mce/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "asynchronous pixel reset, synchronized into pix_clk and into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn_q"]
+modes = ["func"]
+reason = "bus reset, registered in hclk and synchronized into pix_clk for the programming registers"
+
+# Bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_bridge.ack_q"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_write", "u_bridge.rdata_hold"]
+reason = "held stable for the whole handshake and used only after the synchronized request or acknowledge"
+
+# Test mode
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "hresetn_q"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while shifting"
+
+[power]
+workload = "test=workload"
