@@ -47,7 +47,7 @@ module mce_skid #(
   end
 
   // Entries
-  assign head_load = (pop & full_q) | (push & (~valid_q | pop));
+  assign head_load = (pop & full_q) | (push & (~valid_q | pop)) | ~rst_n;
   assign spare_load = push & valid_q & ~pop;
 
   mce_clock_gate u_gate_head (
@@ -65,7 +65,11 @@ module mce_skid #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= full_q ? spare_q : in_data;
+    if (!rst_n) begin
+      head_q <= '0;
+    end else begin
+      head_q <= full_q ? spare_q : in_data;
+    end
   end
 
   always_ff @(posedge spare_clk) begin

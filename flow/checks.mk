@@ -1,0 +1,54 @@
+# Scan shift simulation and four-state simulation
+
+CHECKS_DIR ?= $(BUILD)/checks
+OPENROAD ?= openroad
+
+# Scan shift simulation on the latest layout netlist
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_STAGE_DIR = $(BUILD)/$(DESIGN)
+SCAN_DB = $(or $(lastword $(wildcard $(addprefix $(SCAN_STAGE_DIR)/,4_place.odb 5_cts.odb 6_route.odb 7_final.odb))),$(SCAN_STAGE_DIR)/4_place.odb)
+SCAN_FINAL_NETLIST = $(wildcard $(SCAN_STAGE_DIR)/6_final.v)
+SCAN_SOURCE = $(or $(SCAN_FINAL_NETLIST),$(SCAN_DB))
+SCAN_NETLIST = $(or $(SCAN_FINAL_NETLIST),$(SCAN_DIR)/$(DESIGN).v)
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --kit $(KIT)
+
+# The netlist is written again on every run, because the database it comes from changes stage.
+$(SCAN_DIR)/$(DESIGN).v: $(SCAN_DB) FORCE
+	mkdir -p $(SCAN_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_DB) $@ > $(SCAN_DIR)/write_netlist.tcl
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(SCAN_DIR)/write_netlist.log $(SCAN_DIR)/write_netlist.tcl
+
+.PHONY: scan-sim scan-sim-selftest
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@$(SCAN_SIM) --work $(SCAN_DIR)/run > $(SCAN_DIR)/scan_sim.log 2>&1; status=$$?; \
+	  cat $(SCAN_DIR)/scan_sim.log; exit $$status
+
+# The check must reject a copy in which the middle flop of chain 3 shifts from chain 5.
+scan-sim-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@if $(SCAN_SIM) --work $(SCAN_DIR)/selftest --break-si > $(SCAN_DIR)/scan_sim_selftest.log 2>&1; then \
+	  echo "scan-sim-selftest: the broken copy passed"; exit 1; fi
+	@grep -q '^MISS chain 3: scan_out\[3\] traces back to scan_in\[5\]' $(SCAN_DIR)/scan_sim_selftest.log \
+	  && grep -q '^MISS chain 3: scan_out\[3\] does not return the pattern' $(SCAN_DIR)/scan_sim_selftest.log \
+	  || { cat $(SCAN_DIR)/scan_sim_selftest.log; echo "scan-sim-selftest: expected misses not reported"; exit 1; }
+	@grep -E '^(selftest|MISS)' $(SCAN_DIR)/scan_sim_selftest.log
+	@echo "scan-sim-selftest: broken copy rejected"
+
+# Four-state simulation of the RTL
+FOURSTATE_DIR = $(CHECKS_DIR)/fourstate
+
+.PHONY: fourstate fourstate-selftest
+fourstate:
+	THREADS=$(THREADS) scripts/fourstate_sim.sh $(FOURSTATE_DIR)/run
+
+# The check must report out_valid unknown once the skid buffers' valid flop has lost its reset.
+fourstate-selftest:
+	mkdir -p $(FOURSTATE_DIR)
+	@if THREADS=$(THREADS) scripts/fourstate_sim.sh $(FOURSTATE_DIR)/selftest --drop-reset \
+	    > $(FOURSTATE_DIR)/selftest.log 2>&1; then \
+	  echo "fourstate-selftest: the copy without the reset passed"; exit 1; fi
+	@grep -q '^X out_valid unknown' $(FOURSTATE_DIR)/selftest.log \
+	  || { cat $(FOURSTATE_DIR)/selftest.log; echo "fourstate-selftest: out_valid not reported unknown"; exit 1; }
+	@grep -E '^(X|fourstate)' $(FOURSTATE_DIR)/selftest.log
+	@echo "fourstate-selftest: copy without the reset rejected"
