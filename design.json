@@ -57,7 +57,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +hclk_phase_ps=1183",
+      "+test=bus",
+      "+test=resets",
+      "+test=resets +hclk_phase_ps=2049",
+      "+test=minreset +seed=3",
+      "+test=minreset +seed=4 +hclk_phase_ps=907",
+      "+test=malformed",
+      "+test=grid"
     ]
   },
   "spec": "doc/spec.rst",

@@ -390,6 +390,89 @@ the product (for example skin and sky). The block then holds 17 macros: eight
 256 x 32 histogram banks, two 2048 x 39 frame memories, three 64 x 28 line
 buffers and two 64 x 28 tables in each lane.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, and the core margins
+keep the same ratio, so the core is 3:2 too. The floorplan script sizes the
+core from the synthesized netlist so that standard cells, taps and macros
+fill 53% of it. Flops are counted at their scan size, because the flow
+swaps every DFFHQNx1 (0.292 um2) for an SDFHx1 (0.365 um2), a factor of 1.25.
+For the built netlist (2 classes, trial synthesis in runs/):
+
+=============================== ====================
+Item                            Value
+=============================== ====================
+Logic cells                     4,492 um2
+Flops (7,514, at scan size)     2,739 um2
+Macros (17)                     10,197 um2
+Taps and endcaps (estimate)     177 um2
+Core                            223.560 x 149.040 um
+Die                             236.520 x 157.680 um
+Margins (east-west, north-south) 6.48 and 4.32 um
+=============================== ====================
+
+The frame memories are 166.6 um long and the core is 149 um high, so both
+lie east-west (R90) in a band along the north edge, flush with the east end,
+with their pin edges facing south. Memory A sits on the core edge and memory
+B below it, with a 5 um channel for A's pin buffers. A's wiring leaves on M5
+over B, because the memories block only M1 to M4. The bus side lies at the
+west end of the band under the AHB pins. The eight histogram banks stand
+upright on the south edge from the west end as four mirrored pairs, each
+pair sharing one pin channel, with the statistics front end and the
+classifier north of them near the input pins. The three line buffers stand
+in the strip under memory B toward the east, and the lane tables form two
+columns 20 um in from the east edge, lane 0 above lane 1, with the output
+buffer against the east pins.
+
+Every macro has a halo of 2.16 um. Each memory input pin should find about
+five hold buffers in front of its pin edge, which at 70% density needs 1.91
+um along the 64 x 28's crowded 6 um edge (36 inputs), rounded up to whole
+rows. Rows run to within one row of each macro, so the halo keeps placed
+logic out but leaves room for repair buffers, and every row end gets a tap.
+
+Pins are placed by interface: the input stream on the west edge and the
+output stream on the east edge, both in the middle third, ``pix_clk`` and
+``pix_rst_n`` at the southwest corner, the AHB-Lite ports on the north edge
+over the west end, and the test ports on the south edge, with each chain's
+scan ports under its stripe. Signal pins use M4 on the east and west edges
+and M5 on the north and south edges.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
+at 10.8 um that carry M6 up to M8, and M8 and M9 straps (1.6 um wide, 21.6
+um pitch) that carry power only. The M9 straps are the block's VDD and VSS
+pins. The upright macros join their M4 rails to the M5 straps above them.
+The rotated frame memories have vertical M4 rails, parallel to M5, so their
+macro grid joins M4 to the M6 straps that cross them. The static drop limit
+is 2% per rail at the workload's power, with 0.5 mW per 64 x 28, 1.2 mW per
+256 x 32 and 3 mW per 2048 x 39 memory.
+
+Clock tree
+----------
+
+``pix_clk`` enters at the southwest corner. One balanced tree serves every
+``pix_clk`` sink, the memories' clock pins and the gated branches included,
+with LVT buffers and its wires on M5 and above under a double-width rule.
+The budget at SS is about 100 ps for the trunk from the corner to the middle
+and 220 ps for the tree below it, which leaves 30 ps of the 350 ps insertion
+limit. The skew limit is 80 ps between any two sinks. ``hclk`` serves only
+the bus side in the northwest. The flow's own clock report reads insertion
+and skew at every sink, memories included, at every corner.
+
+Timing budget
+-------------
+
+The pixel period is 1176 ps, less 35 ps of setup uncertainty and a 5% derate
+on every cell and net (10% on the memories, which have only a typical view).
+A memory's read data arrives about 240 ps after the clock and is captured
+after at most one stage of logic, except on the bin update path. Multipliers
+are split over two stages. At placement, with scan flops, clock gates,
+derates and uncertainty in, the worst setup slack at SS must be within 5% of
+the period (59 ps) before layout work goes on.
+
 Implementation
 --------------
 
