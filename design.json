@@ -66,7 +66,9 @@
       "+test=minreset +seed=3",
       "+test=minreset +seed=4 +hclk_phase_ps=907",
       "+test=malformed",
-      "+test=grid"
+      "+test=grid",
+      "+test=random",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

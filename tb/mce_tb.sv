@@ -260,6 +260,7 @@ module mce_tb;
 
   // Throughput figure
   bit measure = 1'b0;
+  longint unsigned input_waits = 0;
   bit frame_open = 1'b0;
   longint unsigned frame_first = 0;
   longint unsigned frame_last = 0;
@@ -336,6 +337,9 @@ module mce_tb;
     end
 
     if (normal) begin
+      // Input waits inside the measured window
+      if (measure && in_valid && in_ready === 1'b0 && sof_accepted > 0) input_waits++;
+
       // Input handshake
       if (in_valid && in_ready === 1'b1) begin
         action_t act;
@@ -563,6 +567,21 @@ module mce_tb;
     end
   endtask
 
+  // AHB-Lite response shape: ERROR takes exactly two cycles, and a wait state never carries hresp
+  bit error_first_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      error_first_seen = 1'b0;
+    end else if (hreadyout === 1'b0 || hreadyout === 1'b1) begin
+      if (error_first_seen && !(hreadyout === 1'b1 && hresp === 1'b1))
+        fail("ERROR response without its second cycle");
+      if (!error_first_seen && hreadyout === 1'b1 && hresp === 1'b1)
+        fail("ERROR response without its first cycle");
+      error_first_seen = hreadyout === 1'b0 && hresp === 1'b1;
+    end
+  end
+
   function automatic void post(bus_op_t op, bit write, logic [11:0] addr, logic [31:0] data = 32'h0,
                                logic [2:0] size = 3'd2, bit aligned = 1'b0);
     bus_requests.push_back('{op, write, addr, data, size, aligned, defer_writes});
@@ -741,6 +760,10 @@ module mce_tb;
     int a;
     int b;
     case (style)
+      4: begin
+        a = 4096 + int'($urandom_range(3000)) - 1500;
+        b = int'($urandom_range(3000)) - 1500;
+      end
       1: begin
         a = 4096 + 300 * (cls + 1) - 8 * (entry % 16);
         b = (cls == 1 ? -1 : 1) * (150 + 40 * cls + 5 * (entry % 8));
@@ -803,10 +826,29 @@ module mce_tb;
     return {clamp10(512 + v), clamp10(512 + u), clamp10(y)};
   endfunction
 
+  // Random scenes: each group of four beats has its own chroma anywhere in the plane, and each pixel
+  // strays from it, so that every hue sector and both halves of each octant are met.
+  bit random_scene = 1'b0;
+  logic [9:0] group_cb = 10'd512;
+  logic [9:0] group_cr = 10'd512;
+
+  function automatic logic [29:0] random_pixel();
+    int u = int'(group_cb) + int'($urandom_range(40)) - 20;
+    int v = int'(group_cr) + int'($urandom_range(40)) - 20;
+    return {clamp10(v), clamp10(u), 10'($urandom_range(1023))};
+  endfunction
+
   function automatic logic [59:0] scene_beat(int line, int beat);
     int patch = (beat >> 3) + 5 * (line >> 2) + 3 * frame_number;
     int hue = (patch + (line >> 4)) % 16;
     int sat = (patch % 7 == 0) ? 3 : 60 + (patch * 37) % 330;
+    if (random_scene) begin
+      if (beat % 4 == 0) begin
+        group_cb = 10'($urandom_range(1023));
+        group_cr = 10'($urandom_range(1023));
+      end
+      return {random_pixel(), random_pixel()};
+    end
     return {make_pixel(hue, sat), make_pixel(hue, sat)};
   endfunction
 
@@ -885,6 +927,53 @@ module mce_tb;
 
   geom_t work_geom;
 
+  // Random templates, tables and content on an uneven grid
+  task automatic run_random();
+    geom_t g;
+    g = make_geom(88, 40, 10, 5, 2, 7);
+    hold_sof = 1'b1;
+    wait_idle();
+    for (int cls = 0; cls < class_count; cls++) begin
+      for (int entry = 0; entry < table_entries; entry++) post_write(table_addr(cls, entry), {4'h0, table_word(4, cls, entry)});
+      for (int word = 0; word < 4 + no_unroll; word++) post_write(ADDR_TEMPLATE + 12'(4 * (4 * cls + word)), $urandom);
+    end
+    program_geom(g);
+    post_write(ADDR_FILTER, $urandom_range(4));
+    post_write(ADDR_MIN_MASS, $urandom_range(2000));
+    post_write(ADDR_CTRL, 1);
+    bus_wait();
+    release_sof();
+    random_scene = 1'b1;
+    add_frame(g, 5);
+    wait_idle();
+    random_scene = 1'b0;
+    check_status();
+  endtask
+
+  // Test mode without shifting: the reset synchronizers are bypassed, so each reset acts from its port
+  task automatic run_test_mode();
+    logic [31:0] rdata;
+    note("test mode");
+    wait_idle();
+    @(negedge pix_clk);
+    test_mode = 1'b1;
+    wait_hclk(4);
+    reg_read(ADDR_FILTER, rdata);
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    @(posedge pix_clk);
+    #(100ps);
+    if (in_ready !== 1'b0) fail("in test mode, in_ready high after the first edge with pix_rst_n low");
+    repeat (4) @(negedge hclk);
+    pix_rst_n = 1'b1;
+    wait_pix(400);
+    if (in_ready !== 1'b1) fail("in test mode, in_ready low 400 cycles after the pixel reset");
+    reg_read(ADDR_MIN_MASS, rdata);
+    @(negedge pix_clk);
+    test_mode = 1'b0;
+    pix_reset_and_wait(4);
+  endtask
+
   task automatic run_workload();
     work_geom = make_geom(96, 48, 12, 6, 2, 8);
     setup_all(work_geom, 1, 1, 2, 64);
@@ -897,6 +986,8 @@ module mce_tb;
     check_programming();
     if (figure_cycles == 0) fail("no output frame measured");
     $display("FIGURE pixels_per_kcycle %0d", figure_pixels * 1000 / figure_cycles);
+    // Good frames of one grid follow each other with rows 0 and 1 already fetched, so the input never waits
+    if (input_waits != 0) fail($sformatf("in_ready low in %0d cycles between back-to-back good frames", input_waits));
     if (figure_pixels * 1000 / figure_cycles < 1995)
       fail($sformatf("throughput %0d pixels per 1000 cycles, 1995 needed", figure_pixels * 1000 / figure_cycles));
   endtask
@@ -1158,10 +1249,15 @@ module mce_tb;
     reg_read(addr, previous);
     data = $urandom;
     if (addr >= ADDR_TABLE) data[31:28] = 4'h0;
+    // A negative cycle starts the reset ahead of the transfer, so that the bus side sees it in the
+    // transfer's first cycles
     fork
-      bus_access(write, addr, data, 3'd2, rdata, error);
       begin
-        repeat (cycle + 1) @(negedge hclk);
+        if (cycle < 0) repeat (-cycle) @(negedge hclk);
+        bus_access(write, addr, data, 3'd2, rdata, error);
+      end
+      begin
+        if (cycle >= 0) repeat (cycle + 1) @(negedge hclk);
         if (both) begin
           fork
             pulse_bus_reset(length);
@@ -1296,7 +1392,7 @@ module mce_tb;
     check_programming();
 
     note("Pixel reset in each cycle of a bridge read and write");
-    for (int cycle = 0; cycle < 16 + no_unroll; cycle++) begin
+    for (int cycle = -4; cycle < 16 + no_unroll; cycle++) begin
       reset_in_transfer(1'b1, ADDR_MIN_MASS, cycle, 5, 1'b0);
       reset_in_transfer(1'b0, ADDR_MIN_MASS, cycle, 5, 1'b0);
       reset_in_transfer(1'b1, table_addr(1, cycle), cycle, 4, 1'b0);
@@ -1547,6 +1643,8 @@ module mce_tb;
       "minreset": run_min_reset();
       "malformed": run_malformed();
       "grid": run_grid();
+      "random": run_random();
+      "testmode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
