@@ -828,13 +828,15 @@ module mce_tb;
 
   // Random scenes: each group of four beats has its own chroma anywhere in the plane, and each pixel
   // strays from it, so that every hue sector and both halves of each octant are met.
+  // Half of the groups are nearly grey, where the hue of small chroma decides the bin.
   bit random_scene = 1'b0;
   logic [9:0] group_cb = 10'd512;
   logic [9:0] group_cr = 10'd512;
+  int group_stray = 20;
 
   function automatic logic [29:0] random_pixel();
-    int u = int'(group_cb) + int'($urandom_range(40)) - 20;
-    int v = int'(group_cr) + int'($urandom_range(40)) - 20;
+    int u = int'(group_cb) + int'($urandom_range(2 * group_stray)) - group_stray;
+    int v = int'(group_cr) + int'($urandom_range(2 * group_stray)) - group_stray;
     return {clamp10(v), clamp10(u), 10'($urandom_range(1023))};
   endfunction
 
@@ -844,8 +846,15 @@ module mce_tb;
     int sat = (patch % 7 == 0) ? 3 : 60 + (patch * 37) % 330;
     if (random_scene) begin
       if (beat % 4 == 0) begin
-        group_cb = 10'($urandom_range(1023));
-        group_cr = 10'($urandom_range(1023));
+        if ($urandom_range(1) == 0) begin
+          group_cb = 10'($urandom_range(542, 482));
+          group_cr = 10'($urandom_range(542, 482));
+          group_stray = 3;
+        end else begin
+          group_cb = 10'($urandom_range(1023));
+          group_cr = 10'($urandom_range(1023));
+          group_stray = 20;
+        end
       end
       return {random_pixel(), random_pixel()};
     end
@@ -939,7 +948,7 @@ module mce_tb;
     end
     program_geom(g);
     post_write(ADDR_FILTER, $urandom_range(4));
-    post_write(ADDR_MIN_MASS, $urandom_range(2000));
+    post_write(ADDR_MIN_MASS, $urandom_range(40));
     post_write(ADDR_CTRL, 1);
     bus_wait();
     release_sof();
