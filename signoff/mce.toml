@@ -47,28 +47,32 @@ modes = ["func"]
 reason = "asynchronous pixel reset, synchronized into pix_clk and into hclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["hresetn_q"]
+scheme = "reset"
+from = ["hresetn_q_reg"]
 modes = ["func"]
 reason = "bus reset, registered in hclk and synchronized into pix_clk for the programming registers"
 
 # Bridge handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req_q", "u_bridge.ack_q"]
+from = ["u_bridge.req_q_reg", "u_bridge.ack_q_reg"]
 reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_write", "u_bridge.rdata_hold"]
-reason = "held stable for the whole handshake and used only after the synchronized request or acknowledge"
+from = ["u_bridge.hold_addr*", "u_bridge.hold_wdata*", "u_bridge.hold_write_reg"]
+reason = "held stable for the whole handshake and copied in pix_clk only after the synchronized request rises"
 
-# Test mode
 [[crossing]]
-scheme = "other"
-from = ["pix_rst_n", "hresetn_q"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and both resets are held inactive while shifting"
+scheme = "qualified"
+from = ["bridge_rdata*", "bridge_error_reg"]
+reason = "read data and error held in pix_clk until the synchronized acknowledge lets hclk take them"
+
+# Bus side
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides a transfer"
 
 [power]
 workload = "test=workload"
