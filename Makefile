@@ -24,7 +24,7 @@ include flow/tech.mk flow/synth.mk
 include $(filter-out flow/tech.mk flow/synth.mk flow/layout.mk,$(wildcard flow/*.mk))
 
 # Vt mix of every netlist, database and GDS built so far
-VT_FILES = $(wildcard $(BUILD)/$(DESIGN)/1_synth.v $(BUILD)/$(DESIGN)/[2-9]_*.odb $(BUILD)/$(DESIGN)/final.gds)
+VT_FILES = $(wildcard $(BUILD)/$(DESIGN)/1_synth.v $(BUILD)/$(DESIGN)/[2-9]_*.odb $(BUILD)/$(DESIGN)/6_final.v $(BUILD)/$(DESIGN)/6_final.gds)
 
 .PHONY: vt
 vt: $(BUILD)/$(DESIGN)/1_synth.v
@@ -38,7 +38,19 @@ SIGNOFF_DIR = $(BUILD)/signoff
 # then constraints, taps, macros and the grid judged on the placed database
 .PHONY: ci
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
+	$(MAKE) fourstate
 	$(MAKE) place vt check-floorplan check-floorplan-selftest
 	$(SIGNOFF) --early $(BUILD)/$(DESIGN)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
+
+# Full sign-off: every stage to the GDS, then the sign-off command and the
+# project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS = vt scan-sim fourstate clock-report check-floorplan
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
+	exit $$status

@@ -51,7 +51,7 @@ link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants on the RTL, the flow through placement, the Vt report, the floorplan and scan check with its self-test, and signoff's early and placement checks |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the four-state simulation, the flow through placement, the Vt report, the floorplan and scan check with its self-test, and signoff's early, placement, macro and grid checks on the placed database |
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset |
