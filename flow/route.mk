@@ -1,0 +1,62 @@
+# Clock tree, routing, fill and GDS
+
+KLAYOUT ?= klayout
+ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
+  $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
+$(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/cts.sha256))
+$(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/route.sha256))
+
+$(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256 | $(LAYOUT_DIR)/4_place.odb
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_cts.odb
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_route.log flow/route.tcl
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_route.odb
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/6_final.log flow/final.tcl
+	$(KLAYOUT) -zz -rd tech_file=$(TECH)/asap7.lyt -rd def_file=$(LAYOUT_DIR)/6_final.def \
+	  -rd cell_gds="$(wildcard $(TECH)/asap7sc7p5t_28_*_220121a.gds)" -rd top=$(DESIGN) \
+	  -rd out_file=$(LAYOUT_DIR)/6_final.gds -r flow/stream_gds.py \
+	  > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb
+
+.PHONY: cts route final
+cts: $(LAYOUT_DIR)/5_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+
+# pix_clk insertion and skew at every corner, on the latest of the final and the clock tree database
+CLOCK_REPORT = TECH_TCL=$(TECH)/tech.tcl SDC_FILE=$(FUNC_SDC) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+  scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-selftest
+clock-report:
+	@database=$$(ls -t $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_cts.odb 2>/dev/null | head -1); \
+	test -n "$$database" || { echo "clock-report: neither 6_final.odb nor 5_cts.odb exists"; exit 1; }; \
+	spef=""; \
+	if [ "$$database" = "$(LAYOUT_DIR)/6_final.odb" ]; then \
+	  spef=$(LAYOUT_DIR)/6_final.spef; test -f $$spef || { echo "clock-report: $$spef is missing"; exit 1; }; \
+	fi; \
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; status=0; \
+	for corner in SS TT FF; do \
+	  DATABASE=$$database SPEF=$$spef CORNER=$$corner REPORT=$(LAYOUT_DIR)/reports/clock_report_$$corner.rpt \
+	    $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -q '^pix_clk at' $(LAYOUT_DIR)/logs/clock_report_$$corner.log || { tail -5 $(LAYOUT_DIR)/logs/clock_report_$$corner.log; status=1; }; \
+	  sed -n '/^pix_clk at/,$$p' $(LAYOUT_DIR)/logs/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
+# With limits of 10 ps the check must fail at SS and name both misses.
+clock-report-selftest:
+	@database=$$(ls -t $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_cts.odb 2>/dev/null | head -1); \
+	test -n "$$database" || { echo "clock-report-selftest: neither 6_final.odb nor 5_cts.odb exists"; exit 1; }; \
+	mkdir -p $(LAYOUT_DIR)/logs; log=$(LAYOUT_DIR)/logs/clock_report_selftest.log; \
+	if DATABASE=$$database CORNER=SS INSERTION_LIMIT_PS=10 SKEW_LIMIT_PS=10 $(CLOCK_REPORT) > $$log 2>&1; then \
+	  echo "clock-report-selftest: limits of 10 ps passed"; exit 1; fi; \
+	grep -q '^FAIL insertion' $$log && grep -q '^FAIL skew' $$log \
+	  || { echo "clock-report-selftest: the misses were not reported"; tail -5 $$log; exit 1; }; \
+	grep '^FAIL' $$log; echo "clock-report-selftest: limits of 10 ps rejected"

@@ -1,0 +1,120 @@
+# pix_clk insertion delay and skew at one corner
+
+source $::env(TECH_TCL)
+set corner $::env(CORNER)
+set database $::env(DATABASE)
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
+
+read_db $database
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Extracted wires when there are any, else the placement estimate with clock wires on M5
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  source $set_rc
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Sinks
+# A sink's arrival is the mean of its early and late arrival, which takes the 5% derates out
+# again. Clock gate pins are listed and held to the insertion limit, but left out of the skew,
+# because each of them sits one gated branch ahead of its own flops by design.
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  expr {($late + $early) / 2.0}
+}
+
+set clock [get_clocks pix_clk]
+set flops {}
+set gates {}
+set macros {}
+foreach cell [get_cells -hierarchical *] {
+  set ref [get_property $cell ref_name]
+  if {[string match fakeram* $ref]} {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    set kind macros
+  } elseif {[string match ICG* $ref]} {
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set kind gates
+  } elseif {[regexp {^(SDF|DFF)} $ref]} {
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set kind flops
+  } else {
+    continue
+  }
+  if {[llength $pin] != 1 || [lsearch -exact [get_full_name [get_property $pin clocks]] pix_clk] < 0} {
+    continue
+  }
+  lappend $kind [list [arrival $pin] [get_full_name $pin]]
+}
+if {[llength $flops] == 0 || [llength $macros] == 0} {
+  puts "clock-report: $corner found [llength $flops] flops and [llength $macros] macros on pix_clk"
+  exit 1
+}
+
+set leaves [lsort -real -index 0 [concat $flops $macros]]
+set gates [lsort -real -index 0 $gates]
+lassign [lindex $leaves 0] earliest earliest_pin
+lassign [lindex $leaves end] latest latest_pin
+set insertion $latest
+set insertion_pin $latest_pin
+if {[llength $gates] > 0 && [lindex $gates end 0] > $insertion} {
+  lassign [lindex $gates end] insertion insertion_pin
+}
+set skew [expr {$latest - $earliest}]
+
+# Report
+set lines {}
+lappend lines "pix_clk at $corner, $parasitics, [file tail $database]"
+lappend lines "sinks: [llength $flops] flops, [llength $macros] macros, [llength $gates] clock gates"
+lappend lines [format "insertion %.1f ps at %s (limit %.0f)" $insertion $insertion_pin $insertion_limit]
+lappend lines [format "skew %.1f ps, %.1f to %.1f ps, %s to %s (limit %.0f)" \
+  $skew $earliest $latest $earliest_pin $latest_pin $skew_limit]
+lappend lines "latest sinks:"
+foreach item [lrange [lreverse $leaves] 0 4] {
+  lappend lines [format "  %7.1f %s" {*}$item]
+}
+lappend lines "earliest sinks:"
+foreach item [lrange $leaves 0 4] {
+  lappend lines [format "  %7.1f %s" {*}$item]
+}
+lappend lines "macros:"
+foreach item [lsort -real -index 0 $macros] {
+  lappend lines [format "  %7.1f %s" {*}$item]
+}
+if {[llength $gates] > 0} {
+  lappend lines [format "clock gates: %.1f to %.1f ps" [lindex $gates 0 0] [lindex $gates end 0]]
+}
+
+set failed 0
+if {$insertion > $insertion_limit} {
+  lappend lines [format "FAIL insertion %.1f ps over %.0f ps at %s" $insertion $insertion_limit $corner]
+  set failed 1
+}
+if {$skew > $skew_limit} {
+  lappend lines [format "FAIL skew %.1f ps over %.0f ps at %s" $skew $skew_limit $corner]
+  set failed 1
+}
+if {!$failed} {
+  lappend lines "PASS at $corner"
+}
+
+set text [join $lines "\n"]
+puts $text
+if {$report ne ""} {
+  set file [open $report w]
+  puts $file $text
+  close $file
+}
+exit $failed
