@@ -83,3 +83,28 @@ R2-5  minor    Class weights that add up to more than one    The block scores ar
                amplify chroma where classes overlap.         so that their sum is at most 255, and the     weight); the reference model
                                                              filter and interpolation keep the limit.
 ===== ======== ============================================ ============================================= =====================================
+
+Findings from implementation
+----------------------------
+
+These came from runs rather than from reading the plan. The first two change
+the plan, and stay open until the plan is reviewed again.
+
+===== ======== ============================================ ============================================= =====================================
+ID    Severity Failing case                                 Fix or reason                                 Covered by
+===== ======== ============================================ ============================================= =====================================
+I-1   serious  The rotated 2048 x 39 frame memories cannot  None yet. Upright memories need a core taller  Pin access on the rotated frame
+               be routed: every way into a pin breaks the   than 166.6 um, which at 3:2 gives about 40%   memories (runs/); detailed routing
+               router's spacing to the memory's             utilization instead of 53%. The plan must     (not reached)
+               obstruction or the kit deck's M4 width rule. choose.
+I-2   serious  pix_clk insertion is 468 ps at SS after the  The large gates are cloned beside their flop  Clock report at SS, TT and FF after
+               tree (limit 350), because each pipeline gate groups, which brings it to about 388 ps.     the tree (runs/)
+               drives about a thousand flops.               Still open.
+I-3   serious  The raw ``hresetn`` port fed the pixel       ``hresetn`` is registered in hclk before its  signoff early run and crossings check
+               domain's reset synchronizer, so its 1.375 ns synchronizer.
+               input delay exceeded the 1.176 ns crossing
+               bound.
+I-4   minor    ``out_sof`` and ``out_eol`` were unknown      The output buffer's head entry is cleared     ``make fourstate``
+               after reset, because the output buffer's     during reset.
+               head entry had no reset.
+===== ======== ============================================ ============================================= =====================================

@@ -79,6 +79,12 @@ $port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$core yMin
 $port_buffer setPlacementStatus PLACED
 detailed_placement
 
+# Clock gate clones
+# The pipeline gates each drive about a thousand flops, which needs four buffer levels below the
+# gate, and the tree then pads every other sink to that depth. Clones beside their flop groups
+# keep each gated branch to two levels.
+source flow/clone_gates.tcl
+
 # Tree
 # The stock rule on the root nets is left off, and our own clock rule is set once the tree is done.
 # Dummy loads stay off because the tool finds no physical master for its INVx2 (CTS-0118).

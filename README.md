@@ -11,36 +11,50 @@ its templates, tables and controls. The SoC carries two copies.
 
 ![Placed layout](runs/4_place.png)
 
-The picture is the placed design (stage 4, commit d6b57c1): the two frame
+The picture is the placed design (stage 4 of the current RTL): the two frame
 memories along the north edge, the eight histogram banks in the southwest,
 the line buffers and lane tables toward the east.
 
 ## Status
 
-The block is **not signed off**. RTL, testbench, constraints and the flow
-through placement are in place, the bench passes, and the placed design
-meets the 5% setup bar at SS. Clock tree, routing, the GDS and the full
-sign-off run are being built.
+The block is **not signed off** and is not routed. RTL, testbench,
+constraints and the flow through placement are in place, the bench passes
+with coverage and mutants, and the placed design meets the 5% setup bar at
+SS. Two things stop the layout, and both need a change of plan (see the
+review findings I-1 and I-2):
 
-| Target (specification) | Limit | Measured | Run, commit |
+- The rotated 2048 x 39 frame memories cannot be routed. Every way into
+  their pins breaks either the router's spacing to the memory's obstruction
+  or the kit deck's M4 width rule (runs/frame_memory_pin_access.rst), and
+  upright they do not fit a 3:2 core at 53% utilization.
+- pix_clk insertion is 396 ps at SS after the tree with cloned clock gates
+  (limit 350 ps). Skew and the TT and FF insertion meet their limits.
+
+Every miss stands in `signoff/pending` with its figure. A full
+`make signoff` therefore stops at routing, and the sign-off command has not
+been run on a final layout.
+
+| Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at SS | 1.176 ns, slack >= 0 | -1.8 ps at placement, ideal clocks (5% bar: -59 ps) | placement, 3ce4935 |
-| Fabric clock hclk, setup at SS | 2.5 ns | +641 ps at placement | placement, 3ce4935 |
-| Hold at SS and FF | slack >= 0 | +13.9 ps SS, +5.1 ps FF at placement | placement, 3ce4935 |
-| pix_clk insertion delay | <= 350 ps | not measured yet | |
-| pix_clk skew | <= 80 ps | not measured yet | |
-| Throughput | >= 1995 pixels per 1000 cycles | 2000 | bench `+test=workload`, d6b57c1 |
-| Modes | func and shift | both SDCs pass signoff's sdc, constrained and exceptions checks (early run) | early, 3ce4935 |
-| Port budgets | as locked | held by signoff's sdc check (early run) | early, 3ce4935 |
-| Outline | 3:2, 53% at the floorplan | die 236.52 x 157.68 um, core 223.56 x 149.04 um, 52.8% | floorplan, 3ce4935 |
-| Layers | signals M1 to M7, power M8 and M9 | floorplan check passes; not routed yet | check-floorplan, 3ce4935 |
-| Static IR drop | <= 2% per rail | not measured yet | |
-| SLVT cells | 0 | 0 on the synthesized and placed netlists | `make vt`, 3ce4935 |
-| RVT share | >= 30% of placed cells | 98.3% at placement | `make vt`, 3ce4935 |
-| Cells | <= 100,000 (lock ceiling) | 57,961 synthesized, 65,346 placed | placement, 3ce4935 |
+| Pixel clock, setup at SS | 1.176 ns, slack >= 0 | -6.3 ps at placement, ideal clocks (5% bar: -59 ps); +3.9 ps after the tree, placement parasitics | placement, clock tree |
+| Fabric clock hclk, setup at SS | 2.5 ns | +651 ps at placement | placement |
+| Hold at SS and FF | slack >= 0 | +40.7 ps SS, +14.8 ps FF after the tree | clock tree |
+| pix_clk insertion delay | <= 350 ps | 396 ps SS (miss), 317 ps TT, 270 ps FF | clock report after the tree |
+| pix_clk skew | <= 80 ps | 73 ps SS, 65 ps TT, 60 ps FF | clock report after the tree |
+| Throughput | >= 1995 pixels per 1000 cycles | 2000 | bench `+test=workload` |
+| Modes | func and shift | both SDCs pass signoff's sdc, constrained and exceptions checks in both modes | early run on the placed database |
+| Port budgets | as locked | held by signoff's sdc check | early run on the placed database |
+| Outline | 3:2, 53% at the floorplan | die 236.52 x 157.68 um, core 223.56 x 149.04 um, 52.8% | floorplan |
+| Layers | signals M1 to M7, power M8 and M9 | floorplan check passes; not routed | check-floorplan |
+| Static IR drop | <= 2% per rail | not measured (no routed database) | |
+| SLVT cells | 0 | 0 on every netlist and database built | `make vt` |
+| RVT share | >= 30% of placed cells | 98.4% at placement | `make vt` |
+| Cells | <= 100,000 (lock ceiling) | 57,944 synthesized, 64,710 placed | synthesis, placement |
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
-The design has one level, so flat timing across a hierarchy does not apply.
+All figures come from the flow at the commit that carries this README (the
+clock figures from a run of the clock tree stage on the placed database of
+that commit). The design has one level, so flat timing across a hierarchy
+does not apply.
 
 ## Building and testing
 
@@ -55,7 +69,8 @@ link to a cache folder.
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset |
-| `signoff run signoff/mce.toml` | the whole sign-off |
+| `make cts route final` | clock tree, routing, fill and GDS (routing stops at the frame memories' pins, see Status) |
+| `make signoff` | every stage to the GDS, the sign-off command and the project's own checks (clock report, scan shift, four-state, Vt, floorplan) |
 
 ## Documents
 
