@@ -30,7 +30,10 @@ review findings I-1 and I-2):
 - pix_clk insertion is 396 ps at SS after the tree with cloned clock gates
   (limit 350 ps). Skew and the TT and FF insertion meet their limits.
 
-Every miss stands in `signoff/pending` with its figure. A full
+On the placed netlist, signoff's gatesim (every bench run on the synthesized
+and placed netlists, from random starts), rtl, equiv, structure, crossings
+and size checks pass. Every miss stands in `signoff/pending` with its
+figure. A full
 `make signoff` therefore stops at routing, and the sign-off command has not
 been run on a final layout.
 
