@@ -416,7 +416,11 @@ The frame memories are 166.6 um long and the core is 149 um high, so both
 lie east-west (R90) in a band along the north edge, flush with the east end,
 with their pin edges facing south. Memory A sits on the core edge and memory
 B below it, with a 5 um channel for A's pin buffers. A's wiring leaves on M5
-over B, because the memories block only M1 to M4. The bus side lies at the
+over B, because the memories block only M1 to M4. Note that the kit's
+abstract of the memory does not allow this orientation to be routed: turned
+90 degrees, its M4 pins can only be reached across M4's direction, and every
+such escape breaks a spacing or width rule (review finding I-1). The
+floorplan stays as planned until that finding is settled. The bus side lies at the
 west end of the band under the AHB pins. The eight histogram banks stand
 upright on the south edge from the west end as four mirrored pairs, each
 pair sharing one pin channel, with the statistics front end and the
