@@ -400,17 +400,17 @@ fill 53% of it. Flops are counted at their scan size, because the flow
 swaps every DFFHQNx1 (0.292 um2) for an SDFHx1 (0.365 um2), a factor of 1.25.
 For the built netlist (2 classes, trial synthesis in runs/):
 
-=============================== ====================
-Item                            Value
-=============================== ====================
-Logic cells                     4,492 um2
-Flops (7,514, at scan size)     2,739 um2
-Macros (17)                     10,197 um2
-Taps and endcaps (estimate)     177 um2
-Core                            223.560 x 149.040 um
-Die                             236.520 x 157.680 um
-Margins (east-west, north-south) 6.48 and 4.32 um
-=============================== ====================
+================================== ====================
+Item                               Value
+================================== ====================
+Logic cells                        4,492 um2
+Flops (7,514, at scan size)        2,739 um2
+Macros (17)                        10,197 um2
+Taps and endcaps (estimate)        177 um2
+Core                               223.560 x 149.040 um
+Die                                236.520 x 157.680 um
+Margins, east-west and north-south 6.48 and 4.32 um
+================================== ====================
 
 The frame memories are 166.6 um long and the core is 149 um high, so both
 lie east-west (R90) in a band along the north edge, flush with the east end,

@@ -5,17 +5,69 @@ One row per run that reached a stage. Slack is the worst at SS for setup
 (pix_clk) and at FF for hold, in ps. Area is the design area reported by the
 stage, macros included.
 
-=================== ======= ============ ======= ======= ====== ======== ===== ==========
-Run                 Commit  Stage        WNS     TNS     Hold   Overflow DRC   Area (um2)
-=================== ======= ============ ======= ======= ====== ======== ===== ==========
-Trial synthesis     1e983e2 synthesis    n/a     n/a     n/a    n/a      n/a   16,669 (2 classes)
-Placement           3ce4935 placement    -1.8    -1.8    +5.1   n/a      n/a   18,212
-CTS and route trial 3ce4935 route (trial) +0.3    0       +10.0  0        2,705 18,754
-=================== ======= ============ ======= ======= ====== ======== ===== ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial synthesis
+     - 1e983e2
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,669 (2 classes)
+   * - Placement
+     - 3ce4935
+     - placement
+     - -1.8
+     - -1.8
+     - +5.1
+     - n/a
+     - n/a
+     - 18,212
+   * - Placement, skid reset fix
+     - 4f4cbda
+     - placement
+     - -6.3
+     - -6.4
+     - +7.7
+     - n/a
+     - n/a
+     - 18,143
+   * - Clock tree, cloned gates
+     - 57f3661
+     - clock tree
+     - +3.9
+     - 0
+     - +14.8
+     - n/a
+     - n/a
+     - n/a
+   * - CTS and route trial
+     - 3ce4935
+     - route (trial)
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     - 2,705
+     - 18,754
 
 Records:
 
 - Trial synthesis and the class count (``trial_synthesis.rst``)
 - Placement at two classes (``placement.rst``)
 - Clock tree and routing trial, stopped (``cts_route_trial.rst``)
+- Clock gate cloning (``clock_gate_cloning.rst``)
+- Pin access on the rotated frame memories (``frame_memory_pin_access.rst``)
 - Bench, coverage and mutants (``bench_and_mutants.rst``)
