@@ -60,7 +60,7 @@ nothing when any of these holds:
 
 A transfer to the ID register completes with OKAY and one wait state. A
 transfer to any other mapped address crosses into the pixel domain, so
-``hreadyout`` stays low for roughly 8 to 12 ``hclk`` cycles (about 19 to 26
+``hreadyout`` stays low for roughly 7 to 11 ``hclk`` cycles (about 15 to 24
 ``pix_clk`` cycles). A new transfer issued while the handshake of the previous
 one is still returning waits with ``hreadyout`` low.
 
