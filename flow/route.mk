@@ -60,3 +60,13 @@ clock-report-selftest:
 	grep -q '^FAIL insertion' $$log && grep -q '^FAIL skew' $$log \
 	  || { echo "clock-report-selftest: the misses were not reported"; tail -5 $$log; exit 1; }; \
 	grep '^FAIL' $$log; echo "clock-report-selftest: limits of 10 ps rejected"
+
+# Hand-off views: LEF abstract and SDC, and a Liberty model for each corner in a session of its own
+VIEW_CORNERS = SS TT FF
+
+.PHONY: views
+views: $(LAYOUT_DIR)/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef $(LAYOUT_DIR)/views/
