@@ -37,3 +37,33 @@ not help, because the tool keeps two levels below a gate for anything from 3
 to about 130 sinks. What is left to try is a dedicated trunk with a repeater
 (estimated 10 to 20 ps) and trimming the delay buffers that the tool adds on
 the ungated side. This stays open, as review finding I-2.
+
+Further attempts
+----------------
+
+Three more variants were run in a scratch copy of the clock tree stage on
+the current placed database, after reading where the time goes: 16 to 19
+delay buffers (one of 46 ps ahead of all 1,502 ungated sinks, one or two of
+26 to 36 ps ahead of the gated flops), a root buffer with a single load at
+the head of every gated branch, and a trunk whose repeater is worth only 4 to
+5 ps because the wire delay hardly changes when split.
+
+=================================================== ============== ============= ============= ========
+Variant                                             SS (ps)        TT (ps)       FF (ps)       Setup SS
+=================================================== ============== ============= ============= ========
+Current flow                                        396.3 / 73.2   317.0 / 65.2  270.4 / 59.5  +3.9
+Trunk repeater, delay buffers removed               394.3 / 65.6   306.3 / 48.1  262.0 / 48.2  +3.4
+Larger clusters, delay and single-load buffers out  371.2 / 106.0  286.9 / 80.9  240.7 / 68.8  +3.8
+Gate clusters of 8, gates moved to their flops,     370.6 / 85.7   297.0 / 76.0  255.4 / 70.8  -1.4
+delay and single-load buffers out, BUFx24 above
+=================================================== ============== ============= ============= ========
+
+None meets both limits at SS, so the stage was left as it is. Larger gate
+clusters cut a level above the gates, but the one level left drives 11 to 14
+leaf buffers across half the die with up to 143 ps of slew, which spreads the
+gates' arrival and breaks skew. Predicted from the second variant's database,
+default clustering with the buffer removals, the repeater and the gates moved
+to their flops would land at about 350 to 355 ps. The far-east leaf that
+reaches ``out_valid_reg`` (140 um of leaf wire) alone sets about 351 ps for
+the ungated flops, so a pass most likely needs a buffered H-tree above the
+gates.
