@@ -173,11 +173,25 @@ proc snap_y {y} {
   expr {$core_y + int(floor(double($y - $core_y) / $row_height)) * $row_height}
 }
 
+# Upright macros have their 24 nm M4 pins on a 48 nm pitch, so their origin must sit on the M4
+# track grid as well as on a row: a multiple of 2.16 um from the die origin. Off that grid every
+# pin lies between two tracks and the router leaves hundreds of markers at the pin edge.
+set pin_step [to_dbu 2.16]
+
+proc snap_pin_y {y} {
+  global pin_step core_y
+  expr {$core_y + int(floor(double($y - $core_y) / $pin_step)) * $pin_step}
+}
+
 # Location is the lower-left corner of the placed outline.
 proc place_fixed {inst x y orient} {
   global halo
   $inst setOrient $orient
-  $inst setLocation [snap_x $x] [snap_y $y]
+  if {$orient in {R0 MY MX R180}} {
+    $inst setLocation [snap_x $x] [snap_pin_y $y]
+  } else {
+    $inst setLocation [snap_x $x] [snap_y $y]
+  }
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
@@ -226,13 +240,13 @@ foreach inst $macros {
   }
 }
 set classes [expr {$table_count / 2}]
-set table_pitch [expr {$line_height + 2 * $halo + [to_dbu 1.08]}]
+set table_pitch [expr {int(ceil(double($line_height + 2 * $halo + [to_dbu 1.08]) / $pin_step)) * $pin_step}]
 set column_height [expr {$classes * $table_pitch}]
 set lane_top [expr {$line_y - 2 * $halo - [to_dbu 4.0]}]
 for {set lane 0} {$lane < 2} {incr lane} {
   set x [expr {$core_right - [to_dbu 20.0] - $line_width - (1 - $lane) * ($line_width + 3 * $halo)}]
   set center [expr {$core_y + ($lane_top - $core_y) * (0.7 - 0.4 * $lane)}]
-  set column_bottom [expr {min(max($center - $column_height / 2, $core_y + $halo), $lane_top - $column_height)}]
+  set column_bottom [snap_pin_y [expr {min(max($center - $column_height / 2, $core_y + $halo), $lane_top - $column_height)}]]
   for {set class 0} {$class < $classes} {incr class} {
     set inst [macro_by_name "u_lane${lane}\[./\\\\\]+g_table\\D*${class}\\D*u_table\[./\\\\\]+u_ram\$"]
     set y [expr {$column_bottom + ($classes - 1 - $class) * $table_pitch}]

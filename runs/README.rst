@@ -53,6 +53,15 @@ stage, macros included.
      - n/a
      - n/a
      - n/a
+   * - Placement, memories on the M4 grid
+     - this commit
+     - placement
+     - +1.2
+     - 0
+     - +7.9
+     - n/a
+     - n/a
+     - 18,142
    * - CTS and route trial
      - 3ce4935
      - route (trial)
@@ -70,4 +79,5 @@ Records:
 - Clock tree and routing trial, stopped (``cts_route_trial.rst``)
 - Clock gate cloning (``clock_gate_cloning.rst``)
 - Pin access on the rotated frame memories (``frame_memory_pin_access.rst``)
+- Detailed routing convergence (``route_convergence.rst``)
 - Bench, coverage and mutants (``bench_and_mutants.rst``)

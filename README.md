@@ -39,8 +39,8 @@ been run on a final layout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel clock, setup at SS | 1.176 ns, slack >= 0 | -6.3 ps at placement, ideal clocks (5% bar: -59 ps); +3.9 ps after the tree, placement parasitics | placement, clock tree |
-| Fabric clock hclk, setup at SS | 2.5 ns | +651 ps at placement | placement |
+| Pixel clock, setup at SS | 1.176 ns, slack >= 0 | +1.2 ps at placement, ideal clocks (5% bar: -59 ps); +3.9 ps after the tree on the previous placement | placement, clock tree |
+| Fabric clock hclk, setup at SS | 2.5 ns | +632 ps at placement | placement |
 | Hold at SS and FF | slack >= 0 | +40.7 ps SS, +14.8 ps FF after the tree | clock tree |
 | pix_clk insertion delay | <= 350 ps | 396 ps SS (miss), 317 ps TT, 270 ps FF | clock report after the tree |
 | pix_clk skew | <= 80 ps | 73 ps SS, 65 ps TT, 60 ps FF | clock report after the tree |
@@ -51,12 +51,13 @@ been run on a final layout.
 | Layers | signals M1 to M7, power M8 and M9 | floorplan check passes; not routed | check-floorplan |
 | Static IR drop | <= 2% per rail | not measured (no routed database) | |
 | SLVT cells | 0 | 0 on every netlist and database built | `make vt` |
-| RVT share | >= 30% of placed cells | 98.4% at placement | `make vt` |
-| Cells | <= 100,000 (lock ceiling) | 57,944 synthesized, 64,710 placed | synthesis, placement |
+| RVT share | >= 30% of placed cells | 98.5% at placement | `make vt` |
+| Cells | <= 100,000 (lock ceiling) | 57,944 synthesized, 64,665 placed | synthesis, placement |
 
-All figures come from the flow at the commit that carries this README (the
-clock figures from a run of the clock tree stage on the placed database of
-that commit). The design has one level, so flat timing across a hierarchy
+All figures come from the flow at the commit that carries this README,
+except the clock tree figures, which come from the clock tree stage run on
+the placed database of the commit before it (the upright memories then sat
+up to 2 um away from where they are now). The design has one level, so flat timing across a hierarchy
 does not apply.
 
 ## Building and testing
