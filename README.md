@@ -81,4 +81,5 @@ link to a cache folder.
 - `doc/spec.rst`: the block specification, with floorplan and clocking
 - `doc/interface.rst`: ports, registers, and the outcome wherever requests meet
 - `doc/design_review.rst`: review findings and what covers each
+- `doc/integration.rst`: what the SoC provides and gets
 - `runs/`: the table of runs and a record of each run that decided something
