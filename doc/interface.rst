@@ -88,10 +88,13 @@ Offset Name          Access Reset        Fields
 0xFFC  ID            RO     see text     ``0x4D43_0100 + NUM_CLASSES``, in the ``hclk`` domain
 ====== ============= ====== ============ ============================================
 
-Templates and tables exist for classes 0 to NUM_CLASSES - 1 only. Every other
-offset is unmapped. The reset values describe a 1920 x 1080 frame on a 60 x
-30 grid of 32 x 36 pixel blocks, with all templates zero, so that every pixel
-leaves unchanged until software programs the block. The tables are memories
+Templates and tables exist for classes 0 to NUM_CLASSES - 1 only, 16 bytes a
+class for the templates and 256 bytes a class for the tables. The block is
+built with three classes, so the templates span 0x040 to 0x06F, the tables
+0x400 to 0x6FF, and ID reads 0x4D43_0103. Every other offset is unmapped.
+The reset values describe a 1920 x 1080 frame on a 60 x 30 grid of 32 x 36
+pixel blocks, with all templates zero, so that every pixel leaves unchanged
+until software programs the block. The tables are memories
 with no reset, so software must write them before templates are made nonzero.
 The reset value of CTRL.UPDATE is 1, so the defaults are committed at the
 first start of frame after a bus reset, unless a programming register is

@@ -2,7 +2,7 @@
 package mce_pkg;
 
   // Class count: 2 to 4
-  localparam int NUM_CLASSES = 2;
+  localparam int NUM_CLASSES = 3;
 
   // Widths that follow the class count
   localparam int STATE_BITS = 39 / NUM_CLASSES;

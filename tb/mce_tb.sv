@@ -959,9 +959,14 @@ module mce_tb;
     check_status();
   endtask
 
-  // Test mode without shifting: the reset synchronizers are bypassed, so each reset acts from its port
+  // Test mode without shifting: the reset synchronizers are bypassed, so each reset acts from its port.
+  // The memories are off there, so table writes made in test mode must be lost. The model never sees them,
+  // and the frames afterwards show any that landed, in either lane.
   task automatic run_test_mode();
     logic [31:0] rdata;
+    geom_t g;
+    g = make_geom(48, 24, 6, 4, 2, 6);
+    setup_all(g, 1, 1, 2, 64);
     note("test mode");
     wait_idle();
     @(negedge pix_clk);
@@ -978,9 +983,21 @@ module mce_tb;
     wait_pix(400);
     if (in_ready !== 1'b1) fail("in test mode, in_ready low 400 cycles after the pixel reset");
     reg_read(ADDR_MIN_MASS, rdata);
+
+    // Table writes with the memories off
+    for (int cls = 0; cls < class_count; cls++)
+      for (int entry = 0; entry < table_entries; entry++)
+        post(OP_RAW, 1'b1, table_addr(cls, entry), {4'h0, table_word(2, cls, entry)});
+    bus_wait();
+
     @(negedge pix_clk);
     test_mode = 1'b0;
     pix_reset_and_wait(4);
+
+    // Frames on the tables written before test mode
+    note("frames after test mode");
+    add_frame(g, 3);
+    wait_idle();
   endtask
 
   task automatic run_workload();
