@@ -15,7 +15,7 @@ endif
 SYNTH_RTL = $(filter-out models/%,$(RTL_FILES))
 
 SYNTH_ARGS ?= -noabc
-ABC_SCRIPT ?= strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf {D}; &put; buffer -p; upsize {D}; dnsize {D}; stime -p
+ABC_SCRIPT ?= strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf {D}; &put; upsize {D}; dnsize {D}; stime -p
 UNIT_STAT ?= 1
 
 $(eval $(call content_stamp,synth,flow/synth.tcl flow/synth.mk $(wildcard design.json) $(SYNTH_RTL) $(STAMPS)/tech.sha256,$(SYNTH_ARGS) $(ABC_SCRIPT) $(ABC_DELAY_PS) $(UNIT_STAT)))

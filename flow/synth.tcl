@@ -52,8 +52,8 @@ proc map_cells {} {
 }
 
 # ABC script and conditions
-# ABC buffers high-fanout nets itself, because repair_design alone does not win back the slack that an
-# unbuffered mapping loses at SS.
+# ABC does not buffer. With the upright frame memories, placement met timing with and without ABC's
+# own buffering (2,800 BUFx2), so high-fanout nets are left to repair_design.
 set script [open $out/abc.script w]
 puts $script [string map [list {{D}} "-D $::env(ABC_DELAY_PS)"] $::env(ABC_SCRIPT)]
 close $script
