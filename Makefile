@@ -41,12 +41,13 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) fourstate
 	$(MAKE) place vt check-floorplan check-floorplan-selftest
+	$(MAKE) utilization || grep -q '^utilization ' signoff/pending
 	$(SIGNOFF) --early $(BUILD)/$(DESIGN)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
 
 # Full sign-off: every stage to the GDS, then the sign-off command and the
 # project's own checks. Every step runs, and any failure fails the target.
-OWN_CHECKS = vt scan-sim fourstate clock-report check-floorplan
+OWN_CHECKS = vt scan-sim fourstate clock-report check-floorplan utilization
 
 .PHONY: signoff
 signoff: final

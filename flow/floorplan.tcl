@@ -79,12 +79,22 @@ set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_target [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
   set steps [expr {int(ceil(sqrt($core_target * $dbu * $dbu / double($width_step * $height_step))))}]
-  set core_width [expr {$steps * $width_step}]
-  set core_height [expr {$steps * $height_step}]
-  set rows [expr {$core_height / $row_height}]
-  set taps_per_row [expr {ceil($core_width / double($dbu) / $tap_distance) + 2}]
+  set rows [expr {$steps * $height_step / $row_height}]
+  set taps_per_row [expr {ceil($steps * $width_step / double($dbu) / $tap_distance) + 2}]
   set tap_estimate [expr {$rows * $taps_per_row * $tap_area}]
 }
+set target_steps $steps
+
+# The frame memories stand upright against the east edge, so the core must hold one memory length.
+# That outline is larger than the 53% one, and it sets the core. The 53% outline is reported for the record.
+set frame_master [$db findMaster fakeram7_2048x39]
+set frame_steps [expr {int(ceil(double([$frame_master getHeight]) / $height_step))}]
+set steps [expr {max($target_steps, $frame_steps)}]
+set core_width [expr {$steps * $width_step}]
+set core_height [expr {$steps * $height_step}]
+set rows [expr {$core_height / $row_height}]
+set taps_per_row [expr {ceil($core_width / double($dbu) / $tap_distance) + 2}]
+set tap_estimate [expr {$rows * $taps_per_row * $tap_area}]
 
 # Margins keep the core ratio, so the die is 3:2 as well
 set margin_y [expr {16 * $row_height}]
@@ -99,6 +109,15 @@ puts "floorplan: core [format %.3f [expr {$core_width / double($dbu)}]] x [forma
   at [format %.1f [expr {100.0 * ($cell_area + $macro_area + $tap_estimate) * $dbu * $dbu / ($core_width * $core_height)}]]%"
 puts "floorplan: margins [format %.3f [expr {$margin_x / double($dbu)}]] x [format %.3f [expr {$margin_y / double($dbu)}]] um,\
   die [format %.3f [expr {$die_width / double($dbu)}]] x [format %.3f [expr {$die_height / double($dbu)}]] um"
+
+set target_core_width [expr {$target_steps * $width_step}]
+set target_core_height [expr {$target_steps * $height_step}]
+set target_die_area [expr {($target_core_width + 2 * $margin_x) * ($target_core_height + 2 * $margin_y) / double($dbu) / $dbu}]
+puts "floorplan: the 53% outline is core [format %.3f [expr {$target_core_width / double($dbu)}]] x\
+  [format %.3f [expr {$target_core_height / double($dbu)}]] um, die area [format %.1f $target_die_area] um2"
+puts "floorplan: the frame memory outline is core [format %.3f [expr {$core_width / double($dbu)}]] x\
+  [format %.3f [expr {$core_height / double($dbu)}]] um, die area\
+  [format %.1f [expr {$die_width * double($die_height) / $dbu / $dbu}]] um2"
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]] \
@@ -204,35 +223,50 @@ proc outline {inst orient} {
   return [list [$master getWidth] [$master getHeight]]
 }
 
-# Frame memories in the north band
-# R90 turns the pin edge (west in the LEF) to the south.
-set channel [to_dbu 5.0]
+# Frame memories upright against the east edge, side by side in R0
+# Memory A is the outer one, and its pins escape through the channel to B: an M4 stub, a via
+# stack and M6 westward over B. The rows end at B, so nothing is placed in the channel.
+set channel [to_dbu 5.4]
 set frame_a [macro_by_name {u_frame_a[./\\]+u_ram$}]
 set frame_b [macro_by_name {u_frame_b[./\\]+u_ram$}]
-lassign [outline $frame_a R90] frame_width frame_height
-if {$frame_width + 4 * $halo > $core_right - $core_x} {
-  error "floorplan: core narrower than the frame memory band"
+lassign [outline $frame_a R0] frame_width frame_height
+if {$frame_height > $core_top - $core_y} {
+  error "floorplan: core lower than the frame memory"
 }
-set frame_x [expr {$core_right - $frame_width}]
-place_fixed $frame_a $frame_x [expr {$core_top - $frame_height}] R90
-set frame_a_y [[$frame_a getBBox] yMin]
-place_fixed $frame_b $frame_x [expr {$frame_a_y - $channel - $frame_height}] R90
-set frame_b_y [[$frame_b getBBox] yMin]
+place_fixed $frame_a [expr {$core_right - $frame_width}] $core_y R0
+set frame_a_x [[$frame_a getBBox] xMin]
+place_fixed $frame_b [expr {$frame_a_x - $channel - $frame_width}] $core_y R0
+set frame_b_x [[$frame_b getBBox] xMin]
 
-# Line buffers in the strip under the band, toward the east
-set line_master [$db findMaster fakeram7_64x28]
-set line_width [$line_master getWidth]
-set line_height [$line_master getHeight]
-set line_pitch [expr {$line_width + 3 * $halo}]
-set line_y [expr {$frame_b_y - 2 * $halo - [to_dbu 4.0] - $line_height}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set spacing [$row getSpacing]
+  set sites [expr {($frame_b_x - $row_x) / $spacing}]
+  if {$sites >= [$row getSiteCount]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+}
+
+# Small memories in one column west of B, pins west
+# The strip between the column and B holds the filter, the upsampler's frame memory side and the
+# output registers. From the south: the line buffers beside B's read data, then lane 1 and lane 0
+# tables around the height of the output pins.
+set small_master [$db findMaster fakeram7_64x28]
+set small_width [$small_master getWidth]
+set small_height [$small_master getHeight]
+set small_x [expr {$frame_b_x - $halo - [to_dbu 30.0] - $halo - $small_width}]
+set small_pitch [expr {int(ceil(double($small_height + 2 * $halo + [to_dbu 4.32]) / $pin_step)) * $pin_step}]
+set small_y [expr {$core_y + [to_dbu 12.96]}]
+set column {}
 for {set line 0} {$line < 3} {incr line} {
-  set inst [macro_by_name "u_upsample\[./\\\\\]+g_line\\D*${line}\\D*u_line\[./\\\\\]+u_ram\$"]
-  set x [expr {$core_right - $halo - $line_width - (2 - $line) * $line_pitch}]
-  place_fixed $inst $x $line_y R0
+  lappend column "u_upsample\[./\\\\\]+g_line\\D*${line}\\D*u_line\[./\\\\\]+u_ram\$"
 }
-
-# Lane tables in two columns toward the east edge, lane 0 above lane 1
-# The output skid buffer keeps a 20 um strip against the east pins.
 set table_count 0
 foreach inst $macros {
   if {[regexp {u_lane\d\D+g_table} [$inst getName]]} {
@@ -240,18 +274,17 @@ foreach inst $macros {
   }
 }
 set classes [expr {$table_count / 2}]
-set table_pitch [expr {int(ceil(double($line_height + 2 * $halo + [to_dbu 1.08]) / $pin_step)) * $pin_step}]
-set column_height [expr {$classes * $table_pitch}]
-set lane_top [expr {$line_y - 2 * $halo - [to_dbu 4.0]}]
-for {set lane 0} {$lane < 2} {incr lane} {
-  set x [expr {$core_right - [to_dbu 20.0] - $line_width - (1 - $lane) * ($line_width + 3 * $halo)}]
-  set center [expr {$core_y + ($lane_top - $core_y) * (0.7 - 0.4 * $lane)}]
-  set column_bottom [snap_pin_y [expr {min(max($center - $column_height / 2, $core_y + $halo), $lane_top - $column_height)}]]
+foreach lane {1 0} {
   for {set class 0} {$class < $classes} {incr class} {
-    set inst [macro_by_name "u_lane${lane}\[./\\\\\]+g_table\\D*${class}\\D*u_table\[./\\\\\]+u_ram\$"]
-    set y [expr {$column_bottom + ($classes - 1 - $class) * $table_pitch}]
-    place_fixed $inst $x $y R0
+    lappend column "u_lane${lane}\[./\\\\\]+g_table\\D*${class}\\D*u_table\[./\\\\\]+u_ram\$"
   }
+}
+if {$small_y + [llength $column] * $small_pitch > $core_top} {
+  error "floorplan: the small memory column does not fit"
+}
+foreach pattern $column {
+  place_fixed [macro_by_name $pattern] $small_x $small_y R0
+  set small_y [expr {$small_y + $small_pitch}]
 }
 
 # Histogram pairs in the southwest quadrant
@@ -293,14 +326,12 @@ proc ports {patterns} {
 
 set die_x_max [ord::dbu_to_microns $die_width]
 set die_y_max [ord::dbu_to_microns $die_height]
-set frame_b_die_y [ord::dbu_to_microns [expr {$frame_b_y - $halo}]]
-set east_top [expr {min($die_y_max * 2 / 3, $frame_b_die_y - 2)}]
-set ahb_east [expr {min($die_x_max / 2, max(40.0, [ord::dbu_to_microns $frame_x]))}]
+set ahb_east [expr {$die_x_max / 2}]
 set corner [expr {[ord::dbu_to_microns $margin_x] + 8}]
 
 set_io_pin_constraint -region left:[expr {$die_y_max / 3}]-[expr {$die_y_max * 2 / 3}] \
   -pin_names [ports {in_*}]
-set_io_pin_constraint -region right:[expr {$die_y_max / 3}]-$east_top \
+set_io_pin_constraint -region right:[expr {$die_y_max / 3}]-[expr {$die_y_max * 2 / 3}] \
   -pin_names [ports {out_*}]
 set_io_pin_constraint -region bottom:0-$corner \
   -pin_names [ports {pix_clk pix_rst_n}]

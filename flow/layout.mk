@@ -33,13 +33,19 @@ CHECK_FLOORPLAN = DESIGN_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_splash -threads
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN)
 
-# The check must reject a copy with frame memory A turned upright and in_valid moved to the north edge.
+# The check must reject a copy with frame memory A mirrored about the x axis and in_valid moved to the north edge.
 check-floorplan-selftest: $(LAYOUT_DIR)/4_place.odb
 	mkdir -p $(LAYOUT_DIR)/logs
-	@if CHECK_MUTATE="rotate_macro move_pin" $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_selftest.log 2>&1; then \
+	@if CHECK_MUTATE="mirror_macro move_pin" $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_selftest.log 2>&1; then \
 	  echo "check-floorplan-selftest: the bad copy passed"; exit 1; fi
-	@grep -q '^MISS u_filter.u_frame_a.u_ram is R0' $(LAYOUT_DIR)/logs/check_floorplan_selftest.log \
+	@grep -q '^MISS u_filter.u_frame_a.u_ram is MX' $(LAYOUT_DIR)/logs/check_floorplan_selftest.log \
+	  && grep -q '^MISS u_filter.u_frame_a.u_ram has .* pins off the M4 tracks' $(LAYOUT_DIR)/logs/check_floorplan_selftest.log \
 	  && grep -q '^MISS in_valid (pixel_in) is on the north edge' $(LAYOUT_DIR)/logs/check_floorplan_selftest.log \
 	  || { echo "check-floorplan-selftest: expected misses not reported"; exit 1; }
 	@grep '^MISS' $(LAYOUT_DIR)/logs/check_floorplan_selftest.log
 	@echo "check-floorplan-selftest: bad copy rejected"
+
+# Starting utilization against the specification's 53%
+.PHONY: utilization
+utilization: $(LAYOUT_DIR)/3_scan.odb
+	DESIGN_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_splash scripts/check_utilization.tcl

@@ -27,14 +27,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids keep the rails off the same margin as the rows, so every row end has rails.
 set macro_halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
 
-# Upright macros, M4 rails crossed by the M5 straps
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
-  -orient {R0 R180 MX MY} -halo $macro_halo -default
-add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# Rotated frame memories, M4 rails run north-south and are crossed by the M6 straps
-define_pdn_grid -name macro_rotated -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -default
-add_pdn_connect -grid macro_rotated -layers {M4 M6}
+# Macros stand upright, so their M4 rails are crossed by the M5 straps
+define_pdn_grid -name macro -voltage_domains CORE -macro -halo $macro_halo -default
+add_pdn_connect -grid macro -layers {M4 M5}
 
 pdngen

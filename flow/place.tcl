@@ -262,11 +262,12 @@ global_connect
 # Repair
 # test_mode is freed for repair_design alone, so that its nets (macro enables, reset bypass) get
 # buffered too. Timing repair needs it at 0 again, where the reset bypass is out of circuit.
+# Repair buffers on the output nets land over the memory wall, up to 50 um from the nearest free row.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-detailed_placement
+detailed_placement -max_displacement {80 20}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
@@ -274,7 +275,7 @@ repair_timing -hold -hold_margin 5
 # Timing repair can leave a few slews just over the limit. A plain repair_design passes over
 # output ports that miss by a few ps, so this pass aims 10% under the limit.
 repair_design -slew_margin 10
-detailed_placement
+detailed_placement -max_displacement {80 20}
 optimize_mirroring
 check_placement -verbose
 global_connect

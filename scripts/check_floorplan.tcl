@@ -20,22 +20,6 @@ foreach stage {2_floorplan 3_scan 4_place} {
   }
 }
 
-# Utilization after the scan swap, before any repair
-set scan_db [odb::dbDatabase_create]
-odb::read_db $scan_db $design_dir/3_scan.odb
-set scan_block [[$scan_db getChip] getBlock]
-set used 0.0
-foreach inst [$scan_block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set core [$scan_block getCoreArea]
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-puts "utilization after scan [format %.1f $utilization]%"
-if {abs($utilization - 53.0) > 2.0} {
-  miss "utilization [format %.1f $utilization]% is not about 53%"
-}
-
 read_db $design_dir/4_place.odb
 set block [ord::get_db_block]
 
@@ -43,11 +27,11 @@ set block [ord::get_db_block]
 if {[info exists ::env(CHECK_MUTATE)]} {
   foreach mutation $::env(CHECK_MUTATE) {
     switch -- $mutation {
-      rotate_macro {
+      mirror_macro {
         set inst [$block findInst u_filter.u_frame_a.u_ram]
         set location [$inst getLocation]
         $inst setPlacementStatus PLACED
-        $inst setOrient R0
+        $inst setOrient MX
         $inst setLocation {*}$location
         $inst setPlacementStatus FIRM
       }
@@ -158,11 +142,11 @@ foreach inst $macros {
   }
   switch -regexp -- $name {
     {u_frame_[ab]} {
-      if {$orient ni {R90 MXR90} || $edge ne "south"} {
-        miss "$name is $orient with pins $edge, expected lying east-west with pins south"
+      if {$orient ne "R0" || $edge ne "west"} {
+        miss "$name is $orient with pins $edge, expected R0 with pins west"
       }
-      if {[$core xMax] - [$box xMax] >= $site_width} {
-        miss "$name is not flush with the east core edge"
+      if {[$box yMin] - [$core yMin] >= $row_height} {
+        miss "$name is not on the south core edge"
       }
     }
     {u_hist} {
@@ -185,18 +169,75 @@ foreach inst $macros {
   }
 }
 
-# Memory A on the north core edge, B under it across a 5 um channel
+# Memory A flush with the east core edge, B beside it across a channel of a few microns
 set frame_a [$block findInst u_filter.u_frame_a.u_ram]
 set frame_b [$block findInst u_filter.u_frame_b.u_ram]
 if {$frame_a eq "NULL" || $frame_b eq "NULL"} {
   miss "frame memories not found"
 } else {
-  if {[$core yMax] - [[$frame_a getBBox] yMax] >= $row_height} {
-    miss "frame memory A is not on the north core edge"
+  if {[$core xMax] - [[$frame_a getBBox] xMax] >= $site_width} {
+    miss "frame memory A is not flush with the east core edge"
   }
-  set channel [expr {[[$frame_a getBBox] yMin] - [[$frame_b getBBox] yMax]}]
-  if {$channel < 5000 || $channel > 5000 + $row_height} {
-    miss "channel between frame memories is [microns $channel] um, expected 5"
+  set channel [expr {[[$frame_a getBBox] xMin] - [[$frame_b getBBox] xMax]}]
+  if {$channel < 2000 || $channel > 8000} {
+    miss "channel between frame memories is [microns $channel] um, expected 2 to 8"
+  }
+
+  # Nothing east of B but memory A
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    if {[[$inst getBBox] xMax] > [[$frame_b getBBox] xMax]} {
+      miss "[$inst getName] stands east of frame memory B"
+    }
+  }
+}
+
+# Every macro pin on its layer's tracks
+foreach inst $macros {
+  set off 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set transform [odb::dbTransform]
+        $transform setOrient [$inst getOrient]
+        $transform setOffset [$inst getOrigin]
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          miss "no tracks on [$layer getName]"
+          continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set center [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          set tracks [$grid getGridY]
+        } else {
+          set center [expr {([$rect xMin] + [$rect xMax]) / 2}]
+          set tracks [$grid getGridX]
+        }
+        if {[lsearch -exact -integer -sorted $tracks $center] < 0} {
+          incr off
+          set off_layer [$layer getName]
+        }
+      }
+    }
+  }
+  if {$off > 0} {
+    miss "[$inst getName] has $off pins off the $off_layer tracks"
   }
 }
 

@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1995
+
+# Outline: the 3:2 die at 53% starting utilization, three classes
+[[goal]]
+figure = "die_area_um2"
+max = 38700
