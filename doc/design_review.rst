@@ -3,7 +3,9 @@ Design review findings
 
 The plan was reviewed against the requirements before design work started,
 by reviewers with no part in it, and again later from the plan and the
-requirements alone. Each finding below gives the failing case that was shown,
+requirements alone. After the first layout, the change of floorplan and
+clock tree was reviewed against the requirements, the plan and the run
+records. Each finding below gives the failing case that was shown,
 its severity, what was done about it, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``+test=NAME``) and run by
 ``signoff run signoff/mce.toml --only bench``.
@@ -57,8 +59,8 @@ First review
    * - DR-8
      - serious
      - A trunk from the corner plus a tree balanced from the middle breaks the 80 ps skew and 350 ps insertion limits.
-     - One balanced tree over every ``pix_clk`` sink with clock wires on M5 and above.
-     - Insertion and skew script after the clock tree and on the final layout (``make clock-report``: skew met, insertion 396 ps at SS, open)
+     - One balanced tree over every ``pix_clk`` sink with clock wires on M5 and above. That tree missed insertion (I-2), and this finding is replaced by C-3.
+     - Insertion and skew script after the clock tree (``make clock-report`` on the tool's tree: skew met, insertion 396 ps at SS); now covered under C-3
    * - DR-9
      - minor
      - With 1 to 3 block rows the prefetch reads rows the filter has not written.
@@ -83,12 +85,12 @@ First review
      - minor
      - A 3:2 core with equal margins is not a 3:2 die.
      - The die is 3:2 and the margins keep the ratio.
-     - Floorplan check in CI (``scripts/check_floorplan.tcl``)
+     - Floorplan check in CI (``make check-floorplan``)
    * - DR-14
      - minor
      - Eight chains cannot all be within one flop when the hclk domain has under 100 flops.
      - Chain 0 is the short hclk chain, chains 1 to 7 are balanced.
-     - Scan check in CI; ``make scan-sim`` on the placed netlist (105 hclk flops, then 1,058 or 1,059)
+     - Scan check in CI; ``make scan-sim`` on the placed netlist (at two classes, 105 hclk flops, then 1,058 or 1,059)
    * - DR-15
      - minor
      - ``in_ready`` stays high until the reset has passed the synchronizer.
@@ -98,7 +100,9 @@ First review
 Two points of the first review were not taken. Choosing the class count by
 the nearest cell count was read as logic added to reach a size, but the
 requirements accept 2 to 4 classes once trial synthesis gives the area, so
-the rule stands. The missing scan twin of the reset synchronizers assumed
+the rule stood. Since the frame memories came to set the outline, the class
+count follows the specification's plan of three classes instead (I-5). The
+missing scan twin of the reset synchronizers assumed
 flops with an asynchronous reset, which the design does not use.
 
 Second review
@@ -141,8 +145,9 @@ Second review
 Findings from implementation
 ----------------------------
 
-These came from runs rather than from reading the plan. The first two change
-the plan, and stay open until the plan is reviewed again.
+These came from runs rather than from reading the plan. I-1 and I-2 changed
+the plan, and the change was reviewed again (Review of the floorplan and
+clock change, below). Both stay open until they are measured.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +159,14 @@ the plan, and stay open until the plan is reviewed again.
      - Covered by
    * - I-1
      - serious
-     - The rotated 2048 x 39 frame memories cannot be routed: every way into a pin breaks the router's spacing to the memory's obstruction or the kit deck's M4 width rule.
-     - None yet. Upright memories need a core taller than 166.6 um, which at 3:2 gives about 40% utilization instead of 53%. The plan must choose.
-     - Pin access on the rotated frame memories (runs/); detailed routing (not reached)
+     - In the first layout the rotated 2048 x 39 frame memories could not be routed: every way into a pin broke the router's spacing to the memory's obstruction or the kit deck's M4 width rule.
+     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 44.0% starting utilization. The 53% outline (core 228.420 x 152.280 um) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Open until the routed layout is measured.
+     - Floorplan check in CI (``make check-floorplan``); detailed routing with zero markers at the memory pins. The failure is recorded in Pin access on the rotated frame memories (runs/).
    * - I-2
      - serious
      - pix_clk insertion is 468 ps at SS after the tree (limit 350), because each pipeline gate drives about a thousand flops.
-     - The large gates are cloned beside their flop groups, which brings it to about 388 ps.     t Still open.
-     - Clock report at SS, TT and FF after he tree (runs/)
+     - Cloning the large gates beside their flop groups brought it to about 388 ps, still over the limit (Clock gate cloning, in runs/). The tool's tree is replaced by a designed one: a BUFx24 at the port, a 0.16 um trunk on M6 and M7 to a BUFx24 root at the centre of the flops, and three buffered H levels to an 8 x 8 grid of taps. At each tap every clock gate gets its own ICGx4 clone for at most 24 flops and ungated flops hang on BUFx4 leaf buffers, so every flop is the same number of stages from the port. Every macro clock pin has its own BUFx4 leaf buffer fed from its nearest tap. The specification budgets 262 ps at SS for a flop and 276 ps for a frame memory pin. Open until the trial tree and the routed layout are measured.
+     - Clock report (``make clock-report``) at SS, TT and FF after the tree and on the final layout
    * - I-3
      - serious
      - The raw ``hresetn`` port fed the pixel domain's reset synchronizer, so its 1.375 ns input delay exceeded the 1.176 ns crossing bound.
@@ -172,3 +177,54 @@ the plan, and stay open until the plan is reviewed again.
      - ``out_sof`` and ``out_eol`` were unknown after reset, because the output buffer's head entry had no reset.
      - The output buffer's head entry is cleared during reset.
      - ``make fourstate``
+   * - I-5
+     - minor
+     - The block was built with two classes and 17 macros, chosen by cell count from the trial synthesis, while the specification plans three classes (sky, foliage, skin). Once the frame memories set the outline (I-1), the class count no longer changes the area.
+     - ``NUM_CLASSES`` is 3 and the block holds 19 macros, as the specification plans. The synthesized netlist has 61,077 cells.
+     - Bench, coverage and mutants at three classes (signoff's function checks in CI)
+
+Review of the floorplan and clock change
+----------------------------------------
+
+The first layout showed that the rotated frame memories cannot be routed
+(I-1) and that the tool's clustering below a long trunk misses insertion
+(I-2). The plan was changed to upright frame memories against the east
+edge, three classes and a ``pix_clk`` tree designed above the clock gates,
+and the change was read for faults against the budgets and the physical
+facts. The area, the pixel output path across the memory wall (about 200 ps
+of 611 ps), the frame memory read path (about 400 ps of 1141 ps), the M6
+tracks over memory B, and the finding that the 53% outline is lower than one
+memory at two, three or four classes were recomputed and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - C-1
+     - serious
+     - Mirrored about the x axis (MX), a frame memory's pins land 28 nm past a multiple of the 48 nm M4 pitch while the tracks lie 12 nm past one, so all 92 pins are 16 nm off the tracks for any origin on the 2.16 um grid. In the first layout, three tables off their tracks gave 2,642 router markers.
+     - The frame memories stand in R0 with their clock pins at the north end, fed from the northeast tap. The floorplan rule is that every macro pin lies on its layer's tracks, and the floorplan check tests it.
+     - Floorplan check in CI (``make check-floorplan``), whose self-test (``make check-floorplan-selftest``) mirrors memory A about the x axis and must report pins off the M4 tracks; detailed routing with zero markers at the memory pins
+   * - C-2
+     - serious
+     - A double-width clock rule on M6 and M7 gives 0.064 um wires, which the width table (0.032, 0.16, 0.288 um and up) does not allow. The first tree's double-width rule left 5,264 markers after the router's first pass.
+     - The trunk and the first two H levels use the legal 0.16 um width on M6 and M7, and the tap and leaf nets keep minimum width with double spacing on M5 to M7.
+     - The clock tree trial; detailed routing with zero markers on the clock nets
+   * - C-3
+     - serious
+     - From the first tree's figures (32 ps port buffer, 95 ps minimum-width trunk, 34 ps per buffered level, 36 ps gate, 0.8 ps per um of leaf wire), a four-level H-tree with gates up to 46 um from their taps reaches about 356 to 386 ps at SS, and a gate at its tap and one at the far end of its region, each with a leaf level, differ by about 87 ps (limits 350 and 80 ps).
+     - A wide trunk and upper levels, a clone of every gate at each tap so that every flop has the same depth, and the wire from tap to sink in the budget. The specification derives the budget stage by stage from the measured figures, and a trial tree on the placed database confirms or refutes it before layout work goes on.
+     - Clock report (``make clock-report``) at SS, TT and FF after the trial tree and on the final layout
+   * - C-4
+     - minor
+     - The plan's grid listed M5 and M6 straps under M8 and M9. M6 and M8 are both horizontal, so without M7 straps the M8 and M9 supplies reach no rail.
+     - M7 straps at 10.8 um join M6 to M8, as the flow already builds them.
+     - signoff's grid check; the CI check for an unconnected supply
+
+DR-8 is replaced by C-3, because the single tree balanced by the tool is
+what missed. C-1 to C-3 stay open until the trial tree and the routed layout
+are measured.

@@ -162,10 +162,10 @@ Temporal filter
 ---------------
 
 The filter state of a block is ``WF = floor(39 / NUM_CLASSES)`` bits a class
-(19 at the built 2 classes, 13 at 3), with 1.0 at 2^WF, kept in two 2048 x 39 frame memories
-(word ``64 row + column``, class ``c`` in bits ``[c WF +: WF]``, unused bits
-zero). The target of a class is ``t_c = p_c << (WF - 8)``, and with history the
-new state is::
+(``STATE_BITS`` in the RTL, 13 with the built three classes), with 1.0 at
+2^WF, kept in two 2048 x 39 frame memories (word ``64 row + column``, class
+``c`` in bits ``[c WF +: WF]``, unused bits zero). The target of a class is
+``t_c = p_c << (WF - 8)``, and with history the new state is::
 
     f'_c = f_c + ((t_c - f_c) >>> FILTER_SHIFT)        (arithmetic shift, floor)
 
@@ -199,9 +199,9 @@ Weight upsampler
 
 The upsampler turns the block states of the previous good frame into weights
 for every pixel. A line-buffer word holds ``WL = floor(28 / NUM_CLASSES)`` bits
-a class (9 at 3 classes), ``w = f >> (WF - WL)``, with 1.0 at 2^WL
-(14 bits at 2 classes). Three 64 x
-28 line buffers hold two block rows in use and a third being fetched.
+a class (``WEIGHT_BITS`` in the RTL, 9 with three classes),
+``w = f >> (WF - WL)``, with 1.0 at 2^WL. Three 64 x 28 line buffers hold
+two block rows in use and a third being fetched.
 
 The position of line ``y`` and pixel ``x`` relative to the centre of block row
 0 and column 0, in 1/65536 of a block, is::
@@ -381,53 +381,102 @@ Class count
 -----------
 
 The number of classes is a parameter (``NUM_CLASSES``, 2 to 4) that sets the
-memory and multiplier sizes but not the throughput. Trial synthesis of the
-whole RTL at each value (Trial synthesis and the class count, in runs/) gave
-57,961, 60,849 and 68,176 cells for 2, 3 and 4 classes, all above the planned
-50,000 placed cells once scan, clock and repair cells are added, so the block
-is built with 2 classes. Software loads the two templates that matter for
-the product (for example skin and sky). The block then holds 17 macros: eight
-256 x 32 histogram banks, two 2048 x 39 frame memories, three 64 x 28 line
-buffers and two 64 x 28 tables in each lane.
+memory and multiplier sizes but not the throughput. The block is built with
+three classes, for the sky, foliage and skin templates, and holds 19 macros:
+two 2048 x 39 frame memories, eight 256 x 32 histogram banks, three 64 x 28
+line buffers and three 64 x 28 tables in each lane. The synthesized netlist
+has 61,077 cells. Trial synthesis of the whole RTL at each value (Trial
+synthesis and the class count, in runs/) gave 57,961, 60,849 and 68,176
+cells for 2, 3 and 4 classes. The class count no longer trades against
+area, because the frame memory length sets the outline (see Floorplan) and
+the logic does not.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, long side east-west, and the core margins
-keep the same ratio, so the core is 3:2 too. The floorplan script sizes the
-core from the synthesized netlist so that standard cells, taps and macros
-fill 53% of it. Flops are counted at their scan size, because the flow
-swaps every DFFHQNx1 (0.292 um2) for an SDFHx1 (0.365 um2), a factor of 1.25.
-For the built netlist (2 classes, trial synthesis in runs/):
+The frame memories set the outline. The kit's fakeram7_2048x39 is 20.33 x
+166.6 um, and its 92 pins are 24 nm squares of M4, a horizontal layer, along
+its long west edge. Upright, every pin is reached along M4 from the west.
+Turned 90 degrees, as in the first layout, a pin can only be left across
+M4's direction, and every such escape breaks either the router's 72 nm
+spacing to the memory's obstruction and rails or the kit deck's M4 width and
+bend rules (Design review findings, I-1). Both frame memories therefore stand
+upright, and the core must be at least one memory length high.
+
+The die is a 3:2 rectangle, long side east-west, and the core margins keep
+the same ratio, so the core is 3:2 too. The core grows in steps of 0.81 x
+0.54 um (0.54 um is the least common multiple of the 0.27 um row and two
+sites), and the margins are 4.32 um (16 rows) north and south and 6.48 um
+east and west. The floorplan script reports the area of the synthesized
+netlist, counting flops at their scan size because the flow swaps every
+DFFHQNx1 (0.292 um2) for an SDFHx1 (0.365 um2), a factor of 1.25. For the
+built netlist at three classes:
 
 ================================== ====================
-Item                               Value
+Item                               Area
 ================================== ====================
-Logic cells                        4,492 um2
-Flops (7,514, at scan size)        2,739 um2
-Macros (17)                        10,197 um2
-Taps and endcaps (estimate)        177 um2
-Core                               223.560 x 149.040 um
-Die                                236.520 x 157.680 um
-Margins, east-west and north-south 6.48 and 4.32 um
+Logic cells                        4,695.4 um2
+Flops (8,461, at netlist size)     2,467.2 um2
+Cells after the scan swap          7,779.4 um2
+Macros (19)                        10,372.9 um2
+Taps and endcaps (estimate)        234.3 um2
 ================================== ====================
 
-The frame memories are 166.6 um long and the core is 149 um high, so both
-lie east-west (R90) in a band along the north edge, flush with the east end,
-with their pin edges facing south. Memory A sits on the core edge and memory
-B below it, with a 5 um channel for A's pin buffers. A's wiring leaves on M5
-over B, because the memories block only M1 to M4. Note that the kit's
-abstract of the memory does not allow this orientation to be routed: turned
-90 degrees, its M4 pins can only be reached across M4's direction, and every
-such escape breaks a spacing or width rule (review finding I-1). The
-floorplan stays as planned until that finding is settled. The bus side lies at the
-west end of the band under the AHB pins. The eight histogram banks stand
-upright on the south edge from the west end as four mirrored pairs, each
-pair sharing one pin channel, with the statistics front end and the
-classifier north of them near the input pins. The three line buffers stand
-in the strip under memory B toward the east, and the lane tables form two
-columns 20 um in from the east edge, lane 0 above lane 1, with the output
-buffer against the east pins.
+The script then takes the smallest core on the step grid that holds one
+memory length after rounding, and reports beside it the outline that a
+starting utilization of 53% would give:
+
+================================== ====================== ======================
+Item                               Built outline          53% outline
+================================== ====================== ======================
+Core                               250.290 x 166.860 um   228.420 x 152.280 um
+Margins, east-west and north-south 6.48 and 4.32 um       6.48 and 4.32 um
+Die                                263.250 x 175.500 um   241.380 x 160.920 um
+Die area                           46,200.4 um2           38,842.9 um2
+Starting utilization               44.0%                  53%
+================================== ====================== ======================
+
+The 53% outline is lower than one frame memory (152.280 against 166.6 um),
+so it cannot hold the memories that this specification fixes, and the block
+is built on the larger outline. This leaves two listed misses: the 53%
+starting utilization, which the project's utilization check
+(``make utilization``) keeps as its bar and fails, and the die-area goal of
+38,700 um2. Nothing is added to fill the spare area.
+
+Both frame memories stand in R0 against the east core edge, side by side,
+with their pins facing west. Along that edge the read data lies at the south
+end, the write data in the middle, and the address, controls and clock at
+the north end. Memory A is the outer one, flush with the east core edge.
+Between A and B a 5.4 um channel carries A's pin escapes (an M4 stub from
+each pin, a via stack, and M6 westward over B). The channel is a placement
+blockage, so no cell lies east of B. B's pins face the core directly.
+
+Macro origins are placed on a 2.16 um step in y from the die origin, the
+least common multiple of the 0.27 um row and the 48 nm M4 pitch, so that in
+R0 every frame memory pin lies on an M4 track. Mirroring the frame memories
+about the x axis (MX) would bring their clock pins south, nearer the clock
+port, but it is not used. Mirrored, every pin lands 28 nm past a multiple of
+the M4 pitch while the tracks lie 12 nm past one, so all 92 pins are 16 nm
+off the tracks for any origin on that step. The floorplan rule is therefore
+that every macro pin lies on its layer's tracks, not only that each origin
+is on a grid. The project's floorplan check (``make check-floorplan``) tests
+every pin of every macro against the tracks of its layer. Its self-test
+mirrors memory A about the x axis and must report pins off the M4 tracks.
+
+The nine 64 x 28 memories stand in one column in R0, pins west, about 30 um
+west of memory B's halo. From the south they are the upsampler's three line
+buffers, lane 1's three tables and lane 0's three tables, on a 15.12 um
+pitch that starts 12.96 um above the core's south edge. The strip between
+this column and memory B holds the filter, the upsampler's frame memory side
+and the output registers. The line buffers thus sit near B's read data at
+the south end.
+
+The eight histogram banks stand upright on the south edge in the west half,
+as four face-to-face pairs. The west bank of each pair is mirrored about the
+y axis (MY), which moves no pin off its track, so that both pin edges face
+the channel the pair shares. The statistics front end lies near the input
+pins, the classifier between the histograms and the filter, and the bus
+side in the northwest under the AHB-Lite pins.
 
 Every macro has a halo of 2.16 um. Each memory input pin should find about
 five hold buffers in front of its pin edge, which at 70% density needs 1.91
@@ -438,33 +487,98 @@ logic out but leaves room for repair buffers, and every row end gets a tap.
 Pins are placed by interface: the input stream on the west edge and the
 output stream on the east edge, both in the middle third, ``pix_clk`` and
 ``pix_rst_n`` at the southwest corner, the AHB-Lite ports on the north edge
-over the west end, and the test ports on the south edge, with each chain's
-scan ports under its stripe. Signal pins use M4 on the east and west edges
-and M5 on the north and south edges.
+over the west half, and the scan ports on the south edge, where each chain
+has its own slice from west to east. Signal pins use M4 on the east and west
+edges and M5 on the north and south edges. The output stream reaches its
+pins over the frame memories on M5 to M7, which the memories leave free
+because they block only M1 to M4.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
-at 10.8 um that carry M6 up to M8, and M8 and M9 straps (1.6 um wide, 21.6
-um pitch) that carry power only. The M9 straps are the block's VDD and VSS
-pins. The upright macros join their M4 rails to the M5 straps above them.
-The rotated frame memories have vertical M4 rails, parallel to M5, so their
-macro grid joins M4 to the M6 straps that cross them. The static drop limit
-is 2% per rail at the workload's power, with 0.5 mW per 64 x 28, 1.2 mW per
-256 x 32 and 3 mW per 2048 x 39 memory.
+at 10.8 um, and M8 and M9 straps (1.6 um wide, 21.6 um pitch) that carry
+power only. M6 and M8 are both horizontal, so the M7 straps are what join
+them. The M9 straps are the block's VDD and VSS pins. Every macro stands
+upright with horizontal M4 rails, so one macro grid joins those rails to
+the M5 straps that cross them. The static drop limit is 2% per rail at the
+workload's power, with 0.5 mW per 64 x 28, 1.2 mW per 256 x 32 and 3 mW per
+2048 x 39 memory.
 
 Clock tree
 ----------
 
-``pix_clk`` enters at the southwest corner. One balanced tree serves every
-``pix_clk`` sink, the memories' clock pins and the gated branches included,
-with LVT buffers and its wires on M5 and above under a double-width rule.
-The budget at SS is about 100 ps for the trunk from the corner to the middle
-and 220 ps for the tree below it, which leaves 30 ps of the 350 ps insertion
-limit. The skew limit is 80 ps between any two sinks. ``hclk`` serves only
-the bus side in the northwest. The flow's own clock report reads insertion
-and skew at every sink, memories included, at every corner.
+``pix_clk`` enters at the southwest corner and feeds a tree that is designed
+above the clock gates rather than left to the tool's clustering. Its taps
+are balanced by construction, and every flop is the same number of stages
+from the port. ``hclk`` serves only the bus side in the northwest and gets
+the tool's own tree. The insertion limit is 350 ps, and the skew limit is
+80 ps between any two sinks, macros included, at SS, TT and FF.
+
+The ``pix_clk`` tree uses LVT cells throughout:
+
+* A BUFx24 at the port drives a trunk of about 186 um on M6 and M7 to the
+  root, a second BUFx24 at the centre of the flops west of the memory wall.
+* Three buffered H levels follow, with 4 BUFx16f, 16 BUFx12f and 64 BUFx12
+  tap buffers. The taps form an 8 x 8 grid over the flop area, one for each
+  region of about 25 x 21 um.
+* At every tap, each clock gate gets a clone of its own (ICGx4) for at most
+  24 of its flops in that region, placed at the tap. Ungated flops hang on
+  BUFx4 leaf buffers at the tap.
+* Every macro clock pin has its own BUFx4 leaf buffer in front of the pin,
+  fed from its nearest tap. The frame memories take the northeast tap, and
+  their clock pins lie up to about 40 um east of it.
+* After placement of the tree, a balancing pass (flow/clock_balance.tcl)
+  resizes the tap buffers, then the clones and leaf buffers, to bring the
+  middle of each group's sink arrivals toward the median at SS, and rejects
+  any size that would put a sink's clock slew over 70 ps.
+
+Every net above the taps (the trunk, the root's net and the nets of the
+first two H levels, 22 nets) uses 0.12 um wires on M5 and 0.16 um wires on
+M6 and M7, which cuts their resistance about fivefold. The width table of those layers
+allows 0.032 um, then 0.16 um, then 0.288 um and up, so a double width of
+0.064 um is not legal. The tap and leaf nets keep the minimum width with
+double spacing on M5 to M7.
+
+The insertion budget at SS below is derived from the figures that the first
+tree measured: 32 ps for the port buffer, 95 ps for a minimum-width trunk
+of this length, 34 ps for each buffered level, 36 ps for the ICGx4 and 0.8
+ps per um of leaf wire. The trunk is budgeted at 40 ps. A fifth of the
+resistance alone would bring it to about 19 ps, and the rest covers the
+higher capacitance of the wider wire. Even the full 95 ps would leave 33 ps
+of margin for a flop. The BUFx4 leaf buffers are budgeted at the gate's 36
+ps, and the wire from a tap to a frame memory's leaf buffer at the leaf-wire
+rate.
+
+=============================== ==================================== ======== ===============
+Stage                           Basis                                Flop     Frame memory
+=============================== ==================================== ======== ===============
+Port buffer (BUFx24)            measured                             32 ps    32 ps
+Trunk, 186 um at 0.16 um        95 ps at minimum width, a fifth of R 40 ps    40 ps
+Root buffer (BUFx24)            one buffered level                   34 ps    34 ps
+First H level (BUFx16f)         one buffered level                   34 ps    34 ps
+Second H level (BUFx12f)        one buffered level                   34 ps    34 ps
+Third H level, taps (BUFx12)    one buffered level                   34 ps    34 ps
+Tap to leaf buffer              0.8 ps/um, 40 um for a frame memory  0 ps     32 ps
+Gate clone or leaf buffer       ICGx4 measured                       36 ps    36 ps
+Leaf wire                       0.8 ps/um, at most 23 um             18 ps    0 ps
+Total                                                                262 ps   276 ps
+Margin to 350 ps                                                     88 ps    74 ps
+=============================== ==================================== ======== ===============
+
+Above the taps the paths match, so the skew comes from below them. From the
+wires alone the budget spreads 32 ps, from a flop beside its gate (244 ps)
+to a frame memory clock pin (276 ps). The rest of the skew comes from the
+difference between an ICGx4 and a BUFx4 and between their loads, which the
+budget does not split.
+
+A trial tree on the placed database confirms or refutes this budget before
+layout work goes on, and its run record in runs/ gives the measured figures
+stage by stage. If a designed tree still misses at SS, the run record shows
+where the time goes, sink by sink, and the next attempt changes the
+structure, not a tool setting. The project's clock report
+(``make clock-report``) reads insertion and skew at every sink, macros
+included, at SS, TT and FF, after the tree and on the final layout.
 
 Timing budget
 -------------

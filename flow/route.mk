@@ -4,7 +4,7 @@ KLAYOUT ?= klayout
 ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clone_gates.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
 $(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/cts.sha256))
 $(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/route.sha256))
 

@@ -47,7 +47,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 20}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/5_groute_congestion_repair.rpt
 global_connect

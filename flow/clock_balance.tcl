@@ -1,0 +1,131 @@
+# Drive strengths of the designed pix_clk tree, sourced by cts.tcl once the tree is legalized
+#
+# Taps and leaf drivers carry unequal loads (one to sixteen leaf drivers on a tap, one to 24 flops
+# on a leaf), so each of them is resized in turn to the master that brings the middle of its sinks'
+# arrivals nearest the median over all taps or leaves. Tap buffers go first, then leaf drivers.
+
+proc balance_sinks {inst_name} {
+  global block
+  set inst [$block findInst $inst_name]
+  set pins {}
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach driver $frontier {
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          set master_name [[$load_inst getMaster] getName]
+          if {[regexp {^(BUF|ICG)} $master_name]} {
+            lappend next $load_inst
+          } else {
+            lappend pins "[$load_inst getName]/[[$load getMTerm] getName]"
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+# Clock pins must keep a sharp edge, so a master that leaves any of them slower than balance_slew_limit
+# is not taken. The limit at SS keeps them under 60 ps at TT.
+if {![info exists balance_slew_limit]} {
+  set balance_slew_limit 70.0
+}
+
+proc balance_slew_ok {pins} {
+  global balance_slew_limit
+  foreach pin $pins {
+    if {[get_property [get_pins $pin] slew_max_rise] > $balance_slew_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc balance_middle {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
+}
+
+proc balance_level {names ladders label} {
+  global block
+  set sinks {}
+  set middles {}
+  foreach name $names {
+    set pins [balance_sinks $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    dict set sinks $name $pins
+    lappend middles [balance_middle $pins]
+  }
+  set middles [lsort -real $middles]
+  set target [lindex $middles [expr {[llength $middles] / 2}]]
+  set before [expr {[lindex $middles end] - [lindex $middles 0]}]
+  set changed 0
+  dict for {name pins} $sinks {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set ladder [dict get $ladders [expr {[string match ICG* $original] ? "gate" : "buffer"}]]
+    set best $original
+    set best_error [expr {abs([balance_middle $pins] - $target)}]
+    foreach master $ladder {
+      if {$master eq $original} {
+        continue
+      }
+      replace_cell $name $master
+      set error [expr {abs([balance_middle $pins] - $target)}]
+      if {$error < $best_error && [balance_slew_ok $pins]} {
+        set best $master
+        set best_error $error
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $original} {
+      incr changed
+    }
+  }
+  set middles {}
+  dict for {name pins} $sinks {
+    lappend middles [balance_middle $pins]
+  }
+  set middles [lsort -real $middles]
+  puts "clock_balance: $label [dict size $sinks] drivers, $changed resized, spread of their sink middles\
+    [format %.1f $before] ps before and [format %.1f [expr {[lindex $middles end] - [lindex $middles 0]}]] ps after,\
+    target [format %.1f $target] ps"
+}
+
+set tap_names {}
+set gate_names {}
+set buffer_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_h3_* $name]} {
+    lappend tap_names $name
+  } elseif {[string match clkbuf_leaf_* $name]} {
+    lappend buffer_names $name
+  } elseif {[string match *_tap*_* $name] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_names $name
+  }
+}
+
+set tap_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+
+balance_level $tap_names [dict create buffer $tap_ladder] taps
+balance_level [concat $gate_names $buffer_names] [dict create gate $gate_ladder buffer $buffer_ladder] leaves
