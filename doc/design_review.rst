@@ -90,7 +90,7 @@ First review
      - minor
      - Eight chains cannot all be within one flop when the hclk domain has under 100 flops.
      - Chain 0 is the short hclk chain, chains 1 to 7 are balanced.
-     - Scan check in CI; ``make scan-sim`` on the placed netlist (at two classes, 105 hclk flops, then 1,058 or 1,059)
+     - Scan check in CI; ``make scan-sim`` on the final netlist (at three classes, chain 0 has 105 hclk flops and chains 1 to 7 have 1,193 or 1,194 each, as the scan stage of the current build reports)
    * - DR-15
      - minor
      - ``in_ready`` stays high until the reset has passed the synchronizer.
@@ -160,7 +160,7 @@ clock change, below). Both stay open until they are measured.
    * - I-1
      - serious
      - In the first layout the rotated 2048 x 39 frame memories could not be routed: every way into a pin broke the router's spacing to the memory's obstruction or the kit deck's M4 width rule.
-     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 44.0% starting utilization. The 53% outline (core 228.420 x 152.280 um) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Open until the routed layout is measured.
+     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 43.5% starting utilization. The 53% outline (core 226.800 x 151.200 um, die area 38,323.2 um2) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Open until the routed layout is measured.
      - Floorplan check in CI (``make check-floorplan``); detailed routing with zero markers at the memory pins. The failure is recorded in Pin access on the rotated frame memories (runs/).
    * - I-2
      - serious
@@ -180,7 +180,7 @@ clock change, below). Both stay open until they are measured.
    * - I-5
      - minor
      - The block was built with two classes and 17 macros, chosen by cell count from the trial synthesis, while the specification plans three classes (sky, foliage, skin). Once the frame memories set the outline (I-1), the class count no longer changes the area.
-     - ``NUM_CLASSES`` is 3 and the block holds 19 macros, as the specification plans. The synthesized netlist has 61,077 cells.
+     - ``NUM_CLASSES`` is 3 and the block holds 19 macros, as the specification plans. The synthesized netlist has 58,256 cells.
      - Bench, coverage and mutants at three classes (signoff's function checks in CI)
 
 Review of the floorplan and clock change

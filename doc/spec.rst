@@ -385,7 +385,7 @@ memory and multiplier sizes but not the throughput. The block is built with
 three classes, for the sky, foliage and skin templates, and holds 19 macros:
 two 2048 x 39 frame memories, eight 256 x 32 histogram banks, three 64 x 28
 line buffers and three 64 x 28 tables in each lane. The synthesized netlist
-has 61,077 cells. Trial synthesis of the whole RTL at each value (Trial
+has 58,256 cells. Trial synthesis of the whole RTL at each value (Trial
 synthesis and the class count, in runs/) gave 57,961, 60,849 and 68,176
 cells for 2, 3 and 4 classes. The class count no longer trades against
 area, because the frame memory length sets the outline (see Floorplan) and
@@ -415,9 +415,9 @@ built netlist at three classes:
 ================================== ====================
 Item                               Area
 ================================== ====================
-Logic cells                        4,695.4 um2
+Logic cells                        4,490.3 um2
 Flops (8,461, at netlist size)     2,467.2 um2
-Cells after the scan swap          7,779.4 um2
+Cells after the scan swap          7,574.3 um2
 Macros (19)                        10,372.9 um2
 Taps and endcaps (estimate)        234.3 um2
 ================================== ====================
@@ -429,14 +429,14 @@ starting utilization of 53% would give:
 ================================== ====================== ======================
 Item                               Built outline          53% outline
 ================================== ====================== ======================
-Core                               250.290 x 166.860 um   228.420 x 152.280 um
+Core                               250.290 x 166.860 um   226.800 x 151.200 um
 Margins, east-west and north-south 6.48 and 4.32 um       6.48 and 4.32 um
-Die                                263.250 x 175.500 um   241.380 x 160.920 um
-Die area                           46,200.4 um2           38,842.9 um2
-Starting utilization               44.0%                  53%
+Die                                263.250 x 175.500 um   239.760 x 159.840 um
+Die area                           46,200.4 um2           38,323.2 um2
+Starting utilization               43.5%                  53%
 ================================== ====================== ======================
 
-The 53% outline is lower than one frame memory (152.280 against 166.6 um),
+The 53% outline is lower than one frame memory (151.200 against 166.6 um),
 so it cannot hold the memories that this specification fixes, and the block
 is built on the larger outline. This leaves two listed misses: the 53%
 starting utilization, which the project's utilization check

@@ -205,34 +205,26 @@ foreach inst $macros {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach mpin [$mterm getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        set layer [$geometry getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-          continue
-        }
-        set transform [odb::dbTransform]
-        $transform setOrient [$inst getOrient]
-        $transform setOffset [$inst getOrigin]
-        set rect [odb::Rect]
-        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-        $transform apply $rect
-        set grid [$block findTrackGrid $layer]
-        if {$grid eq "NULL"} {
-          miss "no tracks on [$layer getName]"
-          continue
-        }
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-          set center [expr {([$rect yMin] + [$rect yMax]) / 2}]
-          set tracks [$grid getGridY]
-        } else {
-          set center [expr {([$rect xMin] + [$rect xMax]) / 2}]
-          set tracks [$grid getGridX]
-        }
-        if {[lsearch -exact -integer -sorted $tracks $center] < 0} {
-          incr off
-          set off_layer [$layer getName]
-        }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        miss "no tracks on [$layer getName]"
+        continue
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set center [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        set tracks [$grid getGridY]
+      } else {
+        set center [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        set tracks [$grid getGridX]
+      }
+      if {[lsearch -exact -integer -sorted $tracks $center] < 0} {
+        incr off
+        set off_layer [$layer getName]
       }
     }
   }
