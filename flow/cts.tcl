@@ -60,30 +60,6 @@ clock_tree_synthesis \
 detailed_placement -max_displacement {80 20}
 puts "cts: trees built in [expr {[clock seconds] - $tree_start}] s"
 
-# Clock wire rules
-# The width tables allow 0.024, then 0.12 um on M5 and 0.032, then 0.16 um on M6 and M7, so the
-# trunk and the upper H levels take the second width there, five times less resistance. Taps and
-# leaves keep the minimum width and double the spacing on M5 to M7. A double width of 0.064 um is
-# not in the table and left markers in a trial.
-create_ndr -name clock_wide -width {M1:M4 *1 M5 0.12 M6:M7 0.16} -spacing {M1:M4 *1 M5:M7 0.072}
-create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
-set wide_nets 0
-set spaced_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set name [$net getName]
-  if {$name eq "pix_clk_trunk" || [regexp {^clkbuf_h[0-2](_\d+)?_net$} $name]} {
-    assign_ndr -ndr clock_wide -net $name
-    incr wide_nets
-  } else {
-    assign_ndr -ndr clock_spacing -net $name
-    incr spaced_nets
-  }
-}
-puts "cts: $wide_nets clock nets at 0.16 um on M6 and M7, $spaced_nets at double spacing"
-
 # Propagated clocks
 # The port budgets follow the tree, so the SDC is read again now that the latencies are real.
 estimate_parasitics -placement
@@ -98,10 +74,17 @@ report_tns >> $reports_dir/5_cts_skew_before_repair.rpt
 report_wns >> $reports_dir/5_cts_skew_before_repair.rpt
 report_checks -path_delay min -corner fast -format slack_only >> $reports_dir/5_cts_skew_before_repair.rpt
 
+# Design repair
+# Every gate clone copies its gate's enable and scan enable, so those nets now reach up to 64 taps
+# across the core and need buffer trees. Clock nets are left alone by repair_design.
+set repair_start [clock seconds]
+repair_design
+detailed_placement -max_displacement {80 20}
+estimate_parasitics -placement
+
 # Timing repair
 # The 15 ps of hold margin covers the drop from placement estimates to extracted wires. Hold buffers
 # pile up at the fakeram inputs, which need about 50 ps of hold at every corner.
-set repair_start [clock seconds]
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement -max_displacement {80 20}
@@ -110,6 +93,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_design -slew_margin 10
 detailed_placement -max_displacement {80 20}
 check_placement -verbose
 puts "cts: repair took [expr {[clock seconds] - $repair_start}] s"

@@ -5,14 +5,18 @@ ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_S
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
-$(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/cts.sha256))
+$(eval $(call content_stamp,groute,flow/groute.tcl $(STAMPS)/cts.sha256))
+$(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/groute.sha256))
 $(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/route.sha256))
 
 $(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256 | $(LAYOUT_DIR)/4_place.odb
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_cts.odb
+$(LAYOUT_DIR)/5_groute.odb: $(STAMPS)/groute.sha256 | $(LAYOUT_DIR)/5_cts.odb
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_groute.log flow/groute.tcl
+
+$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_groute.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_route.log flow/route.tcl
 
 $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_route.odb
@@ -24,8 +28,9 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_route.odb
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb
 
-.PHONY: cts route final
+.PHONY: cts groute route final
 cts: $(LAYOUT_DIR)/5_cts.odb
+groute: $(LAYOUT_DIR)/5_groute.odb
 route: $(LAYOUT_DIR)/5_route.odb
 final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 
@@ -60,13 +65,3 @@ clock-report-selftest:
 	grep -q '^FAIL insertion' $$log && grep -q '^FAIL skew' $$log \
 	  || { echo "clock-report-selftest: the misses were not reported"; tail -5 $$log; exit 1; }; \
 	grep '^FAIL' $$log; echo "clock-report-selftest: limits of 10 ps rejected"
-
-# Hand-off views: LEF abstract and SDC, and a Liberty model for each corner in a session of its own
-VIEW_CORNERS = SS TT FF
-
-.PHONY: views
-views: $(LAYOUT_DIR)/6_final.odb
-	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner $(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef $(LAYOUT_DIR)/views/

@@ -1,11 +1,11 @@
-# Global and detailed routing of mce
+# Detailed route of mce
 
 source $::env(TECH_TCL)
 set design_dir $::env(DESIGN_DIR)
 set reports_dir $design_dir/reports
 file mkdir $reports_dir
 
-read_db $design_dir/5_cts.odb
+read_db $design_dir/5_groute.odb
 
 # Corners
 define_corners slow fast
@@ -19,55 +19,11 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 source $set_rc
 
-set_dont_use {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFL* DFFHQN* SDF* ICG* DHL* DLL*}
-
-# Layers
-# M1 holds the cell pins and the rails, and M8 and M9 carry power only. M2 takes most of the pin
-# access between the rails, so it keeps half its tracks in reserve. With these settings the first
-# global route used 36% of M2, 22% of M3 and under 17% above, with no overflow.
+# The guides of the global route are kept in the database.
+if {![grt::have_routes]} {
+  error "route: 5_groute.odb holds no global route"
+}
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
-
-# Global route
-set groute_start [clock seconds]
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $reports_dir/5_groute_congestion.rpt
-puts "route: global route took [expr {[clock seconds] - $groute_start}] s"
-
-estimate_parasitics -global_routing
-report_tns > $reports_dir/5_groute_before_repair.rpt
-report_wns >> $reports_dir/5_groute_before_repair.rpt
-report_checks -path_delay min -corner fast -format slack_only >> $reports_dir/5_groute_before_repair.rpt
-
-# Repair on global route wires
-set repair_start [clock seconds]
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {80 20}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/5_groute_congestion_repair.rpt
-global_connect
-puts "route: repair at global route took [expr {[clock seconds] - $repair_start}] s"
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports_dir/5_groute_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
-  > $reports_dir/5_groute_hold_fast.rpt
-set summary $reports_dir/5_groute_summary.rpt
-report_tns > $summary
-report_wns >> $summary
-report_checks -path_delay max -corner slow -format slack_only >> $summary
-report_checks -path_delay min -corner slow -format slack_only >> $summary
-report_checks -path_delay min -corner fast -format slack_only >> $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
-tee -append -quiet -file $summary {report_design_area}
-
-write_db $design_dir/5_groute.odb
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this check finds nothing and no diodes go in.

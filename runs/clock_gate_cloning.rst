@@ -3,7 +3,7 @@ Clock gate cloning
 
 After the first tree, pix_clk insertion at SS was 468 ps (limit 350), set by
 the pipeline gates of the upsampler and the lanes, which drove 910 to 1,156
-flops each and needed four buffer levels below the gate. flow/clone_gates.tcl
+flops each and needed four buffer levels below the gate. flow/clone_gates.tcl (since replaced by the designed tree, see the Designed pixel clock tree record)
 now splits every gate with more than 48 sinks into clones of the same
 master, on the same clock, enable and test-enable nets, by recursive
 bisection of the sinks' locations, and places each clone at its group's

@@ -1,0 +1,98 @@
+# Global route of mce, with repair on its wires
+
+source $::env(TECH_TCL)
+set design_dir $::env(DESIGN_DIR)
+set reports_dir $design_dir/reports
+file mkdir $reports_dir
+
+read_db $design_dir/5_cts.odb
+
+# Corners
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach lib $libs($process) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $set_rc
+
+set_dont_use {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFL* DFFHQN* SDF* ICG* DHL* DLL*}
+
+# Clock wire rules
+# The width tables allow 0.024, then 0.12 um on M5 and 0.032, then 0.16 um on M6 and M7, so the
+# trunk and the upper H levels take the second width there, five times less resistance. Taps and
+# leaves keep the minimum width and double the spacing on M5 to M7. A double width of 0.064 um is
+# not in the table and left markers in a trial. The wide rule keeps the default spacing, which the
+# width-based spacing table widens for these wires anyway. With an extra 0.072 um of spacing, the
+# global router stops with GRT-0228 (edge usage 65445 against 3300).
+set block [ord::get_db_block]
+create_ndr -name clock_wide -width {M1:M4 *1 M5 0.12 M6:M7 0.16} -spacing {M1:M9 *1}
+create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+set wide_nets 0
+set spaced_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  if {$name eq "pix_clk_trunk" || [regexp {^clkbuf_h[0-2](_\d+)?_net$} $name]} {
+    assign_ndr -ndr clock_wide -net $name
+    incr wide_nets
+  } else {
+    assign_ndr -ndr clock_spacing -net $name
+    incr spaced_nets
+  }
+}
+puts "groute: $wide_nets clock nets at 0.16 um on M6 and M7, $spaced_nets at double spacing"
+
+# Layers
+# M1 holds the cell pins and the rails, and M8 and M9 carry power only. M2 takes most of the pin
+# access between the rails, so it keeps half its tracks in reserve. With these settings the first
+# global route used 36% of M2, 22% of M3 and under 17% above, with no overflow.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Global route
+set groute_start [clock seconds]
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports_dir/5_groute_congestion.rpt
+puts "route: global route took [expr {[clock seconds] - $groute_start}] s"
+
+estimate_parasitics -global_routing
+report_tns > $reports_dir/5_groute_before_repair.rpt
+report_wns >> $reports_dir/5_groute_before_repair.rpt
+report_checks -path_delay min -corner fast -format slack_only >> $reports_dir/5_groute_before_repair.rpt
+
+# Repair on global route wires
+set repair_start [clock seconds]
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {80 20}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/5_groute_congestion_repair.rpt
+global_connect
+puts "route: repair at global route took [expr {[clock seconds] - $repair_start}] s"
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports_dir/5_groute_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+  > $reports_dir/5_groute_hold_fast.rpt
+set summary $reports_dir/5_groute_summary.rpt
+report_tns > $summary
+report_wns >> $summary
+report_checks -path_delay max -corner slow -format slack_only >> $summary
+report_checks -path_delay min -corner slow -format slack_only >> $summary
+report_checks -path_delay min -corner fast -format slack_only >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+tee -append -quiet -file $summary {report_design_area}
+
+write_db $design_dir/5_groute.odb
+
