@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 # Scan shift simulation on the latest layout netlist
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_STAGE_DIR = $(BUILD)/$(DESIGN)
-SCAN_DB = $(or $(lastword $(wildcard $(addprefix $(SCAN_STAGE_DIR)/,4_place.odb 5_cts.odb 6_route.odb 7_final.odb))),$(SCAN_STAGE_DIR)/4_place.odb)
+SCAN_DB = $(or $(lastword $(wildcard $(addprefix $(SCAN_STAGE_DIR)/,4_place.odb 5_cts.odb 5_groute.odb 5_route.odb 6_final.odb))),$(SCAN_STAGE_DIR)/4_place.odb)
 SCAN_FINAL_NETLIST = $(wildcard $(SCAN_STAGE_DIR)/6_final.v)
 SCAN_SOURCE = $(or $(SCAN_FINAL_NETLIST),$(SCAN_DB))
 SCAN_NETLIST = $(or $(SCAN_FINAL_NETLIST),$(SCAN_DIR)/$(DESIGN).v)
@@ -35,20 +35,41 @@ scan-sim-selftest: $(SCAN_NETLIST)
 	@grep -E '^(selftest|MISS)' $(SCAN_DIR)/scan_sim_selftest.log
 	@echo "scan-sim-selftest: broken copy rejected"
 
-# Four-state simulation of the RTL
+# Four-state simulation of the RTL and of the final layout netlist
 FOURSTATE_DIR = $(CHECKS_DIR)/fourstate
+FOURSTATE_NETLIST ?= $(BUILD)/$(DESIGN)/6_final.v
+FOURSTATE_SIM = THREADS=$(THREADS) KIT=$(KIT) scripts/fourstate_sim.sh
 
-.PHONY: fourstate fourstate-selftest
-fourstate:
-	THREADS=$(THREADS) scripts/fourstate_sim.sh $(FOURSTATE_DIR)/run
+.PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-selftest fourstate-netlist-selftest
+
+# fourstate takes the netlist only when it exists, while fourstate-netlist fails without it.
+fourstate: fourstate-rtl $(if $(wildcard $(FOURSTATE_NETLIST)),fourstate-netlist)
+
+fourstate-rtl:
+	$(FOURSTATE_SIM) $(FOURSTATE_DIR)/run
+
+fourstate-netlist:
+	$(FOURSTATE_SIM) $(FOURSTATE_DIR)/netlist --netlist $(FOURSTATE_NETLIST)
 
 # The check must report out_valid unknown once the skid buffers' valid flop has lost its reset.
 fourstate-selftest:
 	mkdir -p $(FOURSTATE_DIR)
-	@if THREADS=$(THREADS) scripts/fourstate_sim.sh $(FOURSTATE_DIR)/selftest --drop-reset \
+	@if $(FOURSTATE_SIM) $(FOURSTATE_DIR)/selftest --drop-reset \
 	    > $(FOURSTATE_DIR)/selftest.log 2>&1; then \
 	  echo "fourstate-selftest: the copy without the reset passed"; exit 1; fi
 	@grep -q '^X out_valid unknown' $(FOURSTATE_DIR)/selftest.log \
 	  || { cat $(FOURSTATE_DIR)/selftest.log; echo "fourstate-selftest: out_valid not reported unknown"; exit 1; }
 	@grep -E '^(X|fourstate)' $(FOURSTATE_DIR)/selftest.log
 	@echo "fourstate-selftest: copy without the reset rejected"
+
+# On the netlist, the check must report out_valid unknown once the flop behind it captures an unknown.
+fourstate-netlist-selftest:
+	mkdir -p $(FOURSTATE_DIR)
+	@if $(FOURSTATE_SIM) $(FOURSTATE_DIR)/netlist-selftest --netlist $(FOURSTATE_NETLIST) --unknown-valid \
+	    > $(FOURSTATE_DIR)/netlist-selftest.log 2>&1; then \
+	  echo "fourstate-netlist-selftest: the copy with an unknown valid passed"; exit 1; fi
+	@grep -q '^fourstate: D of .* tied to 1.bx' $(FOURSTATE_DIR)/netlist-selftest.log \
+	  && grep -q '^X out_valid unknown' $(FOURSTATE_DIR)/netlist-selftest.log \
+	  || { cat $(FOURSTATE_DIR)/netlist-selftest.log; echo "fourstate-netlist-selftest: out_valid not reported unknown"; exit 1; }
+	@grep -E '^(X|fourstate)' $(FOURSTATE_DIR)/netlist-selftest.log
+	@echo "fourstate-netlist-selftest: copy with an unknown valid rejected"

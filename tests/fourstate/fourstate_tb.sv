@@ -115,10 +115,17 @@ module fourstate_tb;
     sample(3, {7'd0, out_eol});
   end
 
+  // After scan insertion each scan_out bit is the last flop of its chain, which holds unreset data in
+  // function mode, so it is a data output there and is not sampled (+scan_inserted).
+  bit scan_inserted;
+  initial scan_inserted = $test$plusargs("scan_inserted");
+
   always @(negedge hclk) begin
     sample(4, {7'd0, hreadyout});
     sample(5, {7'd0, hresp});
-    sample(6, scan_out);
+    if (!scan_inserted) begin
+      sample(6, scan_out);
+    end
   end
 
   // One AHB-Lite word transfer: address phase, then data phase until hreadyout
