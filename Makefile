@@ -47,7 +47,7 @@ ci:
 
 # Full sign-off: every stage to the GDS, then the sign-off command and the
 # project's own checks. Every step runs, and any failure fails the target.
-OWN_CHECKS = vt scan-sim fourstate clock-report check-floorplan utilization
+OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report check-floorplan utilization
 
 .PHONY: signoff
 signoff: final
