@@ -36,15 +36,18 @@ proc balance_sinks {inst_name} {
 }
 
 # Clock pins must keep a sharp edge, so a master that leaves any of them slower than balance_slew_limit
-# is not taken. The limit at SS keeps them under 60 ps at TT.
+# on either edge is not taken. The limit is read at SS on the placement estimate. On the first layout
+# that estimate at TT matched the extracted TT slew within 1 ps at the worst leaves, and SS ran 1.4 to
+# 1.5 times TT, so 78 ps at SS keeps the clock pins near 55 ps at TT, under the 60 ps limit there.
 if {![info exists balance_slew_limit]} {
-  set balance_slew_limit 70.0
+  set balance_slew_limit 78.0
 }
 
 proc balance_slew_ok {pins} {
   global balance_slew_limit
   foreach pin $pins {
-    if {[get_property [get_pins $pin] slew_max_rise] > $balance_slew_limit} {
+    set pin [get_pins $pin]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $balance_slew_limit} {
       return 0
     }
   }
@@ -79,12 +82,10 @@ proc balance_level {names ladders label} {
     set inst [$block findInst $name]
     set original [[$inst getMaster] getName]
     set ladder [dict get $ladders [expr {[string match ICG* $original] ? "gate" : "buffer"}]]
-    set best $original
-    set best_error [expr {abs([balance_middle $pins] - $target)}]
+    # The strongest master stands in when none meets the slew limit.
+    set best [lindex $ladder end]
+    set best_error Inf
     foreach master $ladder {
-      if {$master eq $original} {
-        continue
-      }
       replace_cell $name $master
       set error [expr {abs([balance_middle $pins] - $target)}]
       if {$error < $best_error && [balance_slew_ok $pins]} {

@@ -32,8 +32,9 @@ set db [ord::get_db]
 set tree_start [clock seconds]
 source flow/clock_tree.tcl
 detailed_placement -max_displacement {80 20}
-estimate_parasitics -placement
+# The estimate leaves out the nets of an ideal clock, so the clock is propagated first.
 set_propagated_clock [get_clocks pix_clk]
+estimate_parasitics -placement
 source flow/clock_balance.tcl
 detailed_placement -max_displacement {80 20}
 

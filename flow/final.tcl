@@ -5,7 +5,7 @@ set design_dir $::env(DESIGN_DIR)
 set reports_dir $design_dir/reports
 file mkdir $reports_dir
 
-read_db $design_dir/5_route.odb
+read_db $design_dir/5_eco.odb
 
 # Corners
 define_corners slow fast

@@ -7,7 +7,8 @@ ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_S
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
 $(eval $(call content_stamp,groute,flow/groute.tcl $(STAMPS)/cts.sha256))
 $(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/groute.sha256))
-$(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/route.sha256))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(STAMPS)/route.sha256))
+$(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/eco.sha256))
 
 $(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256 | $(LAYOUT_DIR)/4_place.odb
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
@@ -19,7 +20,10 @@ $(LAYOUT_DIR)/5_groute.odb: $(STAMPS)/groute.sha256 | $(LAYOUT_DIR)/5_cts.odb
 $(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_groute.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/5_eco.odb: $(STAMPS)/eco.sha256 | $(LAYOUT_DIR)/5_route.odb
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_eco.log flow/eco.tcl
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_eco.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/6_final.log flow/final.tcl
 	$(KLAYOUT) -zz -rd tech_file=$(TECH)/asap7.lyt -rd def_file=$(LAYOUT_DIR)/6_final.def \
 	  -rd cell_gds="$(wildcard $(TECH)/asap7sc7p5t_28_*_220121a.gds)" -rd top=$(DESIGN) \
@@ -28,10 +32,11 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_route.odb
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb
 
-.PHONY: cts groute route final
+.PHONY: cts groute route eco final
 cts: $(LAYOUT_DIR)/5_cts.odb
 groute: $(LAYOUT_DIR)/5_groute.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 
 # pix_clk insertion and skew at every corner, on the latest of the final and the clock tree database
