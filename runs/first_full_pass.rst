@@ -81,13 +81,16 @@ What failed, and why
 --------------------
 
 Clock pin slew at TT. The balancing pass sized leaf drivers down to slow the
-early groups. It checked only the rising slew, and kept the starting master
-without checking it. The worst leaves were ICGx1 with 10 flops and BUFx2
-with 21 to 22 flops. On the clock tree database the placement estimate gave
-85.0 ps at TT for the worst ICGx1 leaf, and the extraction gave 85.1 ps, so
-the estimate is sound and the check was at fault. SS slew ran 1.4 to 1.5
-times TT. The pass now checks both edges of every candidate, the starting
-master included, against 78 ps at SS, and falls back to the strongest master.
+early groups, and checked each candidate against 70 ps at SS. It read that
+slew on an estimate made while pix_clk was still ideal, and the estimate
+leaves out the nets of an ideal clock, so it saw the pin loads alone (55.6 ps
+at SS for the worst ICGx1 leaf, against 127.8 ps with its wires). The same
+leaf read 85.0 ps at TT on a full estimate and 85.1 ps on the extraction, so
+the estimate itself is sound, and SS ran 1.4 to 1.5 times TT. The worst
+leaves were ICGx1 with 10 flops and BUFx2 with 21 to 22 flops. The clock is
+now propagated before the estimate, and every candidate, the starting master
+included, is checked on both edges against 78 ps at SS, with the strongest
+master as the fallback. The balance targets were skewed by the same fault.
 
 Output drivers. The ``out_data`` bits leave through INVx1 drivers west of the
 frame memories, about 60 um from their pins on the east edge, with no row in
