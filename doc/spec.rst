@@ -513,7 +513,8 @@ above the clock gates rather than left to the tool's clustering. Its taps
 are balanced by construction, and every flop is the same number of stages
 from the port. ``hclk`` serves only the bus side in the northwest and gets
 the tool's own tree. The insertion limit is 350 ps, and the skew limit is
-80 ps between any two sinks, macros included, at SS, TT and FF.
+80 ps between any two sinks, macros included, at SS, TT and FF. Every flop
+clock pin must see a slew of at most 60 ps at TT.
 
 The ``pix_clk`` tree uses LVT cells throughout:
 
@@ -531,7 +532,9 @@ The ``pix_clk`` tree uses LVT cells throughout:
 * After placement of the tree, a balancing pass (flow/clock_balance.tcl)
   resizes the tap buffers, then the clones and leaf buffers, to bring the
   middle of each group's sink arrivals toward the median at SS, and rejects
-  any size that would put a sink's clock slew over 70 ps.
+  any size that would put a sink's clock slew over 78 ps at SS on either
+  edge. SS slew runs 1.4 to 1.5 times TT on this tree, so that keeps the
+  clock pins near 55 ps at TT, under the 60 ps limit there.
 
 Every net above the taps (the trunk, the root's net and the nets of the
 first two H levels, 22 nets) uses 0.12 um wires on M5 and 0.16 um wires on

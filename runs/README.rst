@@ -71,6 +71,69 @@ stage, macros included.
      - 0
      - 2,705
      - 18,754
+   * - Placement, three classes, no ABC buffers
+     - f3f5fae
+     - placement
+     - +0.6
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 18,783
+   * - Clock tree, designed tree
+     - 6362ba5
+     - clock tree
+     - -0.7
+     - -0.7
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Global route, first full pass
+     - 6362ba5
+     - global route
+     - -32.1
+     - -170.6
+     - +10.1
+     - 0
+     - n/a
+     - 19,065
+   * - Detailed route, first full pass
+     - 6362ba5
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 19,065
+   * - Final, first full pass
+     - 6362ba5
+     - final (extracted)
+     - +27.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 19,065
+   * - Clock tree, balance on clock wires
+     - 4ba3fdb
+     - clock tree
+     - +3.6
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Global route, second pass
+     - 4ba3fdb
+     - global route
+     - -22.8
+     - -72.3
+     - +10.2
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -81,3 +144,6 @@ Records:
 - Pin access on the rotated frame memories (``frame_memory_pin_access.rst``)
 - Detailed routing convergence (``route_convergence.rst``)
 - Bench, coverage and mutants (``bench_and_mutants.rst``)
+- ABC buffering at three classes (``abc_buffers.rst``)
+- Designed pixel clock tree (``designed_clock_tree.rst``)
+- First full pass to GDS (``first_full_pass.rst``)
