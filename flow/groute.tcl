@@ -5,7 +5,7 @@ set design_dir $::env(DESIGN_DIR)
 set reports_dir $design_dir/reports
 file mkdir $reports_dir
 
-read_db $design_dir/5_cts.odb
+read_db $design_dir/5_ports.odb
 
 # Corners
 define_corners slow fast
@@ -21,6 +21,8 @@ source $set_rc
 
 set_dont_use {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFL* DFFHQN* SDF* ICG* DHL* DLL*}
 
+set block [ord::get_db_block]
+
 # Clock wire rules
 # The width tables allow 0.024, then 0.12 um on M5 and 0.032, then 0.16 um on M6 and M7, so the
 # trunk and the upper H levels take the second width there, five times less resistance. Taps and
@@ -28,7 +30,6 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 # not in the table and left markers in a trial. The wide rule keeps the default spacing, which the
 # width-based spacing table widens for these wires anyway. With an extra 0.072 um of spacing, the
 # global router stops with GRT-0228 (edge usage 65445 against 3300).
-set block [ord::get_db_block]
 create_ndr -name clock_wide -width {M1:M4 *1 M5 0.12 M6:M7 0.16} -spacing {M1:M9 *1}
 create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
 set wide_nets 0
@@ -61,7 +62,7 @@ set_global_routing_layer_adjustment M4-M7 0.20
 set groute_start [clock seconds]
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports_dir/5_groute_congestion.rpt
-puts "route: global route took [expr {[clock seconds] - $groute_start}] s"
+puts "groute: global route took [expr {[clock seconds] - $groute_start}] s"
 
 estimate_parasitics -global_routing
 report_tns > $reports_dir/5_groute_before_repair.rpt
@@ -70,6 +71,7 @@ report_checks -path_delay min -corner fast -format slack_only >> $reports_dir/5_
 
 # Repair on global route wires
 set repair_start [clock seconds]
+
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 10
@@ -78,7 +80,7 @@ detailed_placement -max_displacement {80 20}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/5_groute_congestion_repair.rpt
 global_connect
-puts "route: repair at global route took [expr {[clock seconds] - $repair_start}] s"
+puts "groute: repair at global route took [expr {[clock seconds] - $repair_start}] s"
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
