@@ -7,7 +7,7 @@ ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_S
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
 $(eval $(call content_stamp,groute,flow/ports.tcl flow/groute.tcl $(STAMPS)/cts.sha256))
 $(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/groute.sha256))
-$(eval $(call content_stamp,eco,flow/eco.tcl $(STAMPS)/route.sha256))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(STAMPS)/route.sha256))
 $(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/eco.sha256))
 
 $(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256 | $(LAYOUT_DIR)/4_place.odb
@@ -23,6 +23,7 @@ $(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_groute.odb
 
 $(LAYOUT_DIR)/5_eco.odb: $(STAMPS)/eco.sha256 | $(LAYOUT_DIR)/5_route.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_eco.log flow/eco.tcl
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_eco_apply.log flow/eco_apply.tcl
 
 $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/final.sha256 | $(LAYOUT_DIR)/5_eco.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/6_final.log flow/final.tcl
