@@ -147,7 +147,7 @@ Findings from implementation
 
 These came from runs rather than from reading the plan. I-1 and I-2 changed
 the plan, and the change was reviewed again (Review of the floorplan and
-clock change, below). Both stay open until they are measured.
+clock change, below).
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +160,12 @@ clock change, below). Both stay open until they are measured.
    * - I-1
      - serious
      - In the first layout the rotated 2048 x 39 frame memories could not be routed: every way into a pin broke the router's spacing to the memory's obstruction or the kit deck's M4 width rule.
-     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 43.5% starting utilization. The 53% outline (core 226.800 x 151.200 um, die area 38,323.2 um2) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Open until the routed layout is measured.
+     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 43.5% starting utilization. The 53% outline (core 226.800 x 151.200 um, die area 38,323.2 um2) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Closed for routing: both full passes routed to zero markers, and signoff's routing check found no open or short.
      - Floorplan check in CI (``make check-floorplan``); detailed routing with zero markers at the memory pins. The failure is recorded in Pin access on the rotated frame memories (runs/).
    * - I-2
      - serious
      - pix_clk insertion is 468 ps at SS after the tree (limit 350), because each pipeline gate drives about a thousand flops.
-     - Cloning the large gates beside their flop groups brought it to about 388 ps, still over the limit (Clock gate cloning, in runs/). The tool's tree is replaced by a designed one: a BUFx24 at the port, a 0.16 um trunk on M6 and M7 to a BUFx24 root at the centre of the flops, and three buffered H levels to an 8 x 8 grid of taps. At each tap every clock gate gets its own ICGx4 clone for at most 24 flops and ungated flops hang on BUFx4 leaf buffers, so every flop is the same number of stages from the port. Every macro clock pin has its own BUFx4 leaf buffer fed from its nearest tap. The specification budgets 262 ps at SS for a flop and 276 ps for a frame memory pin. Open until the trial tree and the routed layout are measured.
+     - Cloning the large gates beside their flop groups brought it to about 388 ps, still over the limit (Clock gate cloning, in runs/). The tool's tree is replaced by a designed one: a BUFx24 at the port, a 0.16 um trunk on M6 and M7 to a BUFx24 root at the centre of the flops, and three buffered H levels to an 8 x 8 grid of taps. At each tap every clock gate gets its own ICGx4 clone for at most 24 flops and ungated flops hang on BUFx4 leaf buffers, so every flop is the same number of stages from the port. Every macro clock pin has its own BUFx4 leaf buffer fed from its nearest tap. The specification budgets 262 ps at SS for a flop and 276 ps for a frame memory pin. On the final layout of the second full pass the clock report measured 290.5 ps insertion and 52.0 ps skew at SS (227.7 and 43.8 ps at TT, 193.4 and 40.6 ps at FF), so insertion and skew are closed. Clock pin slew at TT (61.3 ps at 8 pins, limit 60) stays open.
      - Clock report (``make clock-report``) at SS, TT and FF after the tree and on the final layout
    * - I-3
      - serious
@@ -212,7 +212,7 @@ memory at two, three or four classes were recomputed and hold.
    * - C-2
      - serious
      - A double-width clock rule on M6 and M7 gives 0.064 um wires, which the width table (0.032, 0.16, 0.288 um and up) does not allow. The first tree's double-width rule left 5,264 markers after the router's first pass.
-     - The trunk and the first two H levels use the legal 0.16 um width on M6 and M7, and the tap and leaf nets keep minimum width with double spacing on M5 to M7.
+     - Every net above the taps uses the legal 0.12 um width on M5 and 0.16 um on M6 and M7 with the default spacing, and the tap and leaf nets keep minimum width with double spacing on M5 to M7.
      - The clock tree trial; detailed routing with zero markers on the clock nets
    * - C-3
      - serious
@@ -223,8 +223,46 @@ memory at two, three or four classes were recomputed and hold.
      - minor
      - The plan's grid listed M5 and M6 straps under M8 and M9. M6 and M8 are both horizontal, so without M7 straps the M8 and M9 supplies reach no rail.
      - M7 straps at 10.8 um join M6 to M8, as the flow already builds them.
-     - signoff's grid check; the CI check for an unconnected supply
+     - signoff's grid check, in CI on the placed database and in the full run
 
 DR-8 is replaced by C-3, because the single tree balanced by the tool is
-what missed. C-1 to C-3 stay open until the trial tree and the routed layout
-are measured.
+what missed. The runs that cover C-1 to C-4 are the First full pass to GDS
+record and the final layout of the second pass: C-1 by the floorplan check
+and its self-test (92 pins off the M4 tracks on the mirrored copy) and zero
+router markers, C-2 by zero router markers with the 0.12 and 0.16 um clock
+wires (the extra spacing of the first rule stopped the global router, so the
+wide rule keeps the default spacing), C-3 by the clock report above (the
+estimate at the clock tree stage read about 55 ps above the extraction),
+and C-4 by signoff's grid check (7 of 7 items) in CI and in the full run.
+
+Review of what landed
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - L-1
+     - minor
+     - Entry I-2 of this table had stray text.
+     - I-2 was rewritten with the designed tree and its measured figures.
+     - This document
+   * - L-2
+     - serious
+     - The functional SDC sources the sign-off command's helper file by absolute path, so it cannot be handed to the SoC.
+     - ``make views`` writes a stand-alone SDC for each mode and corner, with the port delays resolved to numbers and no ``source`` line.
+     - ``make check-views-sdc`` (same port slacks as the block's SDC in a fresh session, to 0.1 ps) and its self-test, which adds a ``source`` line and moves one input delay
+   * - L-3
+     - minor
+     - About 2,800 BUFx2 from ABC's own buffering were kept without a reason from the current floorplan.
+     - Placement with and without them was compared on the upright-memory floorplan. They gained 0.55 ps of setup slack for 133 um2, so ABC no longer buffers.
+     - ABC buffering at three classes (runs/)
+   * - L-4
+     - minor
+     - Two mutants survived: a memory chip enable stuck at 1 outside test mode, and a clock gate enable stuck at 1.
+     - The test-mode run now writes every table entry in test mode, which kills the 64 x 28 chip-enable mutant. For frame memory B's chip enable and the start record's gate, a written argument shows that no port or register sees the first, and that the second changes no weight or output word. That ``in_ready`` never moves under the second is not shown, so it stays listed.
+     - Bench, coverage and mutants (runs/)

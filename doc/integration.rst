@@ -8,9 +8,9 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-Figures that need the final layout are marked "figure pending final run".
-They will come from the runs on the final database: the hand-off views
-(``make views``), the clock report and the sign-off power and drop checks.
+The figures below come from the final layout of commit 980d5cd: the hand-off
+views (``make views``), the clock report (``make clock-report``) and the
+sign-off run (``signoff run signoff/mce.toml``) on that layout.
 
 Outline and placement
 ---------------------
@@ -51,12 +51,12 @@ arc of the model, as the clock tree path of its clock pin (early and late).
 ======= ======== ======================================= ======================================
 Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 ======= ======== ======================================= ======================================
-pix_clk SS       figure pending final run                figure pending final run
-pix_clk TT       figure pending final run                figure pending final run
-pix_clk FF       figure pending final run                figure pending final run
-hclk    SS       figure pending final run                figure pending final run
-hclk    TT       figure pending final run                figure pending final run
-hclk    FF       figure pending final run                figure pending final run
+pix_clk SS       238.5 to 290.5                          52.0
+pix_clk TT       183.9 to 227.7                          43.8
+pix_clk FF       152.8 to 193.4                          40.6
+hclk    SS       mean 142 at the port registers          not measured by the clock report
+hclk    TT       mean 102 at the port registers          not measured by the clock report
+hclk    FF       mean 81 at the port registers           not measured by the clock report
 ======= ======== ======================================= ======================================
 
 Resets
@@ -126,13 +126,15 @@ running north-south from y = 4.311 to 171.189 um:
 ====== ======== ===================================== =============================
 Pin    Straps   Left edges (um)                       Power in the workload (mW)
 ====== ======== ===================================== =============================
-VDD    12       12.88 + 21.6 k, k = 0 to 11           figure pending final run
-VSS    12       9.68 + 21.6 k, k = 0 to 11            figure pending final run
+VDD    12       12.88 + 21.6 k, k = 0 to 11           79.1 (66.1 of it in the memories)
+VSS    12       9.68 + 21.6 k, k = 0 to 11            returns the VDD current
 ====== ======== ===================================== =============================
 
 The SoC grid joins the block from M9. The static IR drop limit of 2% per rail
 is shared between the SoC and the block, since the drops add, and the
-block's own drop at its pins is a figure pending final run. The drop
+block's own drop is 1.85% on VDD and 1.82% on VSS (13.0 and 12.7 mV, at
+the lane 1 tables), by the sign-off command's static analysis with ideal
+supplies at the M9 pins. The drop
 analysis assumes these memory powers:
 
 ================== ====== =========== ==========
@@ -231,49 +233,47 @@ each of them rejecting a broken copy.
   table interpolation is an error. The self-test scales the clock-to-output
   arc of ``out_valid`` by 1.2.
 
-The run below is the views run on the clock tree database of the current
-flow (``5_cts.odb``) with the placement estimate of parasitics, since there
-is no final database yet. It gives the model's slack less the block's, in ps:
+The run below is the views run on the final layout of commit 980d5cd, with
+its extraction. It gives the model's slack less the block's, in ps:
 
 ============== ======== ======= ======== ======= ======== =======
 Port           SS setup SS hold TT setup TT hold FF setup FF hold
 ============== ======== ======= ======== ======= ======== =======
-in_valid       +26.2    +29.7   +19.8    +21.8   +15.8    +16.5
-in_data[0]     +26.3    +28.4   +19.8    +19.7   +16.0    +15.0
-in_data[59]    +25.7    +28.3   +19.5    +19.6   +15.9    +15.0
-out_ready      +35.7    +18.8   +23.1    +17.8   +16.7    +16.2
-in_ready       +9.8     +18.1   +6.0     +13.1   +4.0     +10.3
-out_valid      +14.5    +19.6   +11.6    +10.4   +11.5    +5.1
-out_data[0]    -0.3     +28.2   +1.3     +18.4   +1.4     +12.9
-out_data[59]   +7.4     +19.2   +6.3     +13.0   +4.8     +9.4
-hsel           +10.2    +18.2   +3.4     +11.9   +2.9     +7.3
-haddr[2]       +20.9    +12.4   +15.2    +8.2    +11.4    +6.1
-hwdata[31]     +9.9     +15.5   +7.5     +10.0   +6.0     +8.2
-hrdata[0]      +7.2     +7.2    +4.7     +4.7    +3.3     +3.4
-hreadyout      +10.5    +2.4    +6.6     +1.6    +4.5     +1.4
+in_valid       +24.8    +26.5   +17.6    +19.8   +13.7    +14.8  
+in_data[0]     +22.9    +24.7   +16.6    +17.2   +13.2    +13.0  
+in_data[59]    +23.8    +24.7   +17.3    +17.3   +13.8    +13.0  
+out_ready      +29.7    +18.2   +20.9    +13.8   +12.6    +11.3  
+in_ready       +9.4     +19.7   +6.3     +13.4   +4.4     +10.3  
+out_valid      +12.5    +21.2   +8.8     +13.9   +7.5     +9.0   
+out_data[0]    +12.2    +17.6   +8.6     +11.7   +6.6     +8.7   
+out_data[59]   +10.8    +19.3   +7.3     +13.2   +5.2     +9.8   
+hsel           +16.6    +15.4   +6.1     +10.1   +4.7     +7.5   
+haddr[2]       +25.1    +14.8   +17.7    +9.8    +13.4    +7.1   
+hwdata[31]     +10.4    +14.4   +7.6     +9.5    +6.0     +7.6   
+hrdata[0]      +10.3    +4.3    +6.8     +2.7    +4.9     +1.8   
+hreadyout      +10.1    +2.4    +6.5     +1.7    +4.5     +1.4   
 ============== ======== ======= ======== ======= ======== =======
 
-Every model passed, with at most +35.7 ps at SS, +23.1 ps at TT and +16.7 ps
+Every model passed, with at most +29.7 ps at SS, +20.9 ps at TT and +14.8 ps
 at FF. In the same run every stand-alone SDC gave the signed-off slack at
 all 236 ports, in both modes and at every corner, with no difference at the
-0.001 ps reported. The abstract check passed, and each self-test rejected
-its broken copy. The figures on the final layout are pending final
-run.
+0.001 ps reported, and the abstract check passed. The self-tests were run on
+the clock tree database, where each rejected its broken copy.
 
 Not signed off
 --------------
 
-These items are open until the final layout exists and its views run:
+The block is not signed off. These items are open, with their figures on
+the final layout of commit 980d5cd:
 
-* Every view so far comes from the clock tree database with estimated
-  parasitics. No view has been built from a final database.
-* Clock insertion and skew of both clocks at each corner (figures pending
-  final run).
-* Per-rail power in the workload and the block's static IR drop (figures
-  pending final run).
-* Port slacks at each corner on the final layout, the resolved port delays
-  of the stand-alone SDC and the model differences (figures pending final
-  run).
+* Hold at FF misses by 0.33 ps at one endpoint (``cfg[493]_reg``), in both
+  modes. The SoC sees no effect at the ports, but the block is not signed
+  off until it is fixed.
+* Clock pin slew at TT is 61.3 ps at 8 of 8,461 flop clock pins, against a
+  limit of 60 ps. Insertion and skew meet their limits at every corner.
+* The starting utilization is 43.4% against the 53% target, and the die is
+  46,200 um2 against the goal of 38,700 um2, because the core must hold one
+  upright frame memory (block specification, Floorplan).
 * The models are optimistic by up to about 40 ps at SS at the ports (the
   table above). The SoC should carry that much margin on paths to and from
   the block, or time them against the budgets above.
@@ -281,7 +281,8 @@ These items are open until the final layout exists and its views run:
 * The SPEF files do not vary with the corner (one extraction in the kit).
 * The abstract leaves the wide-metal spacing to its obstructions to the SoC
   router.
-* DRC, LVS and antenna on the final GDS, and the Vt report on the final
-  netlist and GDS (pending final run).
-* The die is 46,200 um2 against the goal of 38,700 um2, because the core
-  must hold one upright frame memory (block specification, Floorplan).
+* The ASAP7 kit has no antenna rules, so no antenna check applies, and no
+  LVS deck, so LVS traced the GDS's metal to the cells' pins without device
+  extraction.
+* Power and IR drop rest on the memories' stated powers and typical-only
+  memory models, so they are estimates.

@@ -17,6 +17,13 @@ function, the arithmetic that the reference model and the RTL share bit for
 bit, the behaviour at frame boundaries, errors and resets, and the floorplan
 and clocking.
 
+The RTL is frozen at commit db148af (three classes). The 53% outline that
+the floorplan script derives from the frozen netlist has a die area of
+38,323.2 um2. The block is built on the larger outline that one upright frame
+memory needs (46,200.4 um2, see Floorplan). After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, stated in
+its commit and run record.
+
 Pixel stream
 ------------
 

@@ -134,6 +134,24 @@ stage, macros included.
      - 0
      - n/a
      - n/a
+   * - Detailed route, second pass
+     - 0b79ff9
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - Final, second pass (sign-off run)
+     - 980d5cd
+     - final (signoff)
+     - +44.0
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 19,073
 
 Records:
 
@@ -147,3 +165,6 @@ Records:
 - ABC buffering at three classes (``abc_buffers.rst``)
 - Designed pixel clock tree (``designed_clock_tree.rst``)
 - First full pass to GDS (``first_full_pass.rst``)
+- Second full pass: clock slew, port buffers and the ECO stage (``second_pass.rst``)
+- Worst paths of the final layout (``worst_paths.rst``)
+- Sign-off figures of the last recorded run (``signoff.csv``, written by ``signoff run --record``)
