@@ -253,7 +253,7 @@ Review of what landed
      - This document
    * - L-2
      - serious
-     - The functional SDC sources the sign-off command's helper file by absolute path, so it cannot be handed to the SoC.
+     - The functional SDC sources the sign-off command's Tcl library by absolute path, so it cannot be handed to the SoC.
      - ``make views`` writes a stand-alone SDC for each mode and corner, with the port delays resolved to numbers and no ``source`` line.
      - ``make check-views-sdc`` (same port slacks as the block's SDC in a fresh session, to 0.1 ps) and its self-test, which adds a ``source`` line and moves one input delay
    * - L-3

@@ -168,3 +168,4 @@ Records:
 - Second full pass: clock slew, port buffers and the ECO stage (``second_pass.rst``)
 - Worst paths of the final layout (``worst_paths.rst``)
 - Sign-off figures of the last recorded run (``signoff.csv``, written by ``signoff run --record``)
+- Release run (``release.rst``)

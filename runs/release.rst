@@ -1,0 +1,61 @@
+Release run
+===========
+
+The sign-off command was run once with the release bars, on the final layout
+of the flow at commit 980d5cd, after the recorded run (runs/signoff.csv)::
+
+    signoff run signoff/mce.toml --release --out build/signoff/release -j 8
+
+With ``--release`` nothing may be open, so the three checks whose misses are
+listed in signoff/pending fail here instead of standing open. Its verdict
+lines, in the order the checks finished::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   13 of 13 items passed, 137 s
+    FAIL  slack        34 of 36 items passed, 140 s
+    PASS  corners      11 of 11 items passed, 142 s
+    PASS  crossings    7 of 7 items passed, 171 s
+    PASS  bench        16 of 16 items passed, 204 s
+    PASS  lvs          7 of 7 items passed, 259 s
+    PASS  constrained  19 of 19 items passed, 389 s
+    FAIL  clocks       14 of 16 items passed, 389 s
+    PASS  exceptions   3 of 3 items passed, 389 s
+    PASS  sdc          23 of 23 items passed, 389 s
+    PASS  macros       15 of 15 items passed, 428 s
+    PASS  power        4 of 4 items passed, 664 s
+    PASS  routing      6 of 6 items passed, 674 s
+    PASS  ir           2 of 2 items passed, 896 s
+    PASS  coverage     3 of 3 items passed, 942 s
+    PASS  gatesim      24 of 24 items passed, 1023 s
+    PASS  drc          3 of 3 items passed, 1247 s
+    PASS  rtl          7 of 7 items passed, 1272 s
+    PASS  mutants      2 of 2 items passed, 1304 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce (not signed off): 26 passed; failed: slack, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failing items, shortened to their first 200 characters::
+
+            fail hold/func/FF: -0.000329 ns (at least 0), u_regs.g_template[11].u_word.q[22]_reg/QN to cfg[493]_reg/D; 1 of 18045 endpoints miss, by 0.000329 ns in all [open: hold at FF -0.33 ps at one en
+            fail hold/shift/FF: -0.000329 ns (at least 0), u_regs.g_template[11].u_word.q[22]_reg/QN to cfg[493]_reg/D; 1 of 18025 endpoints miss, by 0.000329 ns in all [open: hold at FF -0.33 ps at one e
+            fail slew/func/TT: 61.329 ps (at most 60), u_lane1.s5_b_high[0][8]_reg/CLK; 8 of 8461 pins over [open: clock pin slew at TT 61.3 ps against 60, at 8 of 8461 flop clock pins (worst u_lane1.s5_b
+            fail slew/shift/TT: 61.329 ps (at most 60), u_lane1.s5_b_high[0][8]_reg/CLK; 8 of 8461 pins over [open: clock pin slew at TT 61.3 ps against 60, at 8 of 8461 flop clock pins (worst u_lane1.s5_
+            fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: the core must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 u
+
+The record check passed all 16 figures against runs/signoff.csv. The block
+is therefore not signed off at release 1.0. The three misses are the hold
+path at FF (-0.33 ps), the clock pin slew at TT (61.3 ps at 8 pins) and the
+die area goal (46,200 against 38,700 um2). The README and the pending list
+give their causes.

@@ -17,16 +17,26 @@ the out_* wires crossing them on M5 to M7, the nine 64 x 28 memories in a
 column west of them, and the eight histogram banks in the southwest. Blue
 lines are M3 and M4, orange M5 to M7.
 
+## Release
+
+Release 1.0 is the RTL of commit db148af and the flow of commit 980d5cd;
+later commits change documents only. It is **not signed off**: the release
+run of the sign-off command does not pass (runs/release.rst), and the open
+items below stand.
+
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit db148af (three
-classes, 19 macros). The full flow runs from an empty build folder to a
-routed, filled GDS with zero router markers, and the sign-off command's
-layout checks (routing, DRC, LVS, grid, IR drop, power, corners,
-parasitics) pass on it. The figures below come from the flow and the
-sign-off run on commit 980d5cd (`make final`, then
-`signoff run signoff/mce.toml --record`), and the project's own checks on the
-same build.
+classes, 19 macros). The flow reaches a routed, filled GDS with zero router
+markers, and the sign-off command's layout checks (routing, DRC, LVS, grid,
+IR drop, power, corners, parasitics) pass on it. The figures below come from
+the flow at commit 980d5cd and the sign-off run on its layout
+(`signoff run signoff/mce.toml --record`), and from the project's own checks
+on the same build. That build ran synthesis and placement from an empty
+build folder and restarted at the clock tree stage when the flow changed
+after it; one uninterrupted `make signoff` from a clean checkout has not
+been run at this commit. `make ci` passed from an empty build folder on the
+flow of commit 0b79ff9, which is the same through placement.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
