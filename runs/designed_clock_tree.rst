@@ -22,7 +22,11 @@ On the placed database of the three-class netlist the stage logged::
 The 528 leaf drivers are the gate clones (ICG, one per gate and tap, at most
 24 flops each) and the leaf buffers of the ungated flops and the macros. The
 13 taps over the memory wall and the empty corners had no sinks and were
-dropped, so 51 taps remain. The balance targets are measured from the root.
+dropped, so 51 taps remain. These balance figures come from an estimate made
+while pix_clk was still ideal, which leaves out the clock nets' wires (First
+full pass to GDS, in runs/). With the clock propagated first, the same pass
+logged targets of 342 ps and spreads of 46.0 and 54.1 ps after balancing
+(Second full pass, in runs/).
 
 First run: enable nets
 ----------------------
