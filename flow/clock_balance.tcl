@@ -36,11 +36,13 @@ proc balance_sinks {inst_name} {
 }
 
 # Clock pins must keep a sharp edge, so a master that leaves any of them slower than balance_slew_limit
-# on either edge is not taken. The limit is read at SS on the placement estimate. On the first layout
-# that estimate at TT matched the extracted TT slew within 1 ps at the worst leaves, and SS ran 1.4 to
-# 1.5 times TT, so 78 ps at SS keeps the clock pins near 55 ps at TT, under the 60 ps limit there.
+# on either edge is not taken. The limit is read at SS on the placement estimate. The first layout
+# suggested that SS ran 1.4 to 1.5 times TT at the leaves, and a bound of 78 ps left 8 flop clock pins
+# at 61.3 ps at TT after extraction (limit 60). Those pins hang on one ICGx4 clone with 22 flops, at
+# 74.7 ps at SS on the same extraction: SS runs only 1.22 times TT there. 68 ps at SS then keeps the
+# clock pins near 56 ps at TT.
 if {![info exists balance_slew_limit]} {
-  set balance_slew_limit 78.0
+  set balance_slew_limit 68.0
 }
 
 proc balance_slew_ok {pins} {

@@ -74,7 +74,11 @@ set repair_start [clock seconds]
 
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10
+# The hold margin covers the gap between this estimate and extraction: with 10 ps here, every
+# endpoint stood at 10.2 ps or more at FF on the estimate, and one came out at -0.33 ps at FF after
+# extraction. 20 ps leaves room for that gap and for the few ps that a flat timing run of the SoC
+# reads worse than the block alone.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {80 20}
 check_placement -verbose
