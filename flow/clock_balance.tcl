@@ -1,6 +1,6 @@
 # Drive strengths of the designed pix_clk tree, sourced by cts.tcl once the tree is legalized
 #
-# Taps and leaf drivers carry unequal loads (one to sixteen leaf drivers on a tap, one to 24 flops
+# Taps and leaf drivers carry unequal loads (one to sixteen leaf drivers on a tap, one to 20 flops
 # on a leaf), so each of them is resized in turn to the master that brings the middle of its sinks'
 # arrivals nearest the median over all taps or leaves. Tap buffers go first, then leaf drivers.
 
@@ -36,11 +36,10 @@ proc balance_sinks {inst_name} {
 }
 
 # Clock pins must keep a sharp edge, so a master that leaves any of them slower than balance_slew_limit
-# on either edge is not taken. The limit is read at SS on the placement estimate. The first layout
-# suggested that SS ran 1.4 to 1.5 times TT at the leaves, and a bound of 78 ps left 8 flop clock pins
-# at 61.3 ps at TT after extraction (limit 60). Those pins hang on one ICGx4 clone with 22 flops, at
-# 74.7 ps at SS on the same extraction: SS runs only 1.22 times TT there. 68 ps at SS then keeps the
-# clock pins near 56 ps at TT.
+# on either edge is not taken. The limit is read at SS on the placement estimate, which misjudges the
+# leaf nets (the extracted slew at TT ran 0.48 to 1.03 times it, pin by pin), so this is only a first
+# cut: the global route stage checks every leaf again on its own wires and steps up those that are
+# still too slow there.
 if {![info exists balance_slew_limit]} {
   set balance_slew_limit 68.0
 }

@@ -15,8 +15,11 @@ if {![info exists tree_columns]} {
 if {![info exists tree_rows]} {
   set tree_rows 8
 }
+# At most 20 flops a leaf driver: with 24, several ICGx5 clones (the strongest gate) read up to
+# 73.5 ps at their flops' clock pins at SS on global route wires, over the 68 ps that keeps them
+# under the 60 ps limit at TT once extracted (see the clock leaf slew pass in groute.tcl).
 if {![info exists leaf_limit]} {
-  set leaf_limit 24
+  set leaf_limit 20
 }
 
 proc tree_center {inst} {

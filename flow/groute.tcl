@@ -65,6 +65,68 @@ global_route -congestion_iterations 100 -verbose \
 puts "groute: global route took [expr {[clock seconds] - $groute_start}] s"
 
 estimate_parasitics -global_routing
+
+# Clock leaf slew
+# The clock tree stage bounds the leaf slew on the placement estimate, which misjudges the leaf nets:
+# on the last layout the extracted slew at TT ran 0.48 to 1.03 times that estimate at SS, pin by pin.
+# The estimate on global route wires at SS tracks extraction closely: the same 5,915 flop clock pins
+# read 0.46 to 0.82 times it (median 0.66) at TT once extracted. Each leaf driver whose flop clock pins
+# read over clock_leaf_slew_limit here steps up in drive until they don't, or its ladder ends; at
+# 68 ps the pins then stay under 56 ps at TT, against the 60 ps limit. Macro clock pins are left to
+# their Liberty limit, which repair_design keeps. This runs ahead of the timing repair, which sees
+# the new arrivals.
+if {![info exists clock_leaf_slew_limit]} {
+  set clock_leaf_slew_limit 68.0
+}
+set leaf_ladder(ICG) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set leaf_ladder(BUF) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+proc leaf_worst_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+set leaf_count 0
+set leaf_steps 0
+set leaf_worst_before 0.0
+set leaf_worst_after 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_leaf_* $name]} {
+    set kind BUF
+  } elseif {[string match *_tap*_* $name] && [string match ICG* $master]} {
+    set kind ICG
+  } else {
+    continue
+  }
+  incr leaf_count
+  set slew [leaf_worst_slew $inst]
+  set leaf_worst_before [expr {max($leaf_worst_before, $slew)}]
+  set step [lsearch -exact $leaf_ladder($kind) $master]
+  while {$slew > $clock_leaf_slew_limit && $step >= 0 && $step < [llength $leaf_ladder($kind)] - 1} {
+    incr step
+    replace_cell $name [lindex $leaf_ladder($kind) $step]
+    incr leaf_steps
+    set slew [leaf_worst_slew $inst]
+  }
+  set leaf_worst_after [expr {max($leaf_worst_after, $slew)}]
+}
+puts "groute: clock leaf slew at SS on global route wires, worst [format %.1f $leaf_worst_before] ps before and\
+  [format %.1f $leaf_worst_after] ps after $leaf_steps steps up over $leaf_count leaf drivers\
+  (bound [format %.1f $clock_leaf_slew_limit] ps)"
+
 report_tns > $reports_dir/5_groute_before_repair.rpt
 report_wns >> $reports_dir/5_groute_before_repair.rpt
 report_checks -path_delay min -corner fast -format slack_only >> $reports_dir/5_groute_before_repair.rpt
@@ -98,6 +160,13 @@ report_checks -path_delay max -corner slow -format slack_only >> $summary
 report_checks -path_delay min -corner slow -format slack_only >> $summary
 report_checks -path_delay min -corner fast -format slack_only >> $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+set worst 0.0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] || [string match *_tap*_* [$inst getName]]} {
+    set worst [expr {max($worst, [leaf_worst_slew $inst])}]
+  }
+}
+puts $summary "worst flop clock pin slew at SS on global route wires: [format %.1f $worst] ps"
 tee -append -quiet -file $summary {report_design_area}
 
 write_db $design_dir/5_groute.odb

@@ -54,7 +54,7 @@ stage, macros included.
      - n/a
      - n/a
    * - Placement, memories on the M4 grid
-     - this commit
+     - 2ec89d0
      - placement
      - +1.2
      - 0
