@@ -5,7 +5,7 @@ ROUTE_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(LAYOUT_DIR) SDC_FILE=$(FUNC_S
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(FUNC_SDC) $(STAMPS)/place.sha256))
-$(eval $(call content_stamp,groute,flow/ports.tcl flow/groute.tcl $(STAMPS)/cts.sha256))
+$(eval $(call content_stamp,groute,flow/ports.tcl flow/clock_leaves.tcl flow/route_common.tcl flow/groute.tcl $(STAMPS)/cts.sha256))
 $(eval $(call content_stamp,route,flow/route.tcl $(STAMPS)/groute.sha256))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(STAMPS)/route.sha256))
 $(eval $(call content_stamp,final,flow/final.tcl flow/stream_gds.py $(STAMPS)/eco.sha256))
@@ -16,6 +16,7 @@ $(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256 | $(LAYOUT_DIR)/4_place.odb
 
 $(LAYOUT_DIR)/5_groute.odb: $(STAMPS)/groute.sha256 | $(LAYOUT_DIR)/5_cts.odb
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_ports.log flow/ports.tcl
+	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_leaves.log flow/clock_leaves.tcl
 	$(ROUTE_RUN) -log $(LAYOUT_DIR)/logs/5_groute.log flow/groute.tcl
 
 $(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha256 | $(LAYOUT_DIR)/5_groute.odb
