@@ -533,17 +533,24 @@ The ``pix_clk`` tree uses LVT cells throughout:
   tap buffers. The taps form an 8 x 8 grid over the flop area, one for each
   region of about 25 x 21 um.
 * At every tap, each clock gate gets a clone of its own (ICGx4) for at most
-  24 of its flops in that region, placed at the tap. Ungated flops hang on
-  BUFx4 leaf buffers at the tap.
+  20 of its flops in that region, placed at the tap. Ungated flops hang on
+  BUFx4 leaf buffers at the tap. With 24 flops a clone, several clones were
+  too slow at their flops' clock pins even at the strongest gate, ICGx5.
 * Every macro clock pin has its own BUFx4 leaf buffer in front of the pin,
   fed from its nearest tap. The frame memories take the northeast tap, and
   their clock pins lie up to about 40 um east of it.
 * After placement of the tree, a balancing pass (flow/clock_balance.tcl)
   resizes the tap buffers, then the clones and leaf buffers, to bring the
   middle of each group's sink arrivals toward the median at SS, and rejects
-  any size that would put a sink's clock slew over 78 ps at SS on either
-  edge. SS slew runs 1.4 to 1.5 times TT on this tree, so that keeps the
-  clock pins near 55 ps at TT, under the 60 ps limit there.
+  any size that would put a sink's clock slew over 68 ps at SS on either
+  edge, on the placement estimate.
+* The placement estimate misjudges the leaf nets: on the second full pass,
+  the extracted slew at TT ran 0.48 to 1.03 times that estimate at SS, pin
+  by pin, and 8 pins ended at 61.3 ps. On global route wires the estimate at
+  SS tracks extraction: the same pins read 0.46 to 0.82 times it at TT. So
+  the clock leaf stage (flow/clock_leaves.tcl) routes the block globally
+  once, and steps up in drive every clone or leaf buffer whose flop clock
+  pins read over 68 ps at SS there, which keeps them under 56 ps at TT.
 
 Every net above the taps (the trunk, the root's net and the nets of the
 first two H levels, 22 nets) uses 0.12 um wires on M5 and 0.16 um wires on

@@ -77,11 +77,15 @@ report_checks -path_delay min -corner fast -format slack_only >> $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 set worst 0.0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] || [string match *_tap*_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name] ||
+      ([string match *_tap*_* $name] && [string match ICG* [[$inst getMaster] getName]])} {
     set worst [expr {max($worst, [leaf_worst_slew $inst])}]
   }
 }
-puts $summary "worst flop clock pin slew at SS on global route wires: [format %.1f $worst] ps"
+set handle [open $summary a]
+puts $handle "worst flop clock pin slew at SS on global route wires: [format %.1f $worst] ps"
+close $handle
 tee -append -quiet -file $summary {report_design_area}
 
 write_db $design_dir/5_groute.odb
