@@ -8,9 +8,10 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-The figures below come from the final layout of commit 980d5cd: the hand-off
-views (``make views``), the clock report (``make clock-report``) and the
-sign-off run (``signoff run signoff/mce.toml``) on that layout.
+The figures below come from the final layout of the clean run of commit
+452e9bf (``make signoff`` from an empty build folder): the hand-off views
+(``make views``), the clock report (``make clock-report``) and the sign-off
+run (``signoff run signoff/mce.toml``) on that layout.
 
 Outline and placement
 ---------------------
@@ -51,11 +52,11 @@ arc of the model, as the clock tree path of its clock pin (early and late).
 ======= ======== ======================================= ======================================
 Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 ======= ======== ======================================= ======================================
-pix_clk SS       238.5 to 290.5                          52.0
-pix_clk TT       183.9 to 227.7                          43.8
-pix_clk FF       152.8 to 193.4                          40.6
+pix_clk SS       238.9 to 290.5                          51.6
+pix_clk TT       184.9 to 229.1                          44.1
+pix_clk FF       153.4 to 195.6                          42.2
 hclk    SS       mean 142 at the port registers          not measured by the clock report
-hclk    TT       mean 102 at the port registers          not measured by the clock report
+hclk    TT       mean 103 at the port registers          not measured by the clock report
 hclk    FF       mean 81 at the port registers           not measured by the clock report
 ======= ======== ======================================= ======================================
 
@@ -126,7 +127,7 @@ running north-south from y = 4.311 to 171.189 um:
 ====== ======== ===================================== =============================
 Pin    Straps   Left edges (um)                       Power in the workload (mW)
 ====== ======== ===================================== =============================
-VDD    12       12.88 + 21.6 k, k = 0 to 11           79.1 (66.1 of it in the memories)
+VDD    12       12.88 + 21.6 k, k = 0 to 11           79.3 (66.1 of it in the memories)
 VSS    12       9.68 + 21.6 k, k = 0 to 11            returns the VDD current
 ====== ======== ===================================== =============================
 
@@ -233,48 +234,52 @@ each of them rejecting a broken copy.
   table interpolation is an error. The self-test scales the clock-to-output
   arc of ``out_valid`` by 1.2.
 
-The run below is the views run on the final layout of commit 980d5cd, with
-its extraction. It gives the model's slack less the block's, in ps:
+The run below is the views run on the final layout of the clean run of
+commit 452e9bf, with its extraction. It gives the model's slack less the
+block's, in ps:
 
 ============== ======== ======= ======== ======= ======== =======
 Port           SS setup SS hold TT setup TT hold FF setup FF hold
 ============== ======== ======= ======== ======= ======== =======
-in_valid       +24.8    +26.5   +17.6    +19.8   +13.7    +14.8  
-in_data[0]     +22.9    +24.7   +16.6    +17.2   +13.2    +13.0  
-in_data[59]    +23.8    +24.7   +17.3    +17.3   +13.8    +13.0  
-out_ready      +29.7    +18.2   +20.9    +13.8   +12.6    +11.3  
-in_ready       +9.4     +19.7   +6.3     +13.4   +4.4     +10.3  
-out_valid      +12.5    +21.2   +8.8     +13.9   +7.5     +9.0   
-out_data[0]    +12.2    +17.6   +8.6     +11.7   +6.6     +8.7   
-out_data[59]   +10.8    +19.3   +7.3     +13.2   +5.2     +9.8   
-hsel           +16.6    +15.4   +6.1     +10.1   +4.7     +7.5   
-haddr[2]       +25.1    +14.8   +17.7    +9.8    +13.4    +7.1   
-hwdata[31]     +10.4    +14.4   +7.6     +9.5    +6.0     +7.6   
-hrdata[0]      +10.3    +4.3    +6.8     +2.7    +4.9     +1.8   
-hreadyout      +10.1    +2.4    +6.5     +1.7    +4.5     +1.4   
+in_valid       +25.0    +26.5   +18.1    +19.6   +13.9    +14.7
+in_data[0]     +25.6    +22.4   +18.6    +15.6   +14.7    +11.8
+in_data[59]    +23.5    +24.6   +17.1    +17.3   +13.6    +13.1
+out_ready      +33.1    +16.1   +21.4    +13.8   +14.9    +12.3
+in_ready       +9.4     +17.5   +6.2     +12.2   +4.3     +9.3
+out_valid      +10.9    +21.2   +7.2     +14.2   +5.6     +9.3
+out_data[0]    +12.2    +17.4   +8.6     +11.8   +6.6     +8.6
+out_data[59]   +10.6    +18.1   +7.1     +12.5   +5.1     +9.1
+hsel           +16.7    +15.4   +6.2     +10.1   +4.7     +7.5
+haddr[2]       +25.2    +14.8   +17.8    +9.8    +13.5    +7.1
+hwdata[31]     +10.4    +14.4   +7.6     +9.5    +6.0     +7.6
+hrdata[0]      +10.4    +4.3    +6.9     +2.8    +4.9     +1.8
+hreadyout      +10.1    +2.4    +6.5     +1.7    +4.5     +1.4
 ============== ======== ======= ======== ======= ======== =======
 
-Every model passed, with at most +29.7 ps at SS, +20.9 ps at TT and +14.8 ps
+Every model passed, with at most +33.1 ps at SS, +21.4 ps at TT and +14.9 ps
 at FF. In the same run every stand-alone SDC gave the signed-off slack at
-all 236 ports, in both modes and at every corner, with no difference at the
-0.001 ps reported, and the abstract check passed. The self-tests were run on
-the clock tree database, where each rejected its broken copy.
+all 236 ports, in both modes and at every corner, with at most 0.001 ps of
+difference, and the abstract check passed. ``make views-selftest`` on the same
+build rejected each broken copy: the abstract, the functional SDC at SS and
+the model at SS.
 
 Not signed off
 --------------
 
-The block is not signed off. These items are open, with their figures on
-the final layout of commit 980d5cd:
+The block is not signed off. The sign-off command passes every check but
+one goal; these items are open or weak, with their figures on the final
+layout of the clean run of commit 452e9bf:
 
-* Hold at FF misses by 0.33 ps at one endpoint (``cfg[493]_reg``), in both
-  modes. The SoC sees no effect at the ports, but the block is not signed
-  off until it is fixed.
-* Clock pin slew at TT is 61.3 ps at 8 of 8,461 flop clock pins, against a
-  limit of 60 ps. Insertion and skew meet their limits at every corner.
 * The starting utilization is 43.4% against the 53% target, and the die is
   46,200 um2 against the goal of 38,700 um2, because the core must hold one
-  upright frame memory (block specification, Floorplan).
-* The models are optimistic by up to about 40 ps at SS at the ports (the
+  upright frame memory (block specification, Floorplan). This is the one
+  open item of the sign-off run.
+* Hold at FF passes with 1.96 ps to spare, on a scan shift step inside the
+  block (runs/worst_paths.rst). No port path is near it (the port hold
+  slacks are in the stand-alone SDC check above), but a flat timing run of
+  the SoC that reads the block a few ps worse than the block alone could
+  show it.
+* The models are optimistic by up to about 33 ps at SS at the ports (the
   table above). The SoC should carry that much margin on paths to and from
   the block, or time them against the budgets above.
 * There are no timing models of scan shift.

@@ -152,6 +152,105 @@ stage, macros included.
      - 0
      - 0
      - 19,073
+   * - Clock tree, balance bound 68 ps
+     - 83d1844
+     - clock tree
+     - -0.8
+     - -0.8
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Global route, hold margin 20 ps
+     - 83d1844
+     - global route
+     - -35.1
+     - -88.3
+     - +19.2
+     - 0
+     - n/a
+     - 19,181
+   * - Detailed route, hold margin 20 ps
+     - 83d1844
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Clock tree trial, bound 62 ps
+     - 83d1844
+     - clock tree
+     - +3.8
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Clock tree, 20-flop leaves
+     - a8df55a
+     - clock tree
+     - +2.7
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Clean run, leaf pass in the global route session
+     - a8df55a
+     - global route (stopped, EST-0104)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Clean run, leaf stage
+     - 56c2865
+     - global route (stopped at its summary)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - Clean run, clock tree
+     - 452e9bf
+     - clock tree
+     - +2.7
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - Clean run, global route
+     - 452e9bf
+     - global route
+     - -40.6
+     - -120.5
+     - +18.9
+     - 0
+     - n/a
+     - 19,207
+   * - Clean run, detailed route
+     - 452e9bf
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 19,207
+   * - Clean run, final (sign-off run)
+     - 452e9bf
+     - final (signoff)
+     - +37.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 19,207
 
 Records:
 
@@ -166,6 +265,7 @@ Records:
 - Designed pixel clock tree (``designed_clock_tree.rst``)
 - First full pass to GDS (``first_full_pass.rst``)
 - Second full pass: clock slew, port buffers and the ECO stage (``second_pass.rst``)
+- Third pass: clock leaf slew and the hold margin, and the clean run (``third_pass.rst``)
 - Worst paths of the final layout (``worst_paths.rst``)
 - Sign-off figures of the last recorded run (``signoff.csv``, written by ``signoff run --record``)
 - Release run (``release.rst``)
