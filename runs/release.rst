@@ -1,8 +1,71 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
 
 The sign-off command was run once with the release bars, on the final layout
-of the flow at commit 980d5cd, after the recorded run (runs/signoff.csv)::
+of the clean run of commit 452e9bf (``make signoff`` from an empty build
+folder in a clean checkout), after the recorded run (runs/signoff.csv), from
+a checkout of commit debd2b7, which holds that record::
+
+    signoff run signoff/mce.toml --release --out build/signoff/release -j 8
+
+With ``--release`` nothing may be open, so the die area goal, whose miss is
+listed in signoff/pending, fails here instead of standing open. Its verdict
+lines, in the order the checks finished::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  crossings    7 of 7 items passed, 129 s
+    PASS  grid         7 of 7 items passed, 150 s
+    PASS  equiv        6 of 6 items passed, 151 s
+    PASS  electrical   13 of 13 items passed, 156 s
+    PASS  parasitics   3 of 3 items passed, 159 s
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  corners      11 of 11 items passed, 164 s
+    PASS  lvs          7 of 7 items passed, 242 s
+    PASS  coverage     3 of 3 items passed, 470 s
+    PASS  power        4 of 4 items passed, 513 s
+    PASS  constrained  19 of 19 items passed, 525 s
+    PASS  clocks       16 of 16 items passed, 525 s
+    PASS  exceptions   3 of 3 items passed, 525 s
+    PASS  sdc          23 of 23 items passed, 525 s
+    PASS  macros       15 of 15 items passed, 752 s
+    PASS  bench        16 of 16 items passed, 753 s
+    PASS  routing      6 of 6 items passed, 766 s
+    PASS  ir           2 of 2 items passed, 894 s
+    PASS  gatesim      24 of 24 items passed, 1031 s
+    PASS  drc          3 of 3 items passed, 1267 s
+    PASS  rtl          7 of 7 items passed, 1288 s
+    PASS  mutants      2 of 2 items passed, 1316 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failing item, shortened to its first 200 characters::
+
+            fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: the core must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 u
+
+Every check but the goals passed, and the record check passed all 16
+figures against runs/signoff.csv. Release 1.1 is therefore not signed off,
+for one reason: the die area goal (46,200 against 38,700 um2), which the
+frame memories of the specification set. The README gives the cause.
+
+Release 1.0
+-----------
+
+The sign-off command was run once with the release bars, on the final layout
+of the flow at commit 980d5cd, after the recorded run (runs/signoff.csv as
+it stood then; the clean run of release 1.1 has since replaced it)::
 
     signoff run signoff/mce.toml --release --out build/signoff/release -j 8
 

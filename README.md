@@ -19,7 +19,13 @@ banks in the southwest. Blue lines are M3 and M4, orange M5 to M7.
 
 ## Release
 
-RELEASE_TEXT
+Release 1.1 is the RTL of commit db148af and the flow of commit 452e9bf,
+built once from a clean checkout with an empty build folder; later commits
+change documents only. It is **not signed off**: the release run of the
+sign-off command (`signoff run signoff/mce.toml --release`) fails on the
+die area goal alone, with 28 checks passed (runs/release.rst). Release 1.0
+(flow of commit 980d5cd) failed that run on hold, clock pin slew and the
+die area, and is superseded.
 
 ## Status
 
@@ -62,9 +68,13 @@ Open items, each listed in `signoff/pending` with its figure:
   routed upright (runs/frame_memory_pin_access.rst), so the core must hold
   one memory length (166.6 um), and the die is 46,200 um2 at 43.4% against
   53% and the die area goal of 38,700 um2. The 53% outline would have a core
-  151.2 um tall. This follows from the specification's memories and cannot
-  be met with them; `make utilization` fails on it, and the sign-off
-  command lists the goal as open.
+  151.2 um tall. Three ways to the 53% outline were tried: the router's own
+  pin access to the memories turned 90 degrees (with via-in-pin access,
+  offsets and mirrored orientations), seven drawn pin escapes checked by the
+  router and the kit's DRC deck, and the upright memories, which route clean
+  but need the taller core. This follows from the specification's memories
+  and cannot be met with them; `make utilization` fails on it, and the
+  sign-off command lists the goal as open.
 
 Two weak points that pass are worth knowing. Hold at FF has 1.96 ps to
 spare, on a scan shift step between two template words whose gate clones
