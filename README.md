@@ -41,6 +41,8 @@ empty build folder, and from `make views` on the same build. The RTL is
 frozen at commit db148af (three classes, 19 macros); later commits change
 the flow and documents only. The sign-off figures were recorded on the same
 layout by `signoff run signoff/mce.toml --record` (runs/signoff.csv).
+`make ci`, the test command, passed from an empty build folder in a clean
+checkout of commit debd2b7, whose flow is that of 452e9bf.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
