@@ -275,7 +275,7 @@ layout of the clean run of commit 452e9bf:
   upright frame memory (block specification, Floorplan). This is the one
   open item of the sign-off run.
 * Hold at FF passes with 1.96 ps to spare, on a scan shift step inside the
-  block (runs/worst_paths.rst). No port path is near it (the port hold
+  block (Worst paths of the final layout, in runs/). No port path is near it (the port hold
   slacks are in the stand-alone SDC check above), but a flat timing run of
   the SoC that reads the block a few ps worse than the block alone could
   show it.

@@ -23,7 +23,7 @@ Release 1.1 is the RTL of commit db148af and the flow of commit 452e9bf,
 built once from a clean checkout with an empty build folder; later commits
 change documents only. It is **not signed off**: the release run of the
 sign-off command (`signoff run signoff/mce.toml --release`) fails on the
-die area goal alone, with 28 checks passed (runs/release.rst). Release 1.0
+die area goal alone, with 28 checks passed (Release runs, in runs/). Release 1.0
 (flow of commit 980d5cd) failed that run on hold, clock pin slew and the
 die area, and is superseded.
 
@@ -67,7 +67,7 @@ checkout of commit debd2b7, whose flow is that of 452e9bf.
 Open items, each listed in `signoff/pending` with its figure:
 
 - **Starting utilization and die area.** The frame memories can only be
-  routed upright (runs/frame_memory_pin_access.rst), so the core must hold
+  routed upright (Pin access on the rotated frame memories, in runs/), so the core must hold
   one memory length (166.6 um), and the die is 46,200 um2 at 43.4% against
   53% and the die area goal of 38,700 um2. The 53% outline would have a core
   151.2 um tall. Three ways to the 53% outline were tried: the router's own
@@ -80,10 +80,10 @@ Open items, each listed in `signoff/pending` with its figure:
 
 Two weak points that pass are worth knowing. Hold at FF has 1.96 ps to
 spare, on a scan shift step between two template words whose gate clones
-arrive 45 ps apart (runs/worst_paths.rst); a flat timing run of the SoC may
+arrive 45 ps apart (Worst paths of the final layout, in runs/); a flat timing run of the SoC may
 read a few ps worse than the block alone. And the models in the hand-off
 views are optimistic by up to about 33 ps at SS at the ports
-(doc/integration.rst).
+(Getxo-MCE integration notes, Checks of the views).
 
 The project's own checks that stand in for what the sign-off command does
 not measure (clock report, scan shift, four-state, Vt, floorplan) pass on
