@@ -16,6 +16,7 @@ package mce_ref_pkg;
     logic [59:0] data;
     logic sof;
     logic eol;
+    logic chroma_known;
   } ref_beat_t;
 
   // Defaults after a bus reset
@@ -217,6 +218,12 @@ package mce_ref_pkg;
     int unsigned good_count;
     int unsigned bad_count;
 
+    // Frame streamed partly in test mode
+    int lost_rows;
+    int lost_rows_next;
+    bit chroma_unknown;
+    bit chroma_unknown_next;
+
     function new();
       foreach (table_words[c, e]) table_words[c][e] = '0;
       foreach (frame_memory[m, a]) frame_memory[m][a] = '0;
@@ -243,7 +250,19 @@ package mce_ref_pkg;
       beat = 0;
       sum_cb = 0;
       sum_cr = 0;
+      lost_rows = 0;
+      lost_rows_next = 0;
+      chroma_unknown = 0;
+      chroma_unknown_next = 0;
       expected.delete();
+    endfunction
+
+    // The next frame starts in test mode and leaves it after its first 'rows' block rows are filtered,
+    // so their filter writes never reach the frame memory. Its chroma comes from tables and line
+    // buffers that were off, so only luma and flags are known.
+    function void test_mode_frame(int rows);
+      lost_rows_next = rows;
+      chroma_unknown_next = 1;
     endfunction
 
     // Register map
@@ -369,6 +388,10 @@ package mce_ref_pkg;
       end
 
       frame_cfg = committed;
+      lost_rows = lost_rows_next;
+      chroma_unknown = chroma_unknown_next;
+      lost_rows_next = 0;
+      chroma_unknown_next = 0;
       in_frame = 1;
       frame_error = 0;
       line = 0;
@@ -383,7 +406,7 @@ package mce_ref_pkg;
       class_values_t scores, limited;
       logic [38:0] history, state;
 
-      for (int r = 0; r <= int'(frame_cfg.rows_m1); r++) begin
+      for (int r = lost_rows; r <= int'(frame_cfg.rows_m1); r++) begin
         for (int c = 0; c <= int'(frame_cfg.cols_m1); c++) begin
           for (int k = 0; k < BINS; k++) block_bins[k] = hist[r][c][k];
           block_score(block_bins, frame_cfg, scores);
@@ -499,6 +522,7 @@ package mce_ref_pkg;
 
       out_beat.sof = sof;
       out_beat.eol = eol;
+      out_beat.chroma_known = !(in_frame && chroma_unknown);
       pixel_weights(2 * beat, line, weights);
       out_beat.data[29:0] = lane_pixel(data[29:0], weights);
       pixel_weights(2 * beat + 1, line, weights);
@@ -516,6 +540,10 @@ package mce_ref_pkg;
 
     function int unsigned expected_count();
       return expected.size();
+    endfunction
+
+    function bit next_chroma_known();
+      return expected.size() == 0 || expected[0].chroma_known;
     endfunction
 
     function void pop_beat(output bit [59:0] data, output bit sof, output bit eol);

@@ -129,7 +129,7 @@ module mce_tb;
   // Model action queue
   // Accepted beats and completed bus writes are queued in pixel-side order and fed to the model lazily,
   // when an output beat needs them, so that a race can still be settled before its start of frame.
-  typedef enum logic [1:0] {ACT_BEAT, ACT_WRITE, ACT_PIXEL_RESET, ACT_BUS_RESET} act_kind_t;
+  typedef enum logic [2:0] {ACT_BEAT, ACT_WRITE, ACT_PIXEL_RESET, ACT_BUS_RESET, ACT_TEST_FRAME} act_kind_t;
   typedef struct packed {
     act_kind_t kind;
     logic [59:0] data;
@@ -165,6 +165,7 @@ module mce_tb;
       ACT_WRITE: model.write_reg(act.addr, act.wdata);
       ACT_PIXEL_RESET: model.pixel_reset();
       ACT_BUS_RESET: model.bus_reset();
+      ACT_TEST_FRAME: model.test_mode_frame(int'(act.wdata));
     endcase
   endfunction
 
@@ -183,6 +184,7 @@ module mce_tb;
     bit [59:0] exp_data;
     bit exp_sof;
     bit exp_eol;
+    bit chroma_known;
     beat_t got;
     while (observed.size() > 0) begin
       while (model.expected_count() == 0)
@@ -193,7 +195,12 @@ module mce_tb;
                        checked_beats, observed[0].data, observed[0].sof, observed[0].eol));
       end
       got = observed.pop_front();
+      chroma_known = model.next_chroma_known();
       model.pop_beat(exp_data, exp_sof, exp_eol);
+      if (!chroma_known) begin
+        exp_data[29:10] = got.data[29:10];
+        exp_data[59:40] = got.data[59:40];
+      end
       if (exp_sof) begin
         out_frame++;
         out_line = 0;
@@ -236,6 +243,7 @@ module mce_tb;
   bit defer_writes = 1'b0;
   bit bus_aborted;
   bit keep_after_reset = 1'b0;
+  int pause_beat = -1;
 
   longint unsigned pix_cycle = 0;
   longint unsigned accepted_beats = 0;
@@ -395,7 +403,8 @@ module mce_tb;
 
     // Next offer
     if (source.size() == 0 && frame_queue.size() > 0) expand_frame(frame_queue.pop_front());
-    if (!next_valid && source.size() > 0 && !(hold_sof && source[0].sof))
+    if (!next_valid && source.size() > 0 && !(hold_sof && source[0].sof) &&
+        !(pause_beat >= 0 && !source[0].sof && beats_in_frame >= pause_beat))
       if (gap_pct == 0 || $urandom_range(99) >= gap_pct) begin
         next_valid = 1'b1;
         next_beat = source[0];
@@ -959,6 +968,38 @@ module mce_tb;
     check_status();
   endtask
 
+  // A frame that starts in test mode and leaves it on the first line of its last block row. That line
+  // must be odd, so that it gives no samples. The filter writes of the rows above are lost, so the next
+  // frame takes the states of those rows from before test mode, and its pixels and filter show any that
+  // landed.
+  task automatic test_mode_frame(geom_t g);
+    int first_line = (g.rows - 1) * g.block_h;
+    action_t act;
+    if (first_line % 2 == 0) fail("test mode frame: the last block row starts on an even line");
+
+    // Classifier done with the last frame
+    wait_idle();
+    wait_pix(8 * g.cols + 200);
+    @(negedge pix_clk);
+    test_mode = 1'b1;
+
+    act = '0;
+    act.kind = ACT_TEST_FRAME;
+    act.wdata = g.rows - 1;
+    actions.push_back(act);
+    pause_beat = (first_line + 1) * g.line_beats;
+    hold_sof = 1'b1;
+    add_frame(g);
+    release_sof();
+
+    // Out of test mode once the rows above are filtered
+    wait_frame_beats(pause_beat);
+    wait_pix(8 * g.cols + 200);
+    @(negedge pix_clk);
+    test_mode = 1'b0;
+    pause_beat = -1;
+  endtask
+
   // Test mode without shifting: the reset synchronizers are bypassed, so each reset acts from its port.
   // The memories are off there, so table writes made in test mode must be lost. The model never sees them,
   // and the frames afterwards show any that landed, in either lane.
@@ -998,6 +1039,67 @@ module mce_tb;
     note("frames after test mode");
     add_frame(g, 3);
     wait_idle();
+
+    // Two frames in test mode, one on each frame memory, each followed by two checked frames
+    note("frame memories across test mode");
+    g = make_geom(48, 24, 6, 4, 2, 5);
+    setup_all(g, 1, -1, 2, 64);
+    add_frame(g, 2);
+    wait_idle();
+    test_mode_frame(g);
+    add_frame(g, 2);
+    test_mode_frame(g);
+    add_frame(g, 2);
+    wait_idle();
+    check_status();
+  endtask
+
+  // Quiet stretches for the clock activity check, which binds its own monitors and is not among the
+  // sign-off runs
+  task automatic quiet(string what);
+    note($sformatf("quiet after %s", what));
+    wait_pix(2000);
+  endtask
+
+  task automatic run_idle();
+    geom_t g;
+    g = make_geom(48, 24, 6, 4, 2, 6);
+    quiet("reset");
+
+    setup_all(g, 1, 1, 2, 64);
+    gap_pct = 20;
+    stall_pct = 30;
+    add_frame(g, 3);
+    wait_idle();
+    gap_pct = 0;
+    stall_pct = 0;
+    quiet("frames");
+
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_FILTER, 1);
+    reg_write(table_addr(1, 5), {4'h0, table_word(1, 1, 5)});
+    reg_check(table_addr(1, 5));
+    reg_check(ADDR_ID);
+    quiet("bus transfers");
+
+    hold_sof = 1'b1;
+    add_cut_frame(g, 10, 20);
+    release_sof();
+    wait_idle();
+    quiet("a cut frame");
+
+    pulse_pix_reset(5);
+    wait_hclk(8);
+    quiet("a pixel reset");
+
+    pulse_bus_reset(5);
+    wait_hclk(8);
+    quiet("a bus reset");
+
+    setup_all(g, 2, -1, 1, 64);
+    add_frame(g, 2);
+    wait_idle();
+    quiet("frames on new settings");
   endtask
 
   task automatic run_workload();
@@ -1671,6 +1773,7 @@ module mce_tb;
       "grid": run_grid();
       "random": run_random();
       "testmode": run_test_mode();
+      "idle": run_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
