@@ -31,7 +31,7 @@ vt: $(BUILD)/$(DESIGN)/1_synth.v
 	$(PYTHON) scripts/vt_report.py $(VT_FILES)
 
 # Sign-off
-SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_DIR = $(BUILD)/signoff
 
 # Landing checks: bench and mutants on the RTL, the flow through placement,
@@ -47,11 +47,12 @@ ci:
 
 # Full sign-off: every stage to the GDS, then the sign-off command and the
 # project's own checks. Every step runs, and any failure fails the target.
-OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report check-floorplan utilization
+OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
+LAYOUT_REPORTS = picture cell-report
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
-	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
+	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status

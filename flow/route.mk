@@ -42,6 +42,17 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/5_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 
+# Picture of the final layout, every routing layer drawn
+.PHONY: picture
+picture: final
+	$(PYTHON) scripts/routed_image.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/reports/6_final.png --tech-dir $(TECH)
+
+# Placed cells by origin: synthesis, clock tree, hold, port and repair buffers
+.PHONY: cell-report
+cell-report: final
+	@DESIGN_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_splash scripts/cell_report.tcl > $(LAYOUT_DIR)/reports/cell_report.txt; \
+	  status=$$?; sed -n '/^origin /,$$p' $(LAYOUT_DIR)/reports/cell_report.txt; exit $$status
+
 # pix_clk insertion and skew at every corner, on the latest of the final and the clock tree database
 CLOCK_REPORT = TECH_TCL=$(TECH)/tech.tcl SDC_FILE=$(FUNC_SDC) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
   scripts/clock_report.tcl

@@ -36,6 +36,7 @@ proc arrival {pin} {
 }
 
 set clock [get_clocks pix_clk]
+set clones [dict create]
 set flops {}
 set gates {}
 set macros {}
@@ -47,6 +48,10 @@ foreach cell [get_cells -hierarchical *] {
   } elseif {[string match ICG* $ref]} {
     set pin [get_pins -of_objects $cell -filter "name == CLK"]
     set kind gates
+    if {[regexp {_tap(\d+)_(\d+)_\d+$} [get_full_name $cell] -> column row]} {
+      set output [get_pins -of_objects $cell -filter "name == GCLK"]
+      dict lappend clones "$column,$row" [arrival $output]
+    }
   } elseif {[regexp {^(SDF|DFF)} $ref]} {
     set pin [get_pins -of_objects $cell -filter "name == CLK"]
     set kind flops
@@ -95,6 +100,26 @@ foreach item [lsort -real -index 0 $macros] {
 }
 if {[llength $gates] > 0} {
   lappend lines [format "clock gates: %.1f to %.1f ps" [lindex $gates 0 0] [lindex $gates end 0]]
+}
+
+# Gate clones by tap
+# The spread of the clones' output arrivals at one tap is what a shift step between two gated words
+# sees as skew, so it is listed tap by tap.
+set spreads {}
+dict for {tap arrivals} $clones {
+  if {[llength $arrivals] < 2} continue
+  set arrivals [lsort -real $arrivals]
+  lappend spreads [list [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $tap [llength $arrivals]]
+}
+if {[llength $spreads] > 0} {
+  set spreads [lsort -real -decreasing -index 0 $spreads]
+  set total [::tcl::mathop::+ {*}[lmap item $spreads {lindex $item 0}]]
+  lappend lines [format "gate clone spread at a tap: worst %.1f ps, mean %.1f ps over %d taps with two clones or more" \
+    [lindex $spreads 0 0] [expr {$total / [llength $spreads]}] [llength $spreads]]
+  foreach item [lrange $spreads 0 4] {
+    lassign $item spread tap count
+    lappend lines [format "  %7.1f ps over %d clones at tap %s" $spread $count [string map {, _} $tap]]
+  }
 }
 
 set failed 0

@@ -1,4 +1,4 @@
-"""Render a routed DEF of mce to a small PNG with KLayout: cells, memories, and the signal wires on M3 to M7."""
+"""Render a routed DEF of mce to a small PNG with KLayout: cells, memories, and the signal wires on every routing layer."""
 
 import argparse
 import glob
@@ -41,6 +41,7 @@ die_layer = picture.layer(1, 0)
 cell_layer = picture.layer(2, 0)
 macro_layer = picture.layer(3, 0)
 pin_layer = picture.layer(4, 0)
+local_layer = picture.layer(7, 0)
 lower_layer = picture.layer(5, 0)
 upper_layer = picture.layer(6, 0)
 
@@ -66,18 +67,16 @@ for index in source.layer_indexes():
         for shape in top.shapes(index).each():
             cell.shapes(pin_layer).insert(shape.bbox().enlarged(400, 400))
 
-# Signal wires: M3 and M4 in one colour, M5 to M7 (the clock trunk and upper tree levels among them) in
-# another. M2 is left out, since at this scale it covers the cell area.
+# Signal wires: M1 and M2 pale under the rest, since at this scale they cover the cell area, M3 and M4 in
+# one colour, M5 to M9 (the clock trunk and upper tree levels among them) in another.
 for index in source.layer_indexes():
     info = source.get_info(index)
     metal = re.match(r"'?(M\d)\b", info.name)
     if info.datatype != 0 or not metal:
         continue
-    target = {"M3": lower_layer, "M4": lower_layer,
-              "M5": upper_layer, "M6": upper_layer, "M7": upper_layer}.get(metal.group(1))
-    if target is not None:
-        for shape in top.shapes(index).each():
-            cell.shapes(target).insert(shape.bbox())
+    target = {"M1": local_layer, "M2": local_layer, "M3": lower_layer, "M4": lower_layer}.get(metal.group(1), upper_layer)
+    for shape in top.shapes(index).each():
+        cell.shapes(target).insert(shape.bbox())
 
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -87,6 +86,7 @@ view.show_layout(picture, False)
 # Later layers are drawn over earlier ones
 for layer, frame, fill, pattern in (
     (cell_layer, 0xc8ced6, 0xc8ced6, 0),
+    (local_layer, 0xb9c7d3, 0xb9c7d3, 0),
     (macro_layer, 0x1f4e8c, 0x4f81bd, 0),
     (lower_layer, 0x5d8aa8, 0x5d8aa8, 0),
     (upper_layer, 0xd35400, 0xd35400, 0),

@@ -2,14 +2,15 @@ include = "signoff/mce.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout stage that is judged: CI judges the placed database
+# The build folder that make passes, and the layout stage that is judged (CI judges the placed database)
 [vars]
+build = "build"
 stage = "6_final"
 
 [files]
-synth = "build/mce/1_synth.v"
-odb = "build/mce/$stage.odb"
-gds = "build/mce/6_final.gds"
+synth = "$build/mce/1_synth.v"
+odb = "$build/mce/$stage.odb"
+gds = "$build/mce/6_final.gds"
 
 [[mode]]
 name = "func"
