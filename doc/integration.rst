@@ -46,8 +46,9 @@ its own pipe, and both copies take the same ``hclk``.
 
 The SoC balances its trees to the block's clock pins. The insertion to be
 balanced is the block's own, from the clock pin to the registers, and it is
-the same in both copies. Each Liberty model carries it, underated like every
-arc of the model, as the clock tree path of its clock pin (early and late).
+the same in both copies. The Liberty models carry it, derated like all their
+arcs, as the clock tree path of each clock pin (the earliest register in the
+early path, the latest in the late one).
 
 ======= ======== ======================================= ======================================
 Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
@@ -165,21 +166,24 @@ Hand-off views
 extraction into ``views/`` beside the layout, and then runs their checks
 (``make check-views``). None of them is kept in the repository.
 
-=============================== ====================================================================
-File                            Content
-=============================== ====================================================================
-mce.gds                         the GDS with fill, as streamed by the final stage
-mce.v                           routed netlist without fill, decap, tap and endcap cells, for
-                                simulation and STA
-mce_lvs.v                       routed netlist with every cell and the supply connections, for LVS
-mce_SS.spef, _TT, _FF           extracted parasitics, the same extraction under each corner's name
-mce.lef                         abstract: outline, signal pins as placed, VDD and VSS on M9,
-                                obstructions on every layer in use with the pins cut out
-mce_SS.lib, _TT, _FF            timing models of the functional mode
-mce_func_SS.sdc, _TT, _FF       stand-alone SDC of the functional mode, one per corner
-mce_shift_SS.sdc, _TT, _FF      stand-alone SDC of scan shift, one per corner
-mce_vt.txt                      Vt report of mce.v and mce.gds
-=============================== ====================================================================
+================================= ====================================================================
+File                              Content
+================================= ====================================================================
+mce.gds                           the GDS with fill, as streamed by the final stage
+mce.v                             routed netlist without fill, decap, tap and endcap cells, for
+                                  simulation and STA
+mce_lvs.v                         routed netlist with every cell and the supply connections, for LVS
+mce_SS.spef, _TT, _FF             extracted parasitics, the same extraction under each corner's name
+mce.lef                           abstract: outline, signal pins as placed, VDD and VSS on M9,
+                                  obstructions on every layer in use with the pins cut out
+mce_func_SS_late.lib, _TT, _FF    late timing models of the functional mode, one per corner
+mce_func_SS_early.lib, _TT, _FF   early timing models of the functional mode, one per corner
+mce_shift_SS_late.lib, _TT, _FF   late timing models of scan shift, one per corner
+mce_shift_SS_early.lib, _TT, _FF  early timing models of scan shift, one per corner
+mce_func_SS.sdc, _TT, _FF         stand-alone SDC of the functional mode, one per corner
+mce_shift_SS.sdc, _TT, _FF        stand-alone SDC of scan shift, one per corner
+mce_vt.txt                        Vt report of mce.v and mce.gds
+================================= ====================================================================
 
 ASAP7 has one set of extraction rules, with a single model and no corners,
 so the three SPEF files hold the same extraction. RC does not vary with the
@@ -191,16 +195,11 @@ between wide metal and an obstruction is left to the SoC router.
 
 Each timing view is written in an OpenROAD session that loads only its
 corner's libraries, because with several corners loaded the fast model would
-take the slow clock-to-output. The Liberty models are written without the
-block environment (no port load, no input driver), so the SoC's own loads and
-drivers apply. Their arcs are underated, because the tool leaves derates out
-of the model, so the SoC applies the block's derates (0.95 early, 1.05 late
-on cells and nets) to the ``mce`` cell as to any other. Two things still make
-a model optimistic: Liberty cannot derate a setup or hold arc, and each
-output has one clock-to-output arc for early and late, while the kit's pin
-capacitance ranges make early delays about 5% shorter. The models cover the
-functional mode only. Scan shift is timed through its SDC and the budgets
-above.
+take the slow clock-to-output. Every timing view, the stand-alone SDC files
+and their port figures included, is timed with the kit's clock gates mended
+as the sign-off command mends them. The kit's ICG cells pass no rising edge
+in OpenSTA while their test enable is held high, which would leave most
+registers untimed in scan shift.
 
 The stand-alone SDC files source nothing. They hold the clocks, the
 uncertainties, propagated clocks, the case analysis, the derates, the port
@@ -208,6 +207,72 @@ delays as numbers and the exceptions as signed off, and at the end the
 block environment (driving cell and output load). A top-level run that times
 the block's netlist in place removes the port delays and the block
 environment, because the SoC's own logic then drives and loads the ports.
+
+Timing models
+-------------
+
+Each mode and corner has a late and an early model of the cell ``mce``. The
+SoC reads the pair of the mode and corner that it times, in a session that
+loads that corner alone, and sets no derate on the ``mce`` instances, because
+the models already hold the block's derated timing (5% on cells and nets,
+10% on the memories). For the two copies, here named ``u_mce_0`` and
+``u_mce_1``, at SS in the functional mode::
+
+   read_liberty -max mce_func_SS_late.lib
+   read_liberty -min mce_func_SS_early.lib
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells {u_mce_0 u_mce_1}]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_cells {u_mce_0 u_mce_1}]
+
+The late model gives the clock-to-output for setup and the early one for
+hold. Both hold the same setup and hold constraints, derated like the rest.
+The models carry no clock uncertainty, so the SoC's own uncertainty
+applies at the block's pins as at any register. The scan shift models are
+read in the same way for the SoC's shift mode.
+
+=============================== ================================= =====================================
+Arc                             First index                       Second index
+=============================== ================================= =====================================
+setup and hold of an input      clock pin transition, 5 to 80 ps  input pin transition, 5 to 320 ps
+clock to output and transition  clock pin transition, 5 to 80 ps  load, the pin's own capacitance plus
+                                                                  1.44 to 92.16 fF
+clock tree path of a clock pin  clock pin transition, 5 to 80 ps
+=============================== ================================= =====================================
+
+The transitions are those that the SoC computes at the block's pins. Each
+input pin is the capacitance of the block's net behind it, early and late
+from the kit's capacitance ranges, so the SoC's driver sees the same load as
+in the block. An output pin's capacitance is the block's own wire, which the
+timer adds to the SoC's load, so each output's load index starts there.
+
+The models are written from the block's own STA at each corner and mode. We
+give every input an ideal edge at each index transition, with a budget of 0
+and no uncertainty, and read its setup constraint as the capture period less
+its setup slack and its hold constraint as its hold slack negated. Every
+output's clock-to-output is read likewise, at each load and clock
+transition. The load moves only the last stage and the clock transition only
+the launch, so the model adds the two sweeps. The clock tree path is the
+earliest and the latest clock arrival at the registers.
+
+A lumped pin can't show the wire of a long port net, and the timer reads
+that wire one way behind an ideal edge and another behind a driving cell.
+Each input's constraints are therefore shifted to match the block with every
+input and clock driven by a ``BUFx2_ASAP7_75t_R``, and again by a
+``BUFx12f_ASAP7_75t_R``, taking the larger shift, so that the models are not
+optimistic for any driver between those two. The two shifts differ most at
+``scan_in[0]``, which has 12.4 fF of port net and no buffer near its pin, by
+3.9 to 4.2 ps, and an input may read pessimistic by its own difference. At
+``pix_rst_n`` they differ by 5.2 to 10.6 ps, because the block's maximum
+delay there ignores clock latency, the driver of ``pix_clk`` included.
+
+The input constraints hold for outputs loaded as at sign-off (10 fF). The
+timer takes the worst transition at a pin over all its inputs, and the
+``in_ready`` net also feeds the logic behind ``in_valid``, so a heavier load
+on the outputs makes the block's own setup at ``in_valid`` worse (see Not
+signed off). Ports that the mode holds constant (``scan_en`` and
+``test_mode``, and in scan shift ``pix_rst_n`` and ``hresetn`` too) and
+``htrans[0]``, which no logic uses, have no arcs. ``pix_rst_n`` has no hold
+check, as in the block. Its setup arc takes the SoC's uncertainty, which its
+maximum delay in the block does not, so it reads pessimistic by that much.
 
 Checks of the views
 -------------------
@@ -224,44 +289,66 @@ each of them rejecting a broken copy.
   and must give every port the slack of the signed-off SDC, to 0.1 ps, for
   setup and hold. The self-test sources a file and moves the late input
   delay of ``in_data[0]`` by 50 ps.
-* Each model is loaded as a black box in a wrapper with the port constraints
-  and derates of its corner's SDC, and must give the slack of the block's
-  own STA at 13 ports, for setup and hold. The model may be up to 40 ps
-  optimistic and 5 ps pessimistic. The 40 ps are 5% of about 800 ps, the
-  most delay inside the block on these paths at SS (clock insertion and
-  logic), which the setup and hold arcs lose as derate and the outputs as
-  the spread between early and late delays. Anything pessimistic beyond
-  table interpolation is an error. The self-test scales the clock-to-output
-  arc of ``out_valid`` by 1.2.
+* Each pair of models is loaded as a black box in a wrapper, with the port
+  constraints, derates and block environment of its mode's and corner's SDC
+  and the SoC's convention above, and must give every signal port the setup
+  and hold slack of the block's own STA (the port figures of the SDC views).
+  A model may read at most 1.5 ps optimistic, and at most 1.5 ps pessimistic
+  plus the input's own difference between the reference drivers. Ports that
+  the mode holds constant or that no logic uses must have no arc, and a port
+  may lack a check only where a false path in the SDC removes it from the
+  block too. ``pix_rst_n`` is expected to read exactly the pixel clock's setup
+  uncertainty (35 ps) more pessimistic. The self-test scales the
+  clock-to-output of ``out_valid`` in the late functional model at SS by 1.2
+  and lowers the hold constraints of ``in_data[0]`` in the early one by 2 ps.
 
-The run below is the views run on the final layout of the clean run of
-commit 452e9bf, with its extraction. It gives the model's slack less the
-block's, in ps:
+The bound of 1.5 ps is the error of reading the tables between their index
+points. The model session also times the block at every midpoint between
+index points, at the sign-off load, and at three loads at the largest clock
+transition, where the clock-to-output is the sum of the two sweeps. The
+largest difference between a model and the block at those points, counted
+as slack that the SoC would gain or lose, was 1.30 ps optimistic and 1.40 ps
+pessimistic, so 1.5 ps bounds both. The model check also holds each model's
+own figures to it. The output transitions differ from the block by at most
+3.4 ps, at SS between the smallest loads.
 
-============== ======== ======= ======== ======= ======== =======
-Port           SS setup SS hold TT setup TT hold FF setup FF hold
-============== ======== ======= ======== ======= ======== =======
-in_valid       +25.0    +26.5   +18.1    +19.6   +13.9    +14.7
-in_data[0]     +25.6    +22.4   +18.6    +15.6   +14.7    +11.8
-in_data[59]    +23.5    +24.6   +17.1    +17.3   +13.6    +13.1
-out_ready      +33.1    +16.1   +21.4    +13.8   +14.9    +12.3
-in_ready       +9.4     +17.5   +6.2     +12.2   +4.3     +9.3
-out_valid      +10.9    +21.2   +7.2     +14.2   +5.6     +9.3
-out_data[0]    +12.2    +17.4   +8.6     +11.8   +6.6     +8.6
-out_data[59]   +10.6    +18.1   +7.1     +12.5   +5.1     +9.1
-hsel           +16.7    +15.4   +6.2     +10.1   +4.7     +7.5
-haddr[2]       +25.2    +14.8   +17.8    +9.8    +13.5    +7.1
-hwdata[31]     +10.4    +14.4   +7.6     +9.5    +6.0     +7.6
-hrdata[0]      +10.4    +4.3    +6.9     +2.8    +4.9     +1.8
-hreadyout      +10.1    +2.4    +6.5     +1.7    +4.5     +1.4
-============== ======== ======= ======== ======= ======== =======
+The figures below come from a run of ``make views`` on the released layout of
+commit 452e9bf, with its extraction. The tables between their index points
+read, as slack at the SoC in ps:
 
-Every model passed, with at most +33.1 ps at SS, +21.4 ps at TT and +14.9 ps
-at FF. In the same run every stand-alone SDC gave the signed-off slack at
-all 236 ports, in both modes and at every corner, with at most 0.001 ps of
-difference, and the abstract check passed. ``make views-selftest`` on the same
-build rejected each broken copy: the abstract, the functional SDC at SS and
-the model at SS.
+====== ====== ========== ======================================== ========== =========================================
+Mode   Corner Optimism   Where                                    Pessimism  Where
+====== ====== ========== ======================================== ========== =========================================
+func   SS     +1.23      early clock-to-output, ``scan_out[4]``   -1.40      late clock-to-output, ``scan_out[4]``
+func   TT     +1.30      late clock-to-output, ``out_data[11]``   -1.19      late clock-to-output, ``out_data[30]``
+func   FF     +0.76      early clock-to-output, ``out_data[58]``  -0.78      early clock-to-output, ``out_data[46]``
+shift  SS     +1.23      early clock-to-output, ``scan_out[4]``   -1.40      late clock-to-output, ``scan_out[4]``
+shift  TT     +1.30      late clock-to-output, ``out_data[11]``   -1.19      late clock-to-output, ``out_data[30]``
+shift  FF     +0.76      early clock-to-output, ``out_data[58]``  -0.78      early clock-to-output, ``out_data[46]``
+====== ====== ========== ======================================== ========== =========================================
+
+At the ports, with the sign-off environment, the models read, as model slack
+less block slack in ps:
+
+====== ====== ====== =============================== =============================== ==============================
+Mode   Corner Checks Most optimistic                 Most pessimistic                ``pix_rst_n`` setup
+====== ====== ====== =============================== =============================== ==============================
+func   SS     461    +0.63 ``scan_out[7]`` hold      -2.18 ``scan_in[0]`` setup      -40.73 (-35.00 expected)
+func   TT     461    +0.53 ``scan_out[7]`` hold      -2.75 ``scan_in[0]`` setup      -38.99 (-35.00 expected)
+func   FF     461    +0.44 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      -37.67 (-35.00 expected)
+shift  SS     458    +0.63 ``scan_out[7]`` hold      -2.18 ``scan_in[0]`` setup      constant
+shift  TT     458    +0.53 ``scan_out[7]`` hold      -2.75 ``scan_in[0]`` setup      constant
+shift  FF     458    +0.44 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      constant
+====== ====== ====== =============================== =============================== ==============================
+
+Every model passed. Apart from ``pix_rst_n`` and ``scan_in[0]``, no port read
+more than 0.8 ps pessimistic. In the same run every stand-alone SDC gave the
+signed-off slack at all 236 ports, in both modes and at every corner, with
+at most 0.001 ps of difference. In scan shift, 202 ports had no path in the
+port figures before the clock gates were mended, and all of them have one
+now. The abstract check passed. ``make views-selftest`` on the same build
+rejected each broken copy: the abstract, the functional SDC at SS and the
+functional models at SS.
 
 Not signed off
 --------------
@@ -279,10 +366,16 @@ layout of the clean run of commit 452e9bf:
   slacks are in the stand-alone SDC check above), but a flat timing run of
   the SoC that reads the block a few ps worse than the block alone could
   show it.
-* The models are optimistic by up to about 33 ps at SS at the ports (the
-  table above). The SoC should carry that much margin on paths to and from
-  the block, or time them against the budgets above.
-* There are no timing models of scan shift.
+* The models' input constraints hold for the sign-off output load of 10 fF.
+  With every output at 92.16 fF instead, the block's own STA reads the setup
+  of ``in_valid`` 20.9 ps worse at SS (12.4 ps at TT, 6.0 ps at FF), because
+  the worst transition on the ``in_ready`` net reaches the gate that
+  ``in_valid`` drives. The models do not show this, so the SoC should keep the
+  load on ``in_ready`` near 10 fF or allow that margin at ``in_valid``.
+* ``scan_in[0]`` and ``out_ready`` have 12.4 and 10.2 fF of port net without a
+  buffer near the pin. Their models are anchored for drivers from
+  ``BUFx2_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_R`` and read up to 2.8 ps
+  pessimistic between them. A driver outside that range is not covered.
 * The SPEF files do not vary with the corner (one extraction in the kit).
 * The abstract leaves the wide-metal spacing to its obstructions to the SoC
   router.

@@ -23,18 +23,34 @@ VIEWS_LOGS = $(VIEWS_HOME)/logs
 VIEWS_REPORTS = $(VIEWS_HOME)/reports
 VIEWS_SELFTEST = $(VIEWS_REPORTS)/views_selftest
 
-VIEWS_ENV = TECH_TCL=$(TECH)/tech.tcl VIEWS_DIR=$(VIEWS_DIR) REPORTS_DIR=$(VIEWS_REPORTS) \
+# Every timing view is timed with the kit's clock gates mended as sign-off mends them
+# (scripts/views_tech.py), or scan shift would leave most registers untimed.
+VIEWS_TECH = $(VIEWS_HOME)/liberty
+VIEWS_ENV = TECH_TCL=$(VIEWS_TECH)/tech.tcl VIEWS_DIR=$(VIEWS_DIR) REPORTS_DIR=$(VIEWS_REPORTS) \
   DATABASE=$(VIEW_DATABASE) SPEF=$(VIEW_SPEF)
 VIEWS_RUN = $(VIEWS_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS)
+VIEW_PORT_SPEF = $(if $(VIEW_SPEF),$(VIEWS_REPORTS)/views_ports.spef)
 
-.PHONY: views check-views check-views-lef check-views-sdc check-views-lib
+# Early and late models for each mode and corner, as mode_corner
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+model_mode = $(firstword $(subst _, ,$(1)))
+model_corner = $(lastword $(subst _, ,$(1)))
+
+# The model check of one mode and corner, given the model files in LATE_MODEL= and EARLY_MODEL=
+check_views_lib = TECH_TCL=$(VIEWS_TECH)/tech.tcl MODE=$(call model_mode,$(1)) CORNER=$(call model_corner,$(1)) \
+  WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
+  FIGURES=$(VIEWS_REPORTS)/views_ports_$(1).txt MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$(1).txt \
+  INTERPOLATION=$(VIEWS_REPORTS)/views_model_$(1).rpt $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl
+
+.PHONY: views view-models check-views check-views-lef check-views-sdc check-views-lib
 .PHONY: views-selftest check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
 
 # Each timing view is written in a session of its own, with one corner and one mode loaded.
 views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	@test -n "$(VIEW_GDS)" -a -n "$(VIEW_DEF)" || { echo "views: DATABASE= needs GDS= and DEF= too"; exit 1; }
-	rm -rf $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(VIEWS_TECH)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS) $(VIEWS_REPORTS)
+	$(PYTHON) scripts/views_tech.py $(TECH)/tech.tcl $(VIEWS_TECH)
 	cp $(VIEW_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 	@if [ -n "$(VIEW_SPEF)" ]; then \
 	  for corner in $(VIEW_CORNERS); do cp $(VIEW_SPEF) $(VIEWS_DIR)/$(DESIGN)_$$corner.spef || exit 1; done; \
@@ -47,14 +63,33 @@ views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	    $(VIEWS_RUN) -log $(VIEWS_LOGS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -5 $(VIEWS_LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: Liberty model at $$corner"; \
-	  CORNER=$$corner $(VIEWS_RUN) -log $(VIEWS_LOGS)/views_model_$$corner.log scripts/views_model.tcl > /dev/null \
-	    || { tail -5 $(VIEWS_LOGS)/views_model_$$corner.log; exit 1; }; \
-	done
+	$(if $(VIEW_SPEF),$(PYTHON) scripts/views_spef.py $(VIEW_SPEF) $(VIEW_PORT_SPEF))
+	$(MAKE) --no-print-directory -j 2 view-models
 	@$(PYTHON) scripts/vt_report.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds > $(VIEWS_DIR)/$(DESIGN)_vt.txt; \
 	  status=$$?; cat $(VIEWS_DIR)/$(DESIGN)_vt.txt; exit $$status
 	$(MAKE) --no-print-directory check-views
+
+# Liberty models of one mode and corner
+# The block's own timing is swept at its ports, the models are written from it, and their inputs are
+# anchored to the block behind reference drivers (scripts/views_anchor.tcl), two sessions at a time.
+view-models: $(addprefix view-model-,$(VIEW_MODELS))
+
+view-model-%:
+	@echo "views: $(call model_mode,$*) models at $(call model_corner,$*)"
+	@log=$(VIEWS_LOGS)/views_model_$*.log; \
+	CORNER=$(call model_corner,$*) MODE=$(call model_mode,$*) PORT_SPEF=$(VIEW_PORT_SPEF) \
+	  $(VIEWS_RUN) scripts/views_model.tcl > $$log 2>&1 \
+	&& $(PYTHON) scripts/views_liberty.py $(VIEWS_REPORTS)/views_model_$*.txt $(VIEWS_REPORTS)/views_model_$*.frame.lib \
+	  --late $(VIEWS_REPORTS)/views_model_$*_late.lib --early $(VIEWS_REPORTS)/views_model_$*_early.lib >> $$log 2>&1 \
+	&& TECH_TCL=$(VIEWS_TECH)/tech.tcl CORNER=$(call model_corner,$*) MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$*.txt \
+	  LATE_MODEL=$(VIEWS_REPORTS)/views_model_$*_late.lib EARLY_MODEL=$(VIEWS_REPORTS)/views_model_$*_early.lib \
+	  WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$*.sdc ANCHOR=$(VIEWS_REPORTS)/views_anchor_$*.txt \
+	  $(STA) -no_splash -exit -threads $(THREADS) scripts/views_anchor.tcl >> $$log 2>&1 \
+	&& $(PYTHON) scripts/views_liberty.py $(VIEWS_REPORTS)/views_model_$*.txt $(VIEWS_REPORTS)/views_model_$*.frame.lib \
+	  --anchor $(VIEWS_REPORTS)/views_anchor_$*.txt --report $(VIEWS_REPORTS)/views_model_$*.rpt \
+	  --late $(VIEWS_DIR)/$(DESIGN)_$*_late.lib --early $(VIEWS_DIR)/$(DESIGN)_$*_early.lib >> $$log 2>&1 \
+	|| { grep -v STA-1212 $$log | tail -5; exit 1; }; \
+	grep -E '^(views:|views_liberty:)' $$log | tail -2
 
 # Checks of the views, each run even when another fails
 check-views:
@@ -77,20 +112,20 @@ check-views-sdc:
 	done; done; \
 	exit $$status
 
-# The model of each corner in a wrapper against the block at the same ports, at most 40 ps optimistic
-# and 5 ps pessimistic.
+# The models of each mode and corner in a wrapper against the block at every signal port, within the
+# bounds that scripts/check_views_lib.tcl derives
 check-views-lib:
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  report=$(VIEWS_REPORTS)/check_views_lib_$$corner.rpt; \
-	  TECH_TCL=$(TECH)/tech.tcl CORNER=$$corner MODEL=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-	    WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_func_$$corner.sdc \
-	    FIGURES=$(VIEWS_REPORTS)/views_ports_func_$$corner.txt \
-	    $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl > $$report 2>&1 || status=1; \
+	for model in $(VIEW_MODELS); do \
+	  report=$(VIEWS_REPORTS)/check_views_lib_$$model.rpt; \
+	  $(MAKE) --no-print-directory check-view-lib-$$model > $$report 2>&1 || status=1; \
 	  grep -q '^check-views-lib: .* PASS' $$report || status=1; \
-	  sed -n '/^port /,$$p' $$report; \
+	  grep -E '^(FAIL|largest|$(DESIGN) |check-views-lib)' $$report || { tail -5 $$report; status=1; }; \
 	done; \
 	exit $$status
+
+check-view-lib-%:
+	@LATE_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_late.lib EARLY_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_early.lib $(call check_views_lib,$*)
 
 # Each check must reject a broken copy of its view and name what was broken.
 views-selftest: check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
@@ -122,13 +157,13 @@ check-views-sdc-selftest:
 
 check-views-lib-selftest:
 	@mkdir -p $(VIEWS_SELFTEST)
-	$(PYTHON) scripts/check_views_mutate.py lib $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_SELFTEST)/$(DESIGN)_SS.lib
+	$(PYTHON) scripts/check_views_mutate.py lib $(VIEWS_DIR)/$(DESIGN)_func_SS_late.lib $(VIEWS_SELFTEST)/$(DESIGN)_func_SS_late.lib
+	$(PYTHON) scripts/check_views_mutate.py lib-hold $(VIEWS_DIR)/$(DESIGN)_func_SS_early.lib $(VIEWS_SELFTEST)/$(DESIGN)_func_SS_early.lib
 	@log=$(VIEWS_SELFTEST)/check_views_lib.log; \
-	if TECH_TCL=$(TECH)/tech.tcl CORNER=SS MODEL=$(VIEWS_SELFTEST)/$(DESIGN)_SS.lib \
-	    WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_func_SS.sdc \
-	    FIGURES=$(VIEWS_REPORTS)/views_ports_func_SS.txt \
-	    $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl > $$log 2>&1; then \
-	  echo "check-views-lib-selftest: the model with a scaled arc passed"; exit 1; fi; \
-	grep -q '^FAIL out_valid max' $$log \
-	  || { tail -5 $$log; echo "check-views-lib-selftest: expected miss not reported"; exit 1; }; \
-	grep '^FAIL' $$log; echo "check-views-lib-selftest: model with a scaled arc rejected"
+	if LATE_MODEL=$(VIEWS_SELFTEST)/$(DESIGN)_func_SS_late.lib EARLY_MODEL=$(VIEWS_SELFTEST)/$(DESIGN)_func_SS_early.lib \
+	    $(call check_views_lib,func_SS) > $$log 2>&1; then \
+	  echo "check-views-lib-selftest: the broken models passed"; exit 1; fi; \
+	grep -q '^FAIL out_valid setup' $$log \
+	  && grep -q '^FAIL in_data\[0\] hold' $$log \
+	  || { tail -5 $$log; echo "check-views-lib-selftest: expected misses not reported"; exit 1; }; \
+	grep '^FAIL' $$log; echo "check-views-lib-selftest: broken models rejected"

@@ -19,20 +19,42 @@ def break_lef(text):
     return text[:obstruction.start()] + kept + text[obstruction.end():]
 
 
-def break_lib(text, factor=1.2):
-    """Scale the clock-to-output delays of out_valid."""
-    pin = re.search(r'pin\("out_valid"\) \{.*?\n    \}\n', text, re.S)
+def pin_group(text, name):
+    pin = re.search(rf'pin\("{re.escape(name)}"\) \{{.*?\n    \}}\n', text, re.S)
     if not pin:
-        raise ValueError("out_valid not found")
+        raise ValueError(f"{name} not found")
+    return pin
 
-    def scale(match):
-        values = ",".join(f"{float(value) * factor:.5f}" for value in match.group(2).split(","))
-        return f'{match.group(1)}values("{values}")'
 
-    body, count = re.subn(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*(?:index_1\("[^"]*"\);\s*)?)values\("([^"]*)"\)',
-                          scale, pin.group(0))
+def change_tables(body, groups, change):
+    """Apply change to every value of the named tables in a pin's text."""
+    def values(match):
+        numbers = re.sub(r"-?\d+\.\d+", lambda number: f"{change(float(number.group(0))):.4f}", match.group(2))
+        return match.group(1) + numbers
+
+    return re.subn(rf"((?:{groups})\(\w+\) \{{\s*(?:index_\d\(\"[^\"]*\"\);\s*)*values\()([^;]*)", values, body)
+
+
+def break_lib(text, factor=1.2):
+    """Scale the clock-to-output delays of out_valid in a late model."""
+    pin = pin_group(text, "out_valid")
+    body, count = change_tables(pin.group(0), "cell_rise|cell_fall", lambda value: value * factor)
     if not count:
         raise ValueError("out_valid has no delay tables")
+    return text[:pin.start()] + body + text[pin.end():]
+
+
+def break_hold(text, shift=-2.0):
+    """Lower the hold constraints of in_data[0] by 2 ps, just past the check's bound."""
+    pin = pin_group(text, "in_data[0]")
+    hold = re.search(r"timing\(\) \{\s*related_pin : \"\w+\";\s*timing_type : hold_rising;.*?\n      \}\n",
+                     pin.group(0), re.S)
+    if not hold:
+        raise ValueError("in_data[0] has no hold arc")
+    body, count = change_tables(hold.group(0), "rise_constraint|fall_constraint", lambda value: value + shift)
+    if not count:
+        raise ValueError("in_data[0] has no hold tables")
+    body = pin.group(0)[:hold.start()] + body + pin.group(0)[hold.end():]
     return text[:pin.start()] + body + text[pin.end():]
 
 
@@ -49,7 +71,7 @@ def break_sdc(text, empty_file):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("lef", "lib", "sdc"))
+    parser.add_argument("kind", choices=("lef", "lib", "lib-hold", "sdc"))
     parser.add_argument("source")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -59,6 +81,8 @@ def main():
         text = break_lef(text)
     elif arguments.kind == "lib":
         text = break_lib(text)
+    elif arguments.kind == "lib-hold":
+        text = break_hold(text)
     else:
         empty = arguments.output + ".empty.tcl"
         open(empty, "w").close()
