@@ -1,8 +1,9 @@
 # Drive strengths of the designed pix_clk tree, sourced by cts.tcl once the tree is legalized
 #
-# Taps and leaf drivers carry unequal loads (one to sixteen leaf drivers on a tap, one to 20 flops
+# Taps and leaf drivers carry unequal loads (one to eight leaf drivers on a tap buffer, one to 20 flops
 # on a leaf), so each of them is resized in turn to the master that brings the middle of its sinks'
-# arrivals nearest the median over all taps or leaves. Tap buffers go first, then leaf drivers.
+# arrivals nearest the median over all taps or leaves. Tap buffers go first, the buffers of one tap
+# together and alike, then leaf drivers.
 
 proc balance_sinks {inst_name} {
   global block
@@ -63,59 +64,67 @@ proc balance_middle {pins} {
   expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
 }
 
-proc balance_level {names ladders label} {
+# Each entry of groups is a list of drivers that take the same master: the buffers of one tap, which
+# must hand the clock to their drivers together, or a single leaf driver.
+proc balance_level {groups ladders label} {
   global block
   set sinks {}
   set middles {}
-  foreach name $names {
-    set pins [balance_sinks $name]
+  foreach group $groups {
+    set pins {}
+    foreach name $group {
+      set pins [concat $pins [balance_sinks $name]]
+    }
     if {[llength $pins] == 0} {
       continue
     }
-    dict set sinks $name $pins
+    dict set sinks $group $pins
     lappend middles [balance_middle $pins]
   }
   set middles [lsort -real $middles]
   set target [lindex $middles [expr {[llength $middles] / 2}]]
   set before [expr {[lindex $middles end] - [lindex $middles 0]}]
   set changed 0
-  dict for {name pins} $sinks {
-    set inst [$block findInst $name]
-    set original [[$inst getMaster] getName]
+  dict for {group pins} $sinks {
+    set original [[[$block findInst [lindex $group 0]] getMaster] getName]
     set ladder [dict get $ladders [expr {[string match ICG* $original] ? "gate" : "buffer"}]]
     # The strongest master stands in when none meets the slew limit.
     set best [lindex $ladder end]
     set best_error Inf
     foreach master $ladder {
-      replace_cell $name $master
+      foreach name $group {
+        replace_cell $name $master
+      }
       set error [expr {abs([balance_middle $pins] - $target)}]
       if {$error < $best_error && [balance_slew_ok $pins]} {
         set best $master
         set best_error $error
       }
     }
-    replace_cell $name $best
+    foreach name $group {
+      replace_cell $name $best
+    }
     if {$best ne $original} {
       incr changed
     }
   }
   set middles {}
-  dict for {name pins} $sinks {
+  dict for {group pins} $sinks {
     lappend middles [balance_middle $pins]
   }
   set middles [lsort -real $middles]
-  puts "clock_balance: $label [dict size $sinks] drivers, $changed resized, spread of their sink middles\
+  puts "clock_balance: $label [dict size $sinks] groups, $changed resized, spread of their sink middles\
     [format %.1f $before] ps before and [format %.1f [expr {[lindex $middles end] - [lindex $middles 0]}]] ps after,\
     target [format %.1f $target] ps"
 }
 
-set tap_names {}
+set tap_groups [dict create]
 set gate_names {}
 set buffer_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf_h3_* $name]} {
-    lappend tap_names $name
+  if {[regexp {^(clkbuf_h3_\d+)(_\d+)?$} $name -> tap]} {
+    dict lappend tap_groups $tap $name
   } elseif {[string match clkbuf_leaf_* $name]} {
     lappend buffer_names $name
   } elseif {[string match *_tap*_* $name] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -129,5 +138,6 @@ set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASA
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
-balance_level $tap_names [dict create buffer $tap_ladder] taps
-balance_level [concat $gate_names $buffer_names] [dict create gate $gate_ladder buffer $buffer_ladder] leaves
+balance_level [dict values $tap_groups] [dict create buffer $tap_ladder] taps
+balance_level [lmap name [concat $gate_names $buffer_names] {list $name}] \
+  [dict create gate $gate_ladder buffer $buffer_ladder] leaves

@@ -3,8 +3,9 @@
 # The tree is built as a structure rather than left to the tool's clustering. A root buffer sits at
 # the port, a trunk runs to the centre of the logic west of the memory wall, and three buffered H
 # levels fan out from there to a grid of taps (4, 16, then 64). At every tap each clock gate gets a
-# clone of its own for the flops of that tap, placed at the tap, and the ungated flops and the
-# macros hang on leaf buffers there. Every flop is then the same number of stages from the port.
+# clone of its own for the flops of that tap, and the ungated flops and the macros hang on leaf
+# buffers there. A tap with many drivers gets further buffers beside it at the same level. Every
+# flop is then the same number of stages from the port.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -214,62 +215,162 @@ proc tree_bisect {sinks parts} {
     [tree_bisect [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
-# Leaf drivers
-# A gate clone copies the gate's enable and test enable. Leaf buffers and clones stand at their
-# tap, so every flop sees the same stages and only its own leaf wire differs.
+# Small groups
+# A gate whose flops straddle a tap boundary leaves a few of them at the next tap, and a clone with
+# one to five flops runs 8 to 12 ps ahead of the full clones beside it, more than the weakest gate
+# can take back. Such a group joins the same gate's group at a neighbouring tap instead.
+if {![info exists small_group]} {
+  set small_group 6
+}
+set merged 0
+foreach key [lsort [array names tap_sinks]] {
+  if {![info exists tap_sinks($key)] || [llength $tap_sinks($key)] >= $small_group} {
+    continue
+  }
+  lassign [split $key ,] column row owner
+  set owner_inst [expr {$owner eq "" ? "NULL" : [$block findInst $owner]}]
+  if {$owner_inst ne "NULL" && [tree_kind $owner_inst] eq "macro"} {
+    continue
+  }
+  set group $tap_sinks($key)
+  set group_x [expr {[tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 0}]]] / [llength $group]}]
+  set group_y [expr {[tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group]}]
+  set best ""
+  set best_distance Inf
+  foreach {dc dr} {-1 -1 0 -1 1 -1 -1 0 1 0 -1 1 0 1 1 1} {
+    set other "[expr {$column + $dc}],[expr {$row + $dr}],$owner"
+    if {![info exists tap_sinks($other)] || ![info exists tap_of([expr {$column + $dc}],[expr {$row + $dr}])]} {
+      continue
+    }
+    lassign $tap_of([expr {$column + $dc}],[expr {$row + $dr}]) other_inst other_x other_y
+    set distance [expr {abs($other_x - $group_x) + abs($other_y - $group_y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set tap_sinks($best) [concat $tap_sinks($best) $group]
+    unset tap_sinks($key)
+    incr merged
+  }
+}
+puts "clock_tree: $merged groups under $small_group sinks joined a neighbouring tap"
+
+# Leaf drivers by tap
+# A gate clone copies the gate's enable and test enable. Each group of sinks is split into
+# compact parts of at most leaf_limit sinks, one driver each.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set macro_master [$db findMaster BUFx4_ASAP7_75t_L]
-set leaf_drivers {}
-set driver_index 0
 foreach key [lsort [array names tap_sinks]] {
   lassign [split $key ,] column row owner
   set group $tap_sinks($key)
-  lassign $tap_of($column,$row) tap_inst tap_x tap_y
-  set tap_net [[$tap_inst findITerm Y] getNet]
   set parts [expr {([llength $group] + $leaf_limit - 1) / $leaf_limit}]
   foreach part [tree_bisect $group $parts] {
-    set gate [expr {$owner eq "" ? "NULL" : [$block findInst $owner]}]
-    if {$gate ne "NULL" && [tree_kind $gate] eq "gate"} {
-      set name "[$gate getName]_tap${column}_${row}_$driver_index"
-      set driver [odb::dbInst_create $block $gate_master $name]
-      foreach pin {ENA SE} {
-        set shared_net [[$gate findITerm $pin] getNet]
-        if {$shared_net ne "NULL"} {
-          [$driver findITerm $pin] connect $shared_net
-        }
-      }
-      [$driver findITerm CLK] connect $tap_net
-      set output [$driver findITerm GCLK]
-    } else {
-      set master [expr {$owner eq "" ? $leaf_master : $macro_master}]
-      set driver [odb::dbInst_create $block $master "clkbuf_leaf_${column}_${row}_$driver_index"]
-      [$driver findITerm A] connect $tap_net
-      set output [$driver findITerm Y]
-    }
-    set net [odb::dbNet_create $block "[$driver getName]_net"]
-    $net setSigType CLOCK
-    $output connect $net
-    foreach sink $part {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    # A macro's buffer stands in front of its clock pin instead, since the frame memories' pins lie
-    # up to 40 um east of their tap.
-    set master_obj [$driver getMaster]
-    set x $tap_x
-    set y $tap_y
-    if {[llength $part] == 1 && [tree_kind [[lindex $part 0 2] getInst]] eq "macro"} {
-      lassign [lindex $part 0] x y
-      set x [expr {$x - 3000}]
-    }
-    $driver setLocation [expr {$x - [$master_obj getWidth] / 2}] [expr {$y - [$master_obj getHeight] / 2}]
-    $driver setPlacementStatus PLACED
-    lappend leaf_drivers $driver
-    incr driver_index
+    set part_x [expr {[tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[lmap sink $part {lindex $sink 0}]]] / [llength $part]}]
+    set part_y [expr {[tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[lmap sink $part {lindex $sink 1}]]] / [llength $part]}]
+    lappend tap_parts($column,$row) [list $part_x $part_y $part $owner]
   }
 }
+
+# Tap buffers
+# One tap buffer driving thirty clones spread its arrivals over 16 to 20 ps at FF on the extracted
+# tap net, more than any clone's own delay differs. A tap with more than tap_fanout drivers gets
+# further buffers at the same level, fed from the same H arm, each serving the drivers on one side
+# of the tap. Each buffer and its drivers are placed together, halfway between the tap and the
+# middle of their sinks, so that every tap net stays a few microns long.
+if {![info exists tap_fanout]} {
+  set tap_fanout 8
+}
+set leaf_drivers {}
+set driver_index 0
+set extra_taps 0
+foreach key [lsort [array names tap_parts]] {
+  lassign [split $key ,] column row
+  lassign $tap_of($column,$row) tap_inst tap_x tap_y
+  set feed_net [[$tap_inst findITerm A] getNet]
+  set entries {}
+  set macro_entries {}
+  foreach entry $tap_parts($key) {
+    set part [lindex $entry 2]
+    if {[llength $part] == 1 && [tree_kind [[lindex $part 0 2] getInst]] eq "macro"} {
+      lappend macro_entries $entry
+    } else {
+      lappend entries $entry
+    }
+  }
+  set buffers [expr {max(1, ([llength $entries] + $tap_fanout - 1) / $tap_fanout)}]
+  set clusters [tree_bisect $entries $buffers]
+  # Macro buffers stay on the tap's own buffer, since they stand at their macros.
+  lset clusters 0 [concat [lindex $clusters 0] $macro_entries]
+  set cluster_index 0
+  foreach cluster $clusters {
+    if {$cluster_index == 0} {
+      set cluster_inst $tap_inst
+    } else {
+      set cluster_inst [tree_buffer "[$tap_inst getName]_$cluster_index" [[$tap_inst getMaster] getName] $tap_x $tap_y $feed_net]
+      incr extra_taps
+    }
+    set cluster_net [[$cluster_inst findITerm Y] getNet]
+    if {$buffers == 1} {
+      set cluster_x $tap_x
+      set cluster_y $tap_y
+    } else {
+      set placed [lrange $cluster 0 [expr {[llength $cluster] - [expr {$cluster_index == 0 ? [llength $macro_entries] : 0}] - 1}]]
+      set cluster_x [expr {round(($tap_x + [::tcl::mathop::+ 0 {*}[lmap entry $placed {lindex $entry 0}]] / double([llength $placed])) / 2)}]
+      set cluster_y [expr {round(($tap_y + [::tcl::mathop::+ 0 {*}[lmap entry $placed {lindex $entry 1}]] / double([llength $placed])) / 2)}]
+    }
+    set master_obj [$cluster_inst getMaster]
+    $cluster_inst setLocation [expr {$cluster_x - [$master_obj getWidth] / 2}] [expr {$cluster_y - [$master_obj getHeight] / 2}]
+    $cluster_inst setPlacementStatus PLACED
+    incr cluster_index
+
+    foreach entry $cluster {
+      lassign $entry part_x part_y part owner
+      set gate [expr {$owner eq "" ? "NULL" : [$block findInst $owner]}]
+      if {$gate ne "NULL" && [tree_kind $gate] eq "gate"} {
+        set name "[$gate getName]_tap${column}_${row}_$driver_index"
+        set driver [odb::dbInst_create $block $gate_master $name]
+        foreach pin {ENA SE} {
+          set shared_net [[$gate findITerm $pin] getNet]
+          if {$shared_net ne "NULL"} {
+            [$driver findITerm $pin] connect $shared_net
+          }
+        }
+        [$driver findITerm CLK] connect $cluster_net
+        set output [$driver findITerm GCLK]
+      } else {
+        set master [expr {$owner eq "" ? $leaf_master : $macro_master}]
+        set driver [odb::dbInst_create $block $master "clkbuf_leaf_${column}_${row}_$driver_index"]
+        [$driver findITerm A] connect $cluster_net
+        set output [$driver findITerm Y]
+      }
+      set net [odb::dbNet_create $block "[$driver getName]_net"]
+      $net setSigType CLOCK
+      $output connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      # A macro's buffer stands in front of its clock pin instead, since the frame memories' pins lie
+      # up to 40 um east of their tap.
+      set master_obj [$driver getMaster]
+      set x $cluster_x
+      set y $cluster_y
+      if {[llength $part] == 1 && [tree_kind [[lindex $part 0 2] getInst]] eq "macro"} {
+        lassign [lindex $part 0] x y
+        set x [expr {$x - 3000}]
+      }
+      $driver setLocation [expr {$x - [$master_obj getWidth] / 2}] [expr {$y - [$master_obj getHeight] / 2}]
+      $driver setPlacementStatus PLACED
+      lappend leaf_drivers $driver
+      incr driver_index
+    }
+  }
+}
+puts "clock_tree: $extra_taps tap buffers added beside their taps, at most $tap_fanout drivers on a tap net"
 puts "clock_tree: [llength $leaf_drivers] leaf drivers"
 
 # Taps over empty ground are dropped
