@@ -535,14 +535,23 @@ The ``pix_clk`` tree uses LVT cells throughout:
   tap buffers. The taps form an 8 x 8 grid over the flop area, one for each
   region of about 25 x 21 um.
 * At every tap, each clock gate gets a clone of its own (ICGx4) for at most
-  20 of its flops in that region, placed at the tap. Ungated flops hang on
-  BUFx4 leaf buffers at the tap. With 24 flops a clone, several clones were
-  too slow at their flops' clock pins even at the strongest gate, ICGx5.
+  20 of its flops in that region. Ungated flops hang on BUFx4 leaf buffers
+  at the tap. With 24 flops a clone, several clones were too slow at their
+  flops' clock pins even at the strongest gate, ICGx5. A gate with fewer
+  than six flops in a region joins its flops to its clone at a neighbouring
+  tap, because a clone that light runs 8 to 12 ps ahead of its neighbours.
+* A tap buffer drives at most eight clones and leaf buffers. A tap with
+  more gets further buffers at the same level, fed from the same H arm, and
+  each buffer is placed with its drivers, halfway between the tap and their
+  flops. With one buffer for up to 34 drivers, the extracted tap net spread
+  the clones' clock inputs by up to 20 ps at FF, and shift steps between
+  gated words lost that much hold (Gate clones at one tap, in runs/).
 * Every macro clock pin has its own BUFx4 leaf buffer in front of the pin,
   fed from its nearest tap. The frame memories take the northeast tap, and
   their clock pins lie up to about 40 um east of it.
 * After placement of the tree, a balancing pass (flow/clock_balance.tcl)
-  resizes the tap buffers, then the clones and leaf buffers, to bring the
+  resizes the tap buffers, the buffers of one tap together and alike, then
+  the clones and leaf buffers, to bring the
   middle of each group's sink arrivals toward the median at SS, and rejects
   any size that would put a sink's clock slew over 68 ps at SS on either
   edge, on the placement estimate.

@@ -251,6 +251,69 @@ stage, macros included.
      - 0
      - 0
      - 19,207
+   * - Clock tree trial 1, tap buffers split
+     - 644d7e5 and trial edits
+     - clock tree
+     - +1.9
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - 19,046
+   * - Global route trial 1
+     - 644d7e5 and trial edits
+     - global route
+     - -41.5
+     - -134.8
+     - +19.6
+     - 0
+     - n/a
+     - 19,174
+   * - Final trial 1 (sign-off timing)
+     - 644d7e5 and trial edits
+     - final (signoff timing)
+     - +34.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 19,174
+   * - Clock tree trial 2, tap buffers alike
+     - acf15a2 (flow)
+     - clock tree
+     - +2.0
+     - 0
+     - +14.7
+     - n/a
+     - n/a
+     - 19,044
+   * - Global route trial 2
+     - acf15a2 (flow)
+     - global route
+     - -44.1
+     - -152.6
+     - +19.5
+     - 0
+     - n/a
+     - 19,173
+   * - Final trial 2 (sign-off timing)
+     - acf15a2 (flow)
+     - final (signoff timing)
+     - +32.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 19,173
+   * - CI with a second build folder
+     - 4d8a56d
+     - placement
+     - +0.6
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 18,783
 
 Records:
 
@@ -269,3 +332,5 @@ Records:
 - Worst paths of the final layout (``worst_paths.rst``)
 - Sign-off figures of the last recorded run (``signoff.csv``, written by ``signoff run --record``)
 - Release run (``release.rst``)
+- Gate clones at one tap (``clock_tap_balance.rst``)
+- Hand-off corrections of release 1.2 (``handoff_corrections.rst``)
