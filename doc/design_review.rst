@@ -160,12 +160,12 @@ clock change, below).
    * - I-1
      - serious
      - In the first layout the rotated 2048 x 39 frame memories could not be routed: every way into a pin broke the router's spacing to the memory's obstruction or the kit deck's M4 width rule.
-     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 43.5% starting utilization. The 53% outline (core 226.800 x 151.200 um, die area 38,323.2 um2) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Closed for routing: every full pass routed to zero markers, and signoff's routing check found no open or short (last on the clean run of commit 452e9bf).
+     - The frame memories stand upright (R0) against the east core edge with their pins facing west, and every macro pin must lie on its layer's tracks. The core must then hold one memory length, so the die is 263.250 x 175.500 um at 43.5% starting utilization. The 53% outline (core 226.800 x 151.200 um, die area 38,323.2 um2) is lower than one memory and cannot be reached, so it is a listed miss, as is the die-area goal of 38,700 um2. Closed for routing: every full pass routed to zero markers, and signoff's routing check found no open or short (last on the clean run of commit acf15a2).
      - Floorplan check in CI (``make check-floorplan``); detailed routing with zero markers at the memory pins. The failure is recorded in Pin access on the rotated frame memories (runs/).
    * - I-2
      - serious
      - pix_clk insertion is 468 ps at SS after the tree (limit 350), because each pipeline gate drives about a thousand flops.
-     - Cloning the large gates beside their flop groups brought it to about 388 ps, still over the limit (Clock gate cloning, in runs/). The tool's tree is replaced by a designed one: a BUFx24 at the port, a 0.16 um trunk on M6 and M7 to a BUFx24 root at the centre of the flops, and three buffered H levels to an 8 x 8 grid of taps. At each tap every clock gate gets its own clone for at most 20 flops and ungated flops hang on leaf buffers, so every flop is the same number of stages from the port. Every macro clock pin has its own BUFx4 leaf buffer fed from its nearest tap. The specification budgets 262 ps at SS for a flop and 276 ps for a frame memory pin. The second full pass met insertion and skew but left 8 flop clock pins at 61.3 ps at TT (limit 60), because the balancing pass judged leaf slew on the placement estimate; a clock leaf stage now steps up slow leaves on global route wires (Third pass, in runs/). On the final layout of the clean run of commit 452e9bf the clock report measured 290.5 ps insertion and 51.6 ps skew at SS (229.1 and 44.1 ps at TT, 195.6 and 42.2 ps at FF), and the sign-off command's clock check found the clock pin slew at TT at most 49.1 ps. Closed.
+     - Cloning the large gates beside their flop groups brought it to about 388 ps, still over the limit (Clock gate cloning, in runs/). The tool's tree is replaced by a designed one: a BUFx24 at the port, a 0.16 um trunk on M6 and M7 to a BUFx24 root at the centre of the flops, and three buffered H levels to an 8 x 8 grid of taps. At each tap every clock gate gets its own clone for at most 20 flops and ungated flops hang on leaf buffers, so every flop is the same number of stages from the port. Every macro clock pin has its own BUFx4 leaf buffer fed from its nearest tap. The specification budgets 262 ps at SS for a flop and 276 ps for a frame memory pin. The second full pass met insertion and skew but left 8 flop clock pins at 61.3 ps at TT (limit 60), because the balancing pass judged leaf slew on the placement estimate; a clock leaf stage now steps up slow leaves on global route wires (Third pass, in runs/). A tap with more than eight drivers now gets further tap buffers beside it, sized alike, so that the gate clones at one tap arrive together (Gate clones at one tap, in runs/). On the final layout of release 1.2 (clean run of commit acf15a2) the clock report measured 298.5 ps insertion and 52.1 ps skew at SS (228.9 and 38.9 ps at TT, 189.5 and 31.7 ps at FF), and the sign-off command's clock check found the clock pin slew at TT at most 54.0 ps. Closed.
      - Clock report (``make clock-report``) at SS, TT and FF after the tree and on the final layout; signoff's clocks check (clock pin slew at TT)
    * - I-3
      - serious
@@ -180,7 +180,7 @@ clock change, below).
    * - I-5
      - minor
      - The block was built with two classes and 17 macros, chosen by cell count from the trial synthesis, while the specification plans three classes (sky, foliage, skin). Once the frame memories set the outline (I-1), the class count no longer changes the area.
-     - ``NUM_CLASSES`` is 3 and the block holds 19 macros, as the specification plans. The synthesized netlist has 58,237 cells (clean run of commit 452e9bf).
+     - ``NUM_CLASSES`` is 3 and the block holds 19 macros, as the specification plans. The synthesized netlist has 58,237 cells, and the final layout 68,938 placed cells (clean run of commit acf15a2).
      - Bench, coverage and mutants at three classes (signoff's function checks in CI)
 
 Review of the floorplan and clock change

@@ -8,10 +8,10 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-The figures below come from the final layout of the clean run of commit
-452e9bf (``make signoff`` from an empty build folder): the hand-off views
-(``make views``), the clock report (``make clock-report``) and the sign-off
-run (``signoff run signoff/mce.toml``) on that layout.
+The figures below come from the final layout of release 1.2, the clean run
+of commit acf15a2 (``make signoff`` from an empty build folder): the
+hand-off views (``make views``), the clock report (``make clock-report``)
+and the sign-off run (``signoff run signoff/mce.toml``) on that layout.
 
 Outline and placement
 ---------------------
@@ -53,9 +53,9 @@ early path, the latest in the late one).
 ======= ======== ======================================= ======================================
 Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 ======= ======== ======================================= ======================================
-pix_clk SS       238.9 to 290.5                          51.6
-pix_clk TT       184.9 to 229.1                          44.1
-pix_clk FF       153.4 to 195.6                          42.2
+pix_clk SS       246.3 to 298.5                          52.1
+pix_clk TT       190.0 to 228.9                          38.9
+pix_clk FF       157.8 to 189.5                          31.7
 hclk    SS       mean 142 at the port registers          not measured by the clock report
 hclk    TT       mean 103 at the port registers          not measured by the clock report
 hclk    FF       mean 81 at the port registers           not measured by the clock report
@@ -101,6 +101,31 @@ the budget plus the clock arrival at the chosen register, late for the
 maximum and early for the minimum, and an output delay is the budget less
 it. The registers and their arrivals are listed at the top of each file.
 
+Hold margin
+-----------
+
+On the sign-off extraction, the worst hold slack inside the block is the
+figure below, in both modes, and the ports' worst hold slacks are those of
+the stand-alone SDC check, with the budgets above, a BUFx4 driver and 10 fF
+loads:
+
+====== ================================ ============== ==============
+Corner Inside the block                 Inputs         Outputs
+====== ================================ ============== ==============
+FF     +14.55 ps, a scan shift step     +20.80 ps      +55.97 ps
+TT     +27.26 ps                        +34.66 ps      +85.72 ps
+SS     +45.42 ps                        +61.33 ps      +134.00 ps
+====== ================================ ============== ==============
+
+The SoC can count on these margins at these parasitics. A flat timing run
+of the SoC times the block's own paths with the same extraction, but its
+clock arrives through the SoC's tree and its ports see the SoC's drivers,
+so it can read hold inside the block a few ps worse than the block alone.
+If it reads 6 ps worse, for example, about 8 ps remain at FF. Flat timing of
+the two copies in the SoC was not run here. The worst step at FF lies between two template words
+(``u_regs.g_template[10]`` to ``[7]``, bit 10), whose gate clones share a
+tap (Gate clones at one tap, in runs/).
+
 Pins
 ----
 
@@ -128,7 +153,7 @@ running north-south from y = 4.311 to 171.189 um:
 ====== ======== ===================================== =============================
 Pin    Straps   Left edges (um)                       Power in the workload (mW)
 ====== ======== ===================================== =============================
-VDD    12       12.88 + 21.6 k, k = 0 to 11           79.3 (66.1 of it in the memories)
+VDD    12       12.88 + 21.6 k, k = 0 to 11           79.2 (66.1 of it in the memories)
 VSS    12       9.68 + 21.6 k, k = 0 to 11            returns the VDD current
 ====== ======== ===================================== =============================
 
@@ -312,19 +337,19 @@ pessimistic, so 1.5 ps bounds both. The model check also holds each model's
 own figures to it. The output transitions differ from the block by at most
 3.4 ps, at SS between the smallest loads.
 
-The figures below come from a run of ``make views`` on the released layout of
-commit 452e9bf, with its extraction. The tables between their index points
-read, as slack at the SoC in ps:
+The figures below come from ``make views`` on the final layout of release
+1.2 (clean run of commit acf15a2), with its extraction. The tables between
+their index points read, as slack at the SoC in ps:
 
 ====== ====== ========== ======================================== ========== =========================================
 Mode   Corner Optimism   Where                                    Pessimism  Where
 ====== ====== ========== ======================================== ========== =========================================
-func   SS     +1.23      early clock-to-output, ``scan_out[4]``   -1.40      late clock-to-output, ``scan_out[4]``
-func   TT     +1.30      late clock-to-output, ``out_data[11]``   -1.19      late clock-to-output, ``out_data[30]``
-func   FF     +0.76      early clock-to-output, ``out_data[58]``  -0.78      early clock-to-output, ``out_data[46]``
-shift  SS     +1.23      early clock-to-output, ``scan_out[4]``   -1.40      late clock-to-output, ``scan_out[4]``
-shift  TT     +1.30      late clock-to-output, ``out_data[11]``   -1.19      late clock-to-output, ``out_data[30]``
-shift  FF     +0.76      early clock-to-output, ``out_data[58]``  -0.78      early clock-to-output, ``out_data[46]``
+func   SS     +1.22      early clock-to-output, ``scan_out[6]``   -1.35      late clock-to-output, ``scan_out[6]``
+func   TT     +1.31      late clock-to-output, ``out_data[11]``   -1.27      late clock-to-output, ``out_data[28]``
+func   FF     +0.77      early clock-to-output, ``out_data[58]``  -0.81      late clock-to-output, ``out_data[38]``
+shift  SS     +1.22      early clock-to-output, ``scan_out[6]``   -1.35      late clock-to-output, ``scan_out[6]``
+shift  TT     +1.31      late clock-to-output, ``out_data[11]``   -1.27      late clock-to-output, ``out_data[28]``
+shift  FF     +0.77      early clock-to-output, ``out_data[58]``  -0.81      late clock-to-output, ``out_data[38]``
 ====== ====== ========== ======================================== ========== =========================================
 
 At the ports, with the sign-off environment, the models read, as model slack
@@ -333,12 +358,12 @@ less block slack in ps:
 ====== ====== ====== =============================== =============================== ==============================
 Mode   Corner Checks Most optimistic                 Most pessimistic                ``pix_rst_n`` setup
 ====== ====== ====== =============================== =============================== ==============================
-func   SS     461    +0.63 ``scan_out[7]`` hold      -2.18 ``scan_in[0]`` setup      -40.73 (-35.00 expected)
-func   TT     461    +0.53 ``scan_out[7]`` hold      -2.75 ``scan_in[0]`` setup      -38.99 (-35.00 expected)
-func   FF     461    +0.44 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      -37.67 (-35.00 expected)
-shift  SS     458    +0.63 ``scan_out[7]`` hold      -2.18 ``scan_in[0]`` setup      constant
-shift  TT     458    +0.53 ``scan_out[7]`` hold      -2.75 ``scan_in[0]`` setup      constant
-shift  FF     458    +0.44 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      constant
+func   SS     461    +0.66 ``scan_out[7]`` hold      -2.76 ``scan_in[0]`` setup      -40.73 (-35.00 expected)
+func   TT     461    +0.50 ``out_data[12]`` hold     -2.75 ``scan_in[0]`` setup      -38.99 (-35.00 expected)
+func   FF     461    +0.45 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      -37.67 (-35.00 expected)
+shift  SS     458    +0.66 ``scan_out[7]`` hold      -2.76 ``scan_in[0]`` setup      constant
+shift  TT     458    +0.50 ``out_data[12]`` hold     -2.76 ``scan_in[0]`` setup      constant
+shift  FF     458    +0.45 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      constant
 ====== ====== ====== =============================== =============================== ==============================
 
 Every model passed. Apart from ``pix_rst_n`` and ``scan_in[0]``, no port read
@@ -355,17 +380,15 @@ Not signed off
 
 The block is not signed off. The sign-off command passes every check but
 one goal; these items are open or weak, with their figures on the final
-layout of the clean run of commit 452e9bf:
+layout of release 1.2 (clean run of commit acf15a2):
 
 * The starting utilization is 43.4% against the 53% target, and the die is
   46,200 um2 against the goal of 38,700 um2, because the core must hold one
   upright frame memory (block specification, Floorplan). This is the one
   open item of the sign-off run.
-* Hold at FF passes with 1.96 ps to spare, on a scan shift step inside the
-  block (Worst paths of the final layout, in runs/). No port path is near it (the port hold
-  slacks are in the stand-alone SDC check above), but a flat timing run of
-  the SoC that reads the block a few ps worse than the block alone could
-  show it.
+* Hold at FF passes with 14.55 ps to spare, on a scan shift step inside the
+  block (Hold margin, above). The gate clones at one tap still arrive up to
+  15.7 ps apart at SS and 7.9 ps at FF.
 * The models' input constraints hold for the sign-off output load of 10 fF.
   With every output at 92.16 fF instead, the block's own STA reads the setup
   of ``in_valid`` 20.9 ps worse at SS (12.4 ps at TT, 6.0 ps at FF), because

@@ -17,10 +17,10 @@ function, the arithmetic that the reference model and the RTL share bit for
 bit, the behaviour at frame boundaries, errors and resets, and the floorplan
 and clocking.
 
-This is version 1.1 of the block (release 1.1: RTL of commit db148af, flow of
-commit 452e9bf), which is not signed off: it misses the die area goal (see
-Floorplan). Version 1.0 (flow of commit 980d5cd) is superseded. The README
-lists the open items.
+This is version 1.2 of the block (release 1.2: RTL of commit db148af, flow of
+commit acf15a2), which is not signed off: it misses the die area goal (see
+Floorplan). Versions 1.1 (flow of commit 452e9bf) and 1.0 (flow of commit
+980d5cd) are superseded. The README lists the open items.
 The RTL is frozen at commit db148af (three classes). The 53% outline that
 the floorplan script derives from the frozen netlist has a die area of
 38,323.2 um2. The block is built on the larger outline that one upright frame

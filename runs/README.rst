@@ -314,6 +314,42 @@ stage, macros included.
      - n/a
      - n/a
      - 18,783
+   * - Clean run 1.2, clock tree
+     - acf15a2
+     - clock tree
+     - +2.0
+     - 0
+     - +14.7
+     - n/a
+     - n/a
+     - 19,044
+   * - Clean run 1.2, global route
+     - acf15a2
+     - global route
+     - -44.1
+     - -152.6
+     - +19.5
+     - 0
+     - n/a
+     - 19,173
+   * - Clean run 1.2, detailed route
+     - acf15a2
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 19,173
+   * - Clean run 1.2, final (sign-off run)
+     - acf15a2
+     - final (signoff)
+     - +32.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 19,173
 
 Records:
 
@@ -333,4 +369,5 @@ Records:
 - Sign-off figures of the last recorded run (``signoff.csv``, written by ``signoff run --record``)
 - Release run (``release.rst``)
 - Gate clones at one tap (``clock_tap_balance.rst``)
+- Timing models of the hand-off (``timing_models.rst``)
 - Hand-off corrections of release 1.2 (``handoff_corrections.rst``)

@@ -59,8 +59,9 @@ Both trials ran from the placed database of the released flow with
 ``make final THREADS=8``, and were judged by ``make clock-report`` (which
 now lists the clone spread per tap) and by the sign-off command's corners,
 parasitics, slack, clocks and electrical checks on their final layouts. The
-clean run of the new flow then repeated run 2 from an empty build folder
-(Release 1.2, in runs/release.rst).
+clean run of the new flow (commit acf15a2, ``make signoff`` from an empty
+build folder) then repeated run 2 exactly: the same tool lines, slack,
+clock report and slew.
 
 Results
 -------
@@ -91,9 +92,9 @@ Port register skew at SS (ps)     26.1          25.0          24.1
 Leaf drivers                      585           527           527
 ================================= ============= ============= =============
 
-The worst hold at FF is now a functional pipeline step
-(``u_lane0.s2_pixel[13]`` to ``s3_pixel[13]``), and the template words'
-shift steps pass with more. The global route stage's worst hold estimate at
+In run 2 the worst hold at FF is still a shift step between template words
+(``u_regs.g_template[10]`` to ``[7]``, bit 10), now at +14.55 ps; in run 1 it
+was a pipeline step of lane 0. The global route stage's worst hold estimate at
 FF now lies 5 ps above the extracted worst, where it lay 17 ps above.
 
 What was given back, and what is left

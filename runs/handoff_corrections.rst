@@ -44,4 +44,36 @@ Size
 The specification plans about 50,000 placed instances and 19 macros. The
 README had no row for the size. ``make cell-report`` now counts the final
 layout's placed cells by origin (fill, decap and taps left out), and the
-README's table quotes it with the synthesized count.
+README's table quotes it with the synthesized count. On release 1.2 (clean
+run of commit acf15a2)::
+
+    origin           cells  share
+    synthesis        58175  84.4%
+    clock_tree         654   0.9%
+    hold              1967   2.9%
+    port                27   0.0%
+    repair            8099  11.7%
+    repair_clone         7   0.0%
+    tie                  9   0.0%
+    placed           68938
+    macros              19
+    fill, decap, taps  127776
+
+The sign-off command counts the same 68,938 placed cells and 58,237
+synthesized ones; 62 of the synthesized cells are gone from the layout, 61
+of them the clock gates that the tree replaces by clones. Release 1.1 had 69,177 placed cells (585 clock leaf drivers and
+2,162 hold buffers, against 527 and 1,967 now). Of the repair buffers, 7,088
+are kept by the timing-driven placer from its own design repair, on the
+high-fanout nets that synthesis leaves unbuffered. Of the hold buffers'
+2,068 cell loads, 1,579 are scan inputs, so they sit mostly on scan shift
+steps.
+
+=================================== ============== ==============
+Figure                              Release 1.1    Release 1.2
+=================================== ============== ==============
+Synthesized cells                   58,237         58,237
+Placed cells                        69,177         68,938
+Hold buffers                        2,162          1,967
+Clock tree cells                    678            654
+Repair buffers                      8,119          8,099
+=================================== ============== ==============
