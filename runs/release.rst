@@ -1,13 +1,83 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+The sign-off command was run once with the release bars, on the final layout
+of the clean run of commit acf15a2 (``make signoff`` from an empty build
+folder in a clean checkout), after the recorded run (runs/signoff.csv), from
+a checkout of commit 4f8063e, which holds that record::
+
+    signoff run signoff/mce.toml --release --out build/signoff/release -j 8
+
+With ``--release`` nothing may be open, so the die area goal, whose miss is
+listed in signoff/pending, fails here instead of standing open. Its verdict
+lines, in the order the checks finished::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 107 s
+    PASS  parasitics   3 of 3 items passed, 163 s
+    PASS  electrical   13 of 13 items passed, 164 s
+    PASS  slack        36 of 36 items passed, 170 s
+    PASS  corners      11 of 11 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 217 s
+    PASS  crossings    7 of 7 items passed, 283 s
+    PASS  coverage     3 of 3 items passed, 318 s
+    PASS  bench        16 of 16 items passed, 319 s
+    PASS  macros       15 of 15 items passed, 406 s
+    PASS  clocks       16 of 16 items passed, 409 s
+    PASS  constrained  19 of 19 items passed, 409 s
+    PASS  exceptions   3 of 3 items passed, 409 s
+    PASS  sdc          23 of 23 items passed, 409 s
+    PASS  routing      6 of 6 items passed, 715 s
+    PASS  power        4 of 4 items passed, 759 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1064 s
+    PASS  drc          3 of 3 items passed, 1248 s
+    PASS  rtl          7 of 7 items passed, 1287 s
+    PASS  mutants      2 of 2 items passed, 1298 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The failing item, shortened to its first 200 characters::
+
+            fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: the core must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 um2 and c
+
+Every check but the goals passed, and the record check passed all 16
+figures against runs/signoff.csv. Release 1.2 is therefore not signed off,
+for one reason: the die area goal (46,200 against 38,700 um2), which the
+frame memories of the specification set. The README gives the cause.
+
+The ``make signoff`` run that built this layout gave ``SIGNOFF FAIL mce (not
+signed off): 27 passed; failed: record; open: goals``, because the record
+then still held release 1.1's figures, and its excepted endpoints (1,430)
+were more than 2% away from this layout's 1,408::
+
+    fail excepted_endpoints: 1408, recorded as 1430 (within 0.02)
+
+``signoff run signoff/mce.toml --record`` on the same layout then gave
+``SIGNOFF OPEN mce (not signed off): 27 passed; open: goals`` and wrote the
+record that this release run compared.
+
 Release 1.1
 -----------
 
 The sign-off command was run once with the release bars, on the final layout
 of the clean run of commit 452e9bf (``make signoff`` from an empty build
-folder in a clean checkout), after the recorded run (runs/signoff.csv), from
-a checkout of commit debd2b7, which holds that record::
+folder in a clean checkout), after the recorded run (runs/signoff.csv as it
+stood then), from a checkout of commit debd2b7, which holds that record::
 
     signoff run signoff/mce.toml --release --out build/signoff/release -j 8
 
@@ -56,7 +126,8 @@ The failing item, shortened to its first 200 characters::
             fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: the core must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 u
 
 Every check but the goals passed, and the record check passed all 16
-figures against runs/signoff.csv. Release 1.1 is therefore not signed off,
+figures against runs/signoff.csv as it stood then. Release 1.1, now
+superseded, was therefore not signed off,
 for one reason: the die area goal (46,200 against 38,700 um2), which the
 frame memories of the specification set. The README gives the cause.
 

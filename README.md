@@ -26,7 +26,9 @@ built once from a clean checkout with an empty build folder; later commits
 change documents and run records only. It is **not signed off**: the release
 run of the sign-off command (`signoff run signoff/mce.toml --release`) fails
 on the die area goal alone (46,200 um2 against 38,700 um2), which the
-specification's frame memories set (below). Releases 1.1 (flow
+specification's frame memories set (below). That run passed the other 28
+checks, the record included, and gave `SIGNOFF FAIL mce (not signed off): 28
+passed; failed: goals` (Release runs, in runs/). Releases 1.1 (flow
 of commit 452e9bf) and 1.0 (flow of commit 980d5cd) are superseded (Release
 runs, in runs/).
 
