@@ -332,8 +332,9 @@ points. The model session also times the block at every midpoint between
 index points, at the sign-off load, and at three loads at the largest clock
 transition, where the clock-to-output is the sum of the two sweeps. The
 largest difference between a model and the block at those points, counted
-as slack that the SoC would gain or lose, was 1.30 ps optimistic and 1.40 ps
-pessimistic, so 1.5 ps bounds both. The model check also holds each model's
+as slack that the SoC would gain or lose, was 1.31 ps optimistic and 1.35 ps
+pessimistic on release 1.2 (1.30 and 1.40 ps on release 1.1's layout, when
+the bound was set), so 1.5 ps bounds both. The model check also holds each model's
 own figures to it. The output transitions differ from the block by at most
 3.4 ps, at SS between the smallest loads.
 
