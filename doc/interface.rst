@@ -75,7 +75,7 @@ reset. Unused bits read 0 and are ignored on write.
 Offset Name          Access Reset        Fields
 ====== ============= ====== ============ ============================================
 0x000  CTRL          RW     0x0000_0001  [0] UPDATE: write 1 to commit the group at the next start of frame; reads 1 while pending
-0x004  STATUS        RW1C   0x0000_0000  [0] BAD_FRAME sticky, write 1 to clear; [1] FRAME_ACTIVE (RO); [2] STATES_VALID (RO)
+0x004  STATUS        RW1C   0x0000_0000  [0] BAD_FRAME sticky, write 1 to clear; [1] FRAME_ACTIVE (RO); [2] STATES_VALID (RO); [3] TABLE_REJECT sticky, write 1 to clear
 0x008  LINE_BEATS    Prog   960          [11:0] beats per line
 0x00C  FRAME_LINES   Prog   1080         [12:0] lines per frame
 0x010  GRID          Prog   0x0000_1D3B  [5:0] COLS - 1; [12:8] ROWS - 1
@@ -85,13 +85,14 @@ Offset Name          Access Reset        Fields
 0x020  MIN_MASS      Prog   0x0000_1000  [31:0] MIN_MASS
 0x040  TEMPLATE      Prog   0            word ``4 c + j`` at ``0x040 + 4 (4 c + j)``, byte i = bin ``4 j + i`` of class c
 0x400  TABLE         RW     none         class c, entry e at ``0x400 + 0x100 c + 4 e``; [27:14] a, [13:0] b, signed
-0xFFC  ID            RO     see text     ``0x4D43_0100 + NUM_CLASSES``, in the ``hclk`` domain
+0xFFC  ID            RO     see text     ``0x4D43_0200 + NUM_CLASSES``, in the ``hclk`` domain
 ====== ============= ====== ============ ============================================
 
 Templates and tables exist for classes 0 to NUM_CLASSES - 1 only, 16 bytes a
 class for the templates and 256 bytes a class for the tables. The block is
 built with three classes, so the templates span 0x040 to 0x06F, the tables
-0x400 to 0x6FF, and ID reads 0x4D43_0103. Every other offset is unmapped.
+0x400 to 0x6FF, and ID reads 0x4D43_0203. Byte 1 of ID is the revision:
+2 from release 1.3 on, 1 in release 1.2 (which read 0x4D43_0103). Every other offset is unmapped.
 The reset values describe a 1920 x 1080 frame on a 60 x 30 grid of 32 x 36
 pixel blocks, with all templates zero, so that every pixel leaves unchanged
 until software programs the block. The tables are memories
@@ -103,6 +104,18 @@ software that writes a programming register must write CTRL.UPDATE before the
 first start of frame. Writing 0 to CTRL.UPDATE has no effect, and writes to
 ID and to the read-only STATUS bits complete with OKAY and are ignored.
 BAD_FRAME is cleared by a bus reset but not by a pixel reset.
+
+STATUS.TABLE_REJECT records that a table access was dropped. It is set when a
+table read or write completes with ERROR because a frame is active in the
+lanes (see Tables), so software that ignores bus errors can still find out.
+Writing 1 to bit 3 clears it, and bits 0 and 3 clear independently. Like
+BAD_FRAME, it is cleared by a bus reset and kept through a pixel reset alone.
+No other ERROR sets it: not an unmapped offset, a bad size, or the ERROR that
+a pixel access gets while the bus side sees the pixel reset (see Resets),
+even when that access is a table access. A table access that is cut off by a
+pixel reset before the lanes answer does not set it either. The bit is set in
+the pixel domain before the rejected transfer completes on the bus, so a
+STATUS read issued after that transfer sees it.
 
 STATUS.STATES_VALID is 1 when the frame that is streaming at the input has
 valid states, so its pixels are weighted and its filter uses history.
@@ -143,9 +156,13 @@ CTRL.UPDATE write and an accepted  The commit happens only if the bit was alread
 start of frame in one cycle        cycle. The write sets the bit again, for the next frame.
 Table access and a start of frame  The access is performed first, in a cycle in which the pipeline
 beat at the table stage            holds, so it lands before that frame and completes with OKAY.
-Table access during a frame        ERROR, nothing changes, and the pipeline does not hold.
+Table access during a frame        ERROR, and STATUS.TABLE_REJECT is set. The table does not change
+                                   and the pipeline does not hold.
 BAD_FRAME write-1-to-clear and a   The bit stays set.
 new bad frame in one cycle
+TABLE_REJECT write-1-to-clear and  The bit stays set. The bus carries one access at a time, so this
+a rejected table access in one     cannot happen from the ports: a clear in the access after a
+cycle                              rejection clears the bit, and a rejection after a clear sets it.
 Sample update and bin clear        Never on one set: a set is either accumulating or being read and
                                    cleared by the classifier. The sweep runs only while ``in_ready``
                                    is low and no sample is in flight.
