@@ -44,15 +44,19 @@ ci:
 	$(MAKE) utilization || grep -q '^utilization ' signoff/pending
 	$(SIGNOFF) --early $(BUILD)/$(DESIGN)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
+	$(MAKE) eco1-source
+	$(SIGNOFF_ECO) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco1-function
 
-# Full sign-off: every stage to the GDS, then the sign-off command and the
-# project's own checks. Every step runs, and any failure fails the target.
+# Full sign-off of release 1.2's layout and of ECO 1 on it: every stage to the GDS, then the sign-off
+# command and the project's own checks on both layouts. Every step runs, and any failure fails the target.
 OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
 LAYOUT_REPORTS = picture cell-report
 
 .PHONY: signoff
-signoff: final
+signoff: final eco1-synth eco1-final
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
-	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS); do $(MAKE) $$target || status=1; done; \
+	$(SIGNOFF_ECO) --out $(SIGNOFF_DIR)/$(DESIGN)_eco1 || status=1; \
+	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS) $(ECO_OWN_CHECKS) $(ECO_LAYOUT_REPORTS) eco1-check-ports-frozen; do \
+	  $(MAKE) $$target || status=1; done; \
 	exit $$status

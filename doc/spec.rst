@@ -270,7 +270,10 @@ Both lanes hold identical tables, and one bus write updates both copies. A
 frame is active in the lanes from the table read of its start of frame beat to
 the table read of its last beat (the ``in_eol`` beat that ends line
 FRAME_LINES - 1 of the lanes' own count). A table access while a frame is
-active ends with ERROR and changes nothing. Outside that window an access
+active ends with ERROR, leaves the table as it was and sets the sticky
+STATUS.TABLE_REJECT, so that software that ignores bus errors can still see
+that an access was dropped. Software clears the bit by writing 1 to it, a bus
+reset clears it, and a pixel reset alone keeps it, as for BAD_FRAME. Outside that window an access
 takes the table port for one cycle, during which the pixel pipeline holds. An
 access that meets the table read of a start of frame beat goes first, and the
 beat's word is then read again, so the pipeline holds for two cycles.

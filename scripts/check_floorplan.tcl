@@ -13,14 +13,26 @@ proc microns {value} {
   format %.3f [ord::dbu_to_microns $value]
 }
 
-foreach stage {2_floorplan 3_scan 4_place} {
+# The placed database, or a later one named by DATABASE (the ECO's final database)
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+  set stages {}
+} else {
+  set database $design_dir/4_place.odb
+  set stages {2_floorplan 3_scan 4_place}
+}
+foreach stage $stages {
   if {![file exists $design_dir/$stage.odb]} {
     puts "MISS no $design_dir/$stage.odb"
     exit 1
   }
 }
+if {![file exists $database]} {
+  puts "MISS no $database"
+  exit 1
+}
 
-read_db $design_dir/4_place.odb
+read_db $database
 set block [ord::get_db_block]
 
 # Selftest mutations on the loaded copy
@@ -373,16 +385,25 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        miss "signal net [$net getName] routed above M7"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set high 0
+  while {!$high && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set layer [$shape cget -layer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+        set high 1
         break
       }
     }
+  }
+  if {$high} {
+    miss "signal net [$net getName] routed above M7"
   }
 }
 

@@ -51,7 +51,7 @@ def check(args):
         if shutil.which(tool) is None:
             raise CheckFailed(f"{tool} not found")
 
-    design = json.load(open("design.json"))
+    design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
     rtl_files = design["files"]
     bench_top = design["bench"]["top"]
     bench_files = design["bench"]["files"]

@@ -44,14 +44,17 @@ rm -rf "$work_dir"
 mkdir -p "$work_dir"
 
 # RTL file list
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[[ ${#rtl_files[@]} -gt 0 ]] || { echo "fourstate: no RTL files in design.json"; exit 1; }
+design_json=${DESIGN_JSON:-design.json}
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+[[ ${#rtl_files[@]} -gt 0 ]] || { echo "fourstate: no RTL files in $design_json"; exit 1; }
 
-# ID value as the interface defines it, 0x4D43_0100 + NUM_CLASSES
+# ID value as the interface defines it, 0x4D43_0R00 + NUM_CLASSES with the revision R of the package
 package_file=$(printf '%s\n' "${rtl_files[@]}" | grep 'mce_pkg.sv$')
 classes=$(sed -n 's/.*localparam int NUM_CLASSES = \([0-9]\+\);.*/\1/p' "$package_file")
 [[ -n $classes ]] || { echo "fourstate: NUM_CLASSES not found in $package_file"; exit 1; }
-expected_id=$(printf '%08x' $((0x4D430100 + classes)))
+id_base=$(sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f]\{4\}\)_\([0-9A-Fa-f]\{4\}\) + NUM_CLASSES;.*/\1\2/p" "$package_file")
+[[ -n $id_base ]] || { echo "fourstate: ID_VALUE not found in $package_file"; exit 1; }
+expected_id=$(printf '%08x' $((0x$id_base + classes)))
 
 macro_models=(models/fakeram7_256x32.v models/fakeram7_2048x39.v models/fakeram7_64x28.v)
 for model in "${macro_models[@]}"; do
