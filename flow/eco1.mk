@@ -89,7 +89,8 @@ eco1-check-floorplan:
 eco1-utilization:
 	@$(MAKE) --no-print-directory utilization
 
-# Port isolation on the ECO layout, and on the frozen layout, where the check must fail
+# Port isolation on the ECO layout, and on release 1.2's layout, where the check must fail and name
+# in_ready (shared with the logic behind in_valid) and scan_in[0] (112 um from its pin)
 eco1-check-ports:
 	DATABASE=$(ECO_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
 
@@ -98,11 +99,10 @@ eco1-check-ports-frozen:
 	@if DATABASE=$(LAYOUT_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl \
 	    > $(ECO_CHECKS_DIR)/check_ports_frozen.log 2>&1; then \
 	  echo "eco1-check-ports-frozen: release 1.2's layout passed"; exit 1; fi
-	@grep -q 'in_ready' $(ECO_CHECKS_DIR)/check_ports_frozen.log \
-	  && grep -q 'out_ready' $(ECO_CHECKS_DIR)/check_ports_frozen.log \
-	  && grep -q 'scan_in\[0\]' $(ECO_CHECKS_DIR)/check_ports_frozen.log \
+	@grep -q '^MISS output in_ready (shared' $(ECO_CHECKS_DIR)/check_ports_frozen.log \
+	  && grep -q '^MISS input scan_in\[0\] (far' $(ECO_CHECKS_DIR)/check_ports_frozen.log \
 	  || { cat $(ECO_CHECKS_DIR)/check_ports_frozen.log; echo "eco1-check-ports-frozen: the known misses were not reported"; exit 1; }
-	@grep -i 'miss\|check-ports' $(ECO_CHECKS_DIR)/check_ports_frozen.log
+	@grep -E '^(MISS|check-ports)' $(ECO_CHECKS_DIR)/check_ports_frozen.log | tail -3
 	@echo "eco1-check-ports-frozen: release 1.2's layout rejected"
 
 eco1-picture: eco1-final

@@ -214,7 +214,7 @@ foreach {name master} {
   clear NOR4xp75 keep NOR2x1 next_n NOR2x1 next NOR2x1 read NOR2x1 read_mux AO21x1
 } {
   set cell($name) [new_cell eco1_$name ${master}_ASAP7_75t_R $best]
-  set output($name) [new_net eco1_$name]
+  set output($name) [new_net eco1_${name}_y]
   connect $cell($name) Y $output($name)
 }
 connect $cell(set) A $waiting_n
