@@ -323,9 +323,20 @@ each of them rejecting a broken copy.
   the mode holds constant or that no logic uses must have no arc, and a port
   may lack a check only where a false path in the SDC removes it from the
   block too. ``pix_rst_n`` is expected to read exactly the pixel clock's setup
-  uncertainty (35 ps) more pessimistic. The self-test scales the
-  clock-to-output of ``out_valid`` in the late functional model at SS by 1.2
-  and lowers the hold constraints of ``in_data[0]`` in the early one by 2 ps.
+  uncertainty (35 ps) more pessimistic. The same comparison is repeated and
+  reported for three more conditions, each against the block's own STA with
+  that one change: every output at 92.16 fF, and every input and clock driven
+  by a ``BUFx2_ASAP7_75t_R`` and then by a ``BUFx12f_ASAP7_75t_R``. A clock's
+  driver also moves the arrival at the register that the budgets count from
+  (10.4 ps later behind a ``BUFx2`` at SS), so the wrapper's port delays move
+  with it. In ``make views`` with these conditions on release 1.2's layout
+  (clean run of commit acf15a2), both modes passed behind both drivers at
+  every corner and failed at 92.16 fF at the setup of ``in_valid`` alone,
+  which read 15.3 ps optimistic at SS, 7.2 ps at TT and 3.3 ps at FF. The
+  self-test scales the clock-to-output of ``out_valid`` in the late
+  functional model at SS by 1.2 and lowers the hold constraints of
+  ``in_data[0]`` in the early one by 2 ps, and the scaled ``out_valid`` must
+  fail at 92.16 fF as well.
 
 The bound of 1.5 ps is the error of reading the tables between their index
 points. The model session also times the block at every midpoint between

@@ -1,4 +1,4 @@
-# Hand-off views of the final layout
+# Hand-off views of the final layout, which is ECO 1's since release 1.3
 
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
@@ -12,12 +12,12 @@ VIEW_SPEF = $(SPEF)
 VIEW_GDS = $(GDS)
 VIEW_DEF = $(DEF)
 else
-VIEW_DATABASE = $(LAYOUT_DIR)/6_final.odb
-VIEW_SPEF = $(LAYOUT_DIR)/6_final.spef
-VIEW_GDS = $(LAYOUT_DIR)/6_final.gds
-VIEW_DEF = $(LAYOUT_DIR)/6_final.def
+VIEW_DATABASE = $(ECO_DIR)/6_final.odb
+VIEW_SPEF = $(ECO_DIR)/6_final.spef
+VIEW_GDS = $(ECO_DIR)/6_final.gds
+VIEW_DEF = $(ECO_DIR)/6_final.def
 endif
-VIEWS_HOME ?= $(LAYOUT_DIR)
+VIEWS_HOME ?= $(ECO_DIR)
 VIEWS_DIR = $(VIEWS_HOME)/views
 VIEWS_LOGS = $(VIEWS_HOME)/logs
 VIEWS_REPORTS = $(VIEWS_HOME)/reports
@@ -36,13 +36,18 @@ VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mo
 model_mode = $(firstword $(subst _, ,$(1)))
 model_corner = $(lastword $(subst _, ,$(1)))
 
-# The model check of one mode and corner, given the model files in LATE_MODEL= and EARLY_MODEL=
+# Conditions of the model check besides the sign-off environment: every output at the top of the load
+# index, and every input and clock behind each reference driver of the models
+VIEW_CONDITIONS = load_92.16 driver_BUFx2_ASAP7_75t_R driver_BUFx12f_ASAP7_75t_R
+
+# The model check of one mode and corner, given the model files in LATE_MODEL= and EARLY_MODEL=, in the
+# sign-off environment or under the condition in the second argument
 check_views_lib = TECH_TCL=$(VIEWS_TECH)/tech.tcl MODE=$(call model_mode,$(1)) CORNER=$(call model_corner,$(1)) \
-  WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
-  FIGURES=$(VIEWS_REPORTS)/views_ports_$(1).txt MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$(1).txt \
+  CONDITION=$(2) WRAPPER=$(VIEWS_REPORTS)/views_wrapper.v VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
+  FIGURES=$(VIEWS_REPORTS)/views_ports_$(1)$(if $(2),_$(2)).txt MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$(1).txt \
   INTERPOLATION=$(VIEWS_REPORTS)/views_model_$(1).rpt $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl
 
-.PHONY: views view-models check-views check-views-lef check-views-sdc check-views-lib
+.PHONY: views views-frozen view-models check-views check-views-lef check-views-sdc check-views-lib
 .PHONY: views-selftest check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
 
 # Each timing view is written in a session of its own, with one corner and one mode loaded.
@@ -57,17 +62,22 @@ views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	else echo "views: no SPEF given, so no SPEF views and timing on the placement estimate"; fi
 	$(VIEWS_RUN) -log $(VIEWS_LOGS)/views_layout.log scripts/views_layout.tcl
 	$(PYTHON) scripts/views_lef.py $(VIEWS_REPORTS)/views_abstract.lef $(TECH)/asap7_tech_1x_201209.lef $(VIEWS_DIR)/$(DESIGN).lef
+	$(if $(VIEW_SPEF),$(PYTHON) scripts/views_spef.py $(VIEW_SPEF) $(VIEW_PORT_SPEF))
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  echo "views: $$mode mode at $$corner"; \
-	  CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(DESIGN)_$$mode.sdc \
-	    $(VIEWS_RUN) -log $(VIEWS_LOGS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null \
+	  CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(DESIGN)_$$mode.sdc PORT_SPEF=$(VIEW_PORT_SPEF) \
+	  VIEW_CONDITIONS="$(VIEW_CONDITIONS)" $(VIEWS_RUN) -log $(VIEWS_LOGS)/views_$${mode}_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -5 $(VIEWS_LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	$(if $(VIEW_SPEF),$(PYTHON) scripts/views_spef.py $(VIEW_SPEF) $(VIEW_PORT_SPEF))
 	$(MAKE) --no-print-directory -j 2 view-models
 	@$(PYTHON) scripts/vt_report.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds > $(VIEWS_DIR)/$(DESIGN)_vt.txt; \
 	  status=$$?; cat $(VIEWS_DIR)/$(DESIGN)_vt.txt; exit $$status
 	$(MAKE) --no-print-directory check-views
+
+# The same views of release 1.2's layout, on request
+views-frozen: final
+	$(MAKE) --no-print-directory views DATABASE=$(LAYOUT_DIR)/6_final.odb SPEF=$(LAYOUT_DIR)/6_final.spef \
+	  GDS=$(LAYOUT_DIR)/6_final.gds DEF=$(LAYOUT_DIR)/6_final.def VIEWS_HOME=$(LAYOUT_DIR)
 
 # Liberty models of one mode and corner
 # The block's own timing is swept at its ports, the models are written from it, and their inputs are
@@ -113,19 +123,20 @@ check-views-sdc:
 	exit $$status
 
 # The models of each mode and corner in a wrapper against the block at every signal port, within the
-# bounds that scripts/check_views_lib.tcl derives
+# bounds that scripts/check_views_lib.tcl derives, in the sign-off environment and under each condition
 check-views-lib:
 	@status=0; \
-	for model in $(VIEW_MODELS); do \
-	  report=$(VIEWS_REPORTS)/check_views_lib_$$model.rpt; \
-	  $(MAKE) --no-print-directory check-view-lib-$$model > $$report 2>&1 || status=1; \
+	for model in $(VIEW_MODELS); do for condition in "" $(VIEW_CONDITIONS); do \
+	  report=$(VIEWS_REPORTS)/check_views_lib_$$model$${condition:+_$$condition}.rpt; \
+	  $(MAKE) --no-print-directory check-view-lib-$$model VIEW_CONDITION=$$condition > $$report 2>&1 || status=1; \
 	  grep -q '^check-views-lib: .* PASS' $$report || status=1; \
 	  grep -E '^(FAIL|largest|$(DESIGN) |check-views-lib)' $$report || { tail -5 $$report; status=1; }; \
-	done; \
+	done; done; \
 	exit $$status
 
 check-view-lib-%:
-	@LATE_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_late.lib EARLY_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_early.lib $(call check_views_lib,$*)
+	@LATE_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_late.lib EARLY_MODEL=$(VIEWS_DIR)/$(DESIGN)_$*_early.lib \
+	  $(call check_views_lib,$*,$(VIEW_CONDITION))
 
 # Each check must reject a broken copy of its view and name what was broken.
 views-selftest: check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
@@ -167,3 +178,10 @@ check-views-lib-selftest:
 	  && grep -q '^FAIL in_data\[0\] hold' $$log \
 	  || { tail -5 $$log; echo "check-views-lib-selftest: expected misses not reported"; exit 1; }; \
 	grep '^FAIL' $$log; echo "check-views-lib-selftest: broken models rejected"
+	@log=$(VIEWS_SELFTEST)/check_views_lib_load_92.16.log; \
+	if LATE_MODEL=$(VIEWS_SELFTEST)/$(DESIGN)_func_SS_late.lib EARLY_MODEL=$(VIEWS_SELFTEST)/$(DESIGN)_func_SS_early.lib \
+	    $(call check_views_lib,func_SS,load_92.16) > $$log 2>&1; then \
+	  echo "check-views-lib-selftest: the broken models passed at 92.16 fF"; exit 1; fi; \
+	grep -q '^FAIL out_valid setup' $$log \
+	  || { tail -5 $$log; echo "check-views-lib-selftest: out_valid not reported at 92.16 fF"; exit 1; }; \
+	grep '^FAIL' $$log; echo "check-views-lib-selftest: broken models rejected at 92.16 fF"

@@ -41,23 +41,29 @@ proc worst_slack {side args} {
   return $slack
 }
 
-set figures [open $reports_dir/views_ports_${mode}_$corner.txt w]
-puts $figures "# port slack_max slack_min (ps), $mode mode at $corner, $parasitics"
-set names {}
-foreach port [get_ports *] {
-  if {[get_property $port direction] in {input output}} {
-    lappend names [get_full_name $port]
+proc write_port_figures {path title {extra {}}} {
+  set figures [open $path w]
+  puts $figures "# port slack_max slack_min (ps), $title"
+  foreach line $extra {
+    puts $figures $line
   }
+  set names {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] in {input output}} {
+      lappend names [get_full_name $port]
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    set port [get_ports $name]
+    puts $figures "$name [get_property $port slack_max] [get_property $port slack_min]"
+  }
+  set inputs [all_inputs -no_clocks]
+  puts $figures "inputs [worst_slack max -from $inputs] [worst_slack min -from $inputs]"
+  puts $figures "outputs [worst_slack max -to [all_outputs]] [worst_slack min -to [all_outputs]]"
+  puts $figures "worst [worst_slack max] [worst_slack min]"
+  close $figures
 }
-foreach name [lsort -dictionary $names] {
-  set port [get_ports $name]
-  puts $figures "$name [get_property $port slack_max] [get_property $port slack_min]"
-}
-set inputs [all_inputs -no_clocks]
-puts $figures "inputs [worst_slack max -from $inputs] [worst_slack min -from $inputs]"
-puts $figures "outputs [worst_slack max -to [all_outputs]] [worst_slack min -to [all_outputs]]"
-puts $figures "worst [worst_slack max] [worst_slack min]"
-close $figures
+write_port_figures $reports_dir/views_ports_${mode}_$corner.txt "$mode mode at $corner, $parasitics"
 
 # Stand-alone SDC
 # Each port budget of the signed-off SDC counts from the clock arrival at one register (the
@@ -184,4 +190,44 @@ if {$mode eq "func"} {
   puts $handle "  mce u_mce ([join $connections {, }]);"
   puts $handle "endmodule"
   close $handle
+}
+
+# Port slacks at the model check's other conditions
+# Each condition changes only the load or the driving cell of the sign-off environment, as
+# load_<fF> or driver_<cell>. A load or driver set after read_spef is timed wrongly until the port
+# nets' parasitics are read again, so they are read again after each.
+set conditions [expr {[info exists ::env(VIEW_CONDITIONS)] ? $::env(VIEW_CONDITIONS) : ""}]
+foreach condition $conditions {
+  if {![regexp {^(load|driver)_(.+)$} $condition -> kind value]} {
+    error "views: condition $condition is neither load_<fF> nor driver_<cell>"
+  }
+  set changed 0
+  foreach line [group_ports $environment] {
+    if {$kind eq "load" && [string match set_load* $line]} {
+      incr changed [regsub -- {-pin_load \S+} $line "-pin_load $value" line]
+    } elseif {$kind eq "driver" && [string match set_driving_cell* $line]} {
+      incr changed [regsub -- {-lib_cell \S+} $line "-lib_cell $value" line]
+    }
+    eval $line
+  }
+  if {!$changed} {
+    error "views: the block environment has no $kind to change for $condition"
+  }
+  if {$spef ne ""} {
+    read_spef $::env(PORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+
+  # The driver of a clock moves its arrival at the reference register, and the budgets with it. The
+  # model check moves the stand-alone SDC's port delays by the same shift, late and early.
+  set shifts {}
+  dict for {pin sides} $references {
+    set late [expr {[dict exists $sides -max] ? [get_property [get_pins $pin] arrival_max_rise] - [dict get $sides -max] : 0.0}]
+    set early [expr {[dict exists $sides -min] ? [get_property [get_pins $pin] arrival_min_rise] - [dict get $sides -min] : 0.0}]
+    lappend shifts [format "shift %s %.4f %.4f" [dict get $sides clock] $late $early]
+  }
+  set title [expr {$kind eq "load" ? "outputs at $value fF" : "inputs and clocks driven by $value"}]
+  write_port_figures $reports_dir/views_ports_${mode}_${corner}_$condition.txt "$mode mode at $corner, $parasitics, $title" $shifts
+  puts "views: port slacks with $title"
 }

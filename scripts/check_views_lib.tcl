@@ -4,6 +4,12 @@ source $::env(TECH_TCL)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 
+# Sign-off environment, or one condition that changes its load (load_<fF>) or driving cell (driver_<cell>)
+set condition [expr {[info exists ::env(CONDITION)] ? $::env(CONDITION) : ""}]
+if {$condition ne "" && ![regexp {^(load|driver)_(.+)$} $condition -> condition_kind condition_value]} {
+  error "check-views-lib: condition $condition is neither load_<fF> nor driver_<cell>"
+}
+
 # Allowed difference, model slack less block slack
 # The models hold the block's derated timing, so what is left is the error of reading their tables
 # between index points. Against the block at the midpoints, over both modes at SS, TT and FF, that
@@ -34,6 +40,7 @@ proc slack_value {value} {
 # Port roles, as the models were written
 set roles [dict create]
 set port_clocks [dict create]
+set reference_drivers {}
 set handle [open $::env(MODEL_FIGURES)]
 foreach line [split [read $handle] "\n"] {
   lassign $line kind name clock
@@ -44,9 +51,25 @@ foreach line [split [read $handle] "\n"] {
       dict set roles $name $kind
       dict set port_clocks $name $clock
     }
+    index {
+      if {$name eq "load"} {
+        set heaviest_load [lindex $line end]
+      }
+    }
+    driver { lappend reference_drivers $clock }
   }
 }
 close $handle
+
+# The models cover loads up to the top of their index and drivers between their reference drivers.
+if {$condition ne ""} {
+  if {$condition_kind eq "load" && (![info exists heaviest_load] || $condition_value > $heaviest_load)} {
+    miss "outputs at $condition_value fF are beyond the models' load index"
+  }
+  if {$condition_kind eq "driver" && $condition_value ni $reference_drivers} {
+    miss "$condition_value is not one of the models' reference drivers"
+  }
+}
 
 # Spread of each input's anchor between the reference drivers, and the tables' own figures
 set spreads [dict create]
@@ -58,12 +81,22 @@ foreach {line name check spread} [regexp -all -inline -line {^spread (\S+) (\S+)
 }
 
 # Block figures
+# A condition's figures also give the shift of each clock's reference arrival, late and early.
 set block [dict create]
+set shifts [dict create]
 set handle [open $::env(FIGURES)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign $line name slack_max slack_min
   if {$name in {inputs outputs worst}} continue
+  if {$name eq "shift" && $condition ne ""} {
+    lassign $line - clock late early
+    if {[dict exists $shifts $clock] && [dict get $shifts $clock] ne [list -max $late -min $early]} {
+      miss "$clock has two reference arrivals that shift apart"
+    }
+    dict set shifts $clock [list -max $late -min $early]
+    continue
+  }
   dict set block $name [list [slack_value $slack_max] [slack_value $slack_min]]
 }
 close $handle
@@ -83,12 +116,32 @@ link_design mce_wrapper
 # Port constraints of the stand-alone SDC
 # The memories' own derates and the exceptions stay inside the block. A false hold path from a port
 # leaves the port without a hold check, in the block and in the models alike.
+# Under a condition the wrapper takes the block's change: the load or driving cell, and the port
+# delays moved by the shift of their clock's reference arrival (an output delay the other way).
 set hold_free {}
 set unbounded_latency {}
 set setup_uncertainty [dict create]
+set changed 0
 set handle [open $::env(VIEW_SDC)]
 foreach line [split [read $handle] "\n"] {
   set command [lindex [split $line] 0]
+  if {$condition ne ""} {
+    if {$condition_kind eq "load" && $command eq "set_load"} {
+      incr changed [regsub -- {-pin_load \S+} $line "-pin_load $condition_value" line]
+    } elseif {$condition_kind eq "driver" && $command eq "set_driving_cell"} {
+      incr changed [regsub -- {-lib_cell \S+} $line "-lib_cell $condition_value" line]
+    } elseif {$command in {set_input_delay set_output_delay}
+              && [regexp {^\S+ (\S+) (.*-clock \[get_clocks \{([^\}]+)\}\].*)$} $line -> value rest clock]
+              && [dict exists $shifts $clock]} {
+      if {![regexp { (-max|-min) } $rest -> side]} {
+        miss "a port delay of $clock has no -max or -min to shift: $line"
+      } else {
+        set shift [dict get $shifts $clock $side]
+        set value [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
+        set line [format "%s %.4f %s" $command $value $rest]
+      }
+    }
+  }
   if {$command in {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_timing_derate
         set_input_delay set_output_delay set_load set_driving_cell} && ![string match *get_lib_cells* $line]} {
     eval $line
@@ -104,6 +157,9 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+if {$condition ne "" && !$changed} {
+  miss "[file tail $::env(VIEW_SDC)] has no $condition_kind to change for $condition"
+}
 
 # The SoC's convention: the models hold the block's derated timing, so the mce cell takes no derate.
 set_timing_derate -cell_delay -cell_check -early 1.0 [get_cells u_mce]
@@ -196,18 +252,33 @@ if {!$compared} {
   miss "no port compared"
 }
 
-# The tables between their index points
-regexp -line {^interpolation optimism (\S+) pessimism (\S+)$} $text -> table_optimism table_pessimism
-if {![info exists table_optimism]} {
-  miss "no interpolation figures in [file tail $::env(INTERPOLATION)]"
-  set table_optimism 0.0
-  set table_pessimism 0.0
-} elseif {$table_optimism > $optimism || $table_pessimism > $pessimism} {
-  miss "the tables read $table_optimism ps optimistic and $table_pessimism ps pessimistic between index points"
+# The tables between their index points, judged in the sign-off environment alone
+if {$condition eq ""} {
+  regexp -line {^interpolation optimism (\S+) pessimism (\S+)$} $text -> table_optimism table_pessimism
+  if {![info exists table_optimism]} {
+    miss "no interpolation figures in [file tail $::env(INTERPOLATION)]"
+    set table_optimism 0.0
+    set table_pessimism 0.0
+  } elseif {$table_optimism > $optimism || $table_pessimism > $pessimism} {
+    miss "the tables read $table_optimism ps optimistic and $table_pessimism ps pessimistic between index points"
+  }
 }
 
 puts [format "largest optimism %+.2f ps at %s %s, largest pessimism %+.2f ps at %s %s" \
   [lindex $most 0] [lindex $most 1] [lindex $most 2] [lindex $least 0] [lindex $least 1] [lindex $least 2]]
+
+if {$condition ne ""} {
+  set title [expr {$condition_kind eq "load" ? "load $condition_value fF" : "driver $condition_value"}]
+  puts [format "%s %s at %s, %s: %d setup and hold checks, %d ports without arcs (limits %+.1f and %+.1f)" \
+    mce $mode $corner $title $compared $quiet $optimism -$pessimism]
+  if {$failures} {
+    puts "check-views-lib: ${mode}_$corner $title FAILED with $failures misses"
+    exit 1
+  }
+  puts "check-views-lib: ${mode}_$corner $title PASS"
+  exit 0
+}
+
 puts [format "%s %s at %s: %d setup and hold checks, %d ports without arcs; between index points %+.2f and %+.2f ps\
   (limits %+.1f and %+.1f)" mce $mode $corner $compared $quiet $table_optimism -$table_pessimism $optimism -$pessimism]
 if {$failures} {
