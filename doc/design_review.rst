@@ -266,3 +266,35 @@ Review of what landed
      - Two mutants survived: a memory chip enable stuck at 1 outside test mode, and a clock gate enable stuck at 1.
      - The test-mode run now writes every table entry in test mode, which kills the 64 x 28 chip-enable mutant. For frame memory B's chip enable and the start record's gate, a written argument shows that no port or register sees the first, and that the second changes no weight or output word. That ``in_ready`` never moves under the second is not shown, so it stays listed.
      - Bench, coverage and mutants (runs/)
+
+ECO 1
+-----
+
+Release 1.3 is release 1.2's layout with ECO 1, a scripted change on the
+routed database. The change was read against the interface description, the
+integration notes and the run records before its cells were chosen, by
+working the cases below through the patch and the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - E-1
+     - minor
+     - A table write during a frame ends with ERROR and is dropped. Software that ignores bus errors, as a polling driver may, loses the write with no trace in any register.
+     - STATUS[3] TABLE_REJECT, a sticky bit set by a table access that the lanes reject, cleared by writing 1 and by a bus reset, kept through a pixel reset. The bus carries one access at a time, so a rejection and its clear never meet in one cycle from the ports; set wins if they do.
+     - ECO bench ``+test=bus`` (rejected read and write, accepted accesses between frames, clear by writing 1, clear right after a rejection and rejection right after a clear, other errors) and ``+test=resets`` (bus reset at each of 12 cycles of a rejected access, pixel reset in mid-frame, first access after each reset), run by ``signoff run signoff/mce_eco1.toml --only bench``; the same bench fails on release 1.2's RTL at the ID and at bit 3
+   * - E-2
+     - minor
+     - Software cannot tell the changed block from release 1.2: both would read ID 0x4D43_0103.
+     - The ID revision goes to 2, so ID reads 0x4D43_0203. The ID is built in two flops' D logic, and the ECO swaps the two gates that already hold the functions of bits 8 and 9, with no new cell.
+     - ECO bench ID reads in ``+test=bus`` and ``+test=resets``; equivalence of the ECO netlist with the patched RTL's synthesis (``signoff run signoff/mce_eco1.toml``, equiv)
+   * - E-3
+     - serious
+     - The ``in_ready`` port net also feeds the logic behind ``in_valid``, so with 92.16 fF on every output the block's setup at ``in_valid`` reads 15.5 ps worse at SS, which the timing models cannot show (model check at that load on release 1.2: 15.3 ps optimistic). ``scan_in[0]`` meets its first cell 112 um from its pin. A query over every signal port found 68 such ports: outputs whose driver sits far from the pin or drives other loads, and inputs whose first cell is far or shared.
+     - Every signal output gets a buffer that drives only its port, and every signal input one buffer, each at the row point nearest its pin; ``scan_out[0]``, 230 um from its chain's end, also gets a repeater half way. The east pins stay 55 um from the nearest row across the frame memories, and the two clock ports keep their trees' root buffers.
+     - ``make eco1-check-ports`` on the ECO layout, which fails on release 1.2's layout and names ``in_ready`` and ``scan_in[0]`` (``make eco1-check-ports-frozen``); ``make check-views`` at 92.16 fF and behind BUFx2 and BUFx12f drivers

@@ -28,7 +28,7 @@ $(ECO_DIR)/1_synth.v: $(STAMPS)/eco1_synth.sha256 $(TECH)/tech.tcl | $(ECO_DESIG
 	  yosys -c flow/synth.tcl -q -l $(ECO_DIR)/logs/1_synth.log
 
 # Edits, placement of the new cells and routing of the touched nets on the frozen final database
-$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/eco1_ports.tcl scripts/port_query.tcl flow/route_common.tcl $(STAMPS)/final.sha256))
+$(eval $(call content_stamp,eco1_layout,flow/eco1.tcl flow/eco1_ports.tcl scripts/port_query.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/final.sha256))
 $(eval $(call content_stamp,eco1_final,flow/final.tcl flow/stream_gds.py $(STAMPS)/eco1_layout.sha256))
 
 $(ECO_DIR)/5_eco.odb: $(STAMPS)/eco1_layout.sha256 | $(LAYOUT_DIR)/6_final.odb
@@ -57,7 +57,7 @@ SIGNOFF_ECO = signoff run signoff/mce_eco1.toml -j $(THREADS) -D build=$(BUILD)
 # The project's own checks on the ECO layout
 ECO_CHECKS_DIR = $(CHECKS_DIR)/eco1
 ECO_OWN_CHECKS = eco1-vt eco1-scan-sim eco1-fourstate-rtl eco1-fourstate-netlist eco1-clock-report \
-  eco1-clock-activity eco1-check-floorplan eco1-utilization eco1-check-ports
+  eco1-clock-activity eco1-check-floorplan eco1-utilization eco1-check-ports eco1-check-wide-wires
 ECO_LAYOUT_REPORTS = eco1-picture eco1-cell-report
 
 .PHONY: $(ECO_OWN_CHECKS) $(ECO_LAYOUT_REPORTS) eco1-check-ports-frozen
@@ -104,6 +104,12 @@ eco1-check-ports-frozen:
 	  || { cat $(ECO_CHECKS_DIR)/check_ports_frozen.log; echo "eco1-check-ports-frozen: the known misses were not reported"; exit 1; }
 	@grep -E '^(MISS|check-ports)' $(ECO_CHECKS_DIR)/check_ports_frozen.log | tail -3
 	@echo "eco1-check-ports-frozen: release 1.2's layout rejected"
+
+# The ECO's rerouted nets against the wide clock wires, which the detailed router reads at the default
+# width (see flow/eco1.tcl)
+eco1-check-wide-wires:
+	DATABASE=$(ECO_DIR)/6_final.odb NETS=$(ECO_DIR)/reports/5_eco_nets.rpt $(OPENROAD) -exit -no_splash \
+	  scripts/check_wide_wires.tcl
 
 eco1-picture: eco1-final
 	$(PYTHON) scripts/routed_image.py $(ECO_DIR)/6_final.def $(ECO_DIR)/reports/6_final.png --tech-dir $(TECH)

@@ -299,6 +299,26 @@ foreach name $::eco_touched_nets {
   }
 }
 global_route -end_incremental
+
+# Wide clock wires
+# The detailed router reads the existing wires of a net with a non-default rule at the layer's default
+# width. In the first ECO layout a rerouted signal wire on M5 therefore ran into the 120 nm wide wire of
+# clkbuf_h2_14_net, a short that neither the router nor the sign-off routing check reported and the
+# GDS trace did. For this route each wide shape is copied as a special wire of its own net, which the
+# router reads at its drawn size, and the copies go again after it.
+source scripts/wide_wires.tcl
+set held {}
+foreach item [wide_wire_shapes $block] {
+  lassign $item name layer x0 y0 x1 y1
+  set net [$block findNet $name]
+  if {![info exists held_wire($name)]} {
+    set held_wire($name) [odb::dbSWire_create $net ROUTED]
+    lappend held $held_wire($name)
+  }
+  odb::dbSBox_create $held_wire($name) $layer $x0 $y0 $x1 $y1 NONE
+}
+puts "eco1: wide wires of [llength $held] clock nets held as special wires"
+
 set_thread_count $::env(THREADS)
 set droute_start [clock seconds]
 detailed_route \
@@ -308,6 +328,13 @@ detailed_route \
 puts "eco1: detailed route took [expr {[clock seconds] - $droute_start}] s"
 set violations [detailed_route_num_drvs]
 puts "eco1: $violations router violations"
+foreach swire $held {
+  odb::dbSWire_destroy $swire
+}
+set conflicts [wide_wire_conflicts $block $::eco_touched_nets]
+if {[llength $conflicts] > 0} {
+  error "eco1: rerouted nets meet wide clock wires: [lrange $conflicts 0 4]"
+}
 
 set file [open $reports_dir/5_eco_summary.rpt w]
 puts $file "cells added [llength $::eco_new_insts]"

@@ -38,12 +38,6 @@ foreach miss [port_isolation_misses] {
   }
   $new_net setSigType [$old_net getSigType]
 
-  # The hclk port net carries the tree's spacing rule, and behind an input buffer the new net takes over
-  # the long part of the wire, so it keeps the rule.
-  set rule [$old_net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    $new_net setNonDefaultRule $rule
-  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       set buffer_input $iterm
@@ -53,21 +47,22 @@ foreach miss [port_isolation_misses] {
   }
 
   # Connections
-  # An output port moves to the new net, so the old driver keeps its other loads. An input port keeps
-  # its net, and its loads move behind the buffer.
+  # Every port keeps its net, which the netlist names after the port. Behind an output the old driver
+  # and its other loads move to the new net, and ahead of an input the old loads do.
+  foreach iterm [$old_net getITerms] {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   if {[dict get $miss direction] eq "output"} {
-    $bterm disconnect
-    $bterm connect $new_net
+    $buffer_input connect $new_net
+    $buffer_output connect $old_net
+    set driver_side $new_net
     incr output_buffers
   } else {
-    foreach iterm [$old_net getITerms] {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
+    $buffer_input connect $old_net
+    $buffer_output connect $new_net
     incr input_buffers
   }
-  $buffer_input connect $old_net
-  $buffer_output connect $new_net
 
   # Site nearest the pin
   lassign [port_box_centre [$bterm getBBox]] pin_x pin_y
@@ -96,7 +91,7 @@ foreach miss [port_isolation_misses] {
     $buffer_input connect $middle_net
     foreach iterm [$repeater getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $old_net
+        $iterm connect $driver_side
       } elseif {[$iterm isOutputSignal]} {
         $iterm connect $middle_net
       }

@@ -15,8 +15,8 @@ gds = "$build/mce_eco/6_final.gds"
 [frozen]
 start = "$build/mce/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.table_reject_q_reg", "eco1_*", "eco_port_*"]
-reason = "the ECO's own cells: the STATUS.TABLE_REJECT flop on a leaf of the pix_clk tree, its eleven gates, and the port buffers with one repeater"
+except = ["u_regs.table_reject_q_reg"]
+reason = "the ECO's own flop, STATUS.TABLE_REJECT, is a new sink on a leaf of the pix_clk tree"
 
 [[mode]]
 name = "func"
