@@ -49,13 +49,17 @@ ci:
 
 # Full sign-off of release 1.2's layout and of ECO 1 on it: every stage to the GDS, then the sign-off
 # command and the project's own checks on both layouts. Every step runs, and any failure fails the target.
+# The sign-off run of the frozen layout goes on while the ECO is built, and its output is shown after.
 OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
 LAYOUT_REPORTS = picture cell-report
 
 .PHONY: signoff
-signoff: final eco1-synth eco1-final
-	@status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+signoff: final
+	@status=0; mkdir -p $(SIGNOFF_DIR); \
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 & frozen=$$!; \
+	$(MAKE) eco1-synth eco1-final || status=1; \
+	wait $$frozen || status=1; \
+	cat $(SIGNOFF_DIR)/$(DESIGN).log; \
 	$(SIGNOFF_ECO) --out $(SIGNOFF_DIR)/$(DESIGN)_eco1 || status=1; \
 	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS) $(ECO_OWN_CHECKS) $(ECO_LAYOUT_REPORTS) eco1-check-ports-frozen; do \
 	  $(MAKE) $$target || status=1; done; \

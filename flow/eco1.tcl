@@ -93,6 +93,7 @@ proc new_cell {name master_name anchor} {
 
 # Routing layers and adjustments of the frozen route, then the listener for the nets that change
 source flow/route_common.tcl
+
 global_route -start_incremental
 
 # ID revision 2
@@ -300,25 +301,6 @@ foreach name $::eco_touched_nets {
 }
 global_route -end_incremental
 
-# Wide clock wires
-# The detailed router reads the existing wires of a net with a non-default rule at the layer's default
-# width. In the first ECO layout a rerouted signal wire on M5 therefore ran into the 120 nm wide wire of
-# clkbuf_h2_14_net, a short that neither the router nor the sign-off routing check reported and the
-# GDS trace did. For this route each wide shape is copied as a special wire of its own net, which the
-# router reads at its drawn size, and the copies go again after it.
-source scripts/wide_wires.tcl
-set held {}
-foreach item [wide_wire_shapes $block] {
-  lassign $item name layer x0 y0 x1 y1
-  set net [$block findNet $name]
-  if {![info exists held_wire($name)]} {
-    set held_wire($name) [odb::dbSWire_create $net ROUTED]
-    lappend held $held_wire($name)
-  }
-  odb::dbSBox_create $held_wire($name) $layer $x0 $y0 $x1 $y1 NONE
-}
-puts "eco1: wide wires of [llength $held] clock nets held as special wires"
-
 set_thread_count $::env(THREADS)
 set droute_start [clock seconds]
 detailed_route \
@@ -328,12 +310,42 @@ detailed_route \
 puts "eco1: detailed route took [expr {[clock seconds] - $droute_start}] s"
 set violations [detailed_route_num_drvs]
 puts "eco1: $violations router violations"
-foreach swire $held {
-  odb::dbSWire_destroy $swire
-}
+
+# Wide clock wires
+# The detailed router reads the existing wires of a net with a non-default rule at the layer's default
+# width. In the first ECO layouts a rerouted wire of reg_addr[0] on M5 ran into the 120 nm wide wire of
+# clkbuf_h2_14_net, a short that the router's own count did not show. Neither copies of the wide shapes
+# as special wires nor a global route kept off them changed that route. A clock net whose wide wire
+# meets a rerouted net is therefore routed again together with it, and the router then applies the
+# clock net's own rule.
+source scripts/wide_wires.tcl
 set conflicts [wide_wire_conflicts $block $::eco_touched_nets]
+puts "eco1: [llength $conflicts] rerouted nets meet wide clock wires: $conflicts"
 if {[llength $conflicts] > 0} {
-  error "eco1: rerouted nets meet wide clock wires: [lrange $conflicts 0 4]"
+  set again {}
+  foreach conflict $conflicts {
+    lappend again [lindex $conflict 0] [lindex $conflict 1]
+  }
+  set again [lsort -unique $again]
+  global_route -start_incremental
+  foreach name $again {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    touch $net
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $reports_dir/5_eco_drc_again.rpt \
+    -droute_end_iter 40 \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+  set conflicts [wide_wire_conflicts $block $::eco_touched_nets]
+  puts "eco1: routed $again again, $violations router violations, [llength $conflicts] nets meet wide clock wires"
+  if {[llength $conflicts] > 0} {
+    error "eco1: rerouted nets still meet wide clock wires: $conflicts"
+  }
 }
 
 set file [open $reports_dir/5_eco_summary.rpt w]

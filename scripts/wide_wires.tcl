@@ -1,4 +1,4 @@
-# Wide clock wires and the signal wires that meet them, on the database in memory
+# Wide clock wires and the rerouted wires that meet them, on the database in memory
 
 # Routing shapes wider than their layer's default, of every net with a non-default rule, as
 # {net layer xMin yMin xMax yMax}

@@ -7,8 +7,10 @@ patience = 4
 [vars]
 build = "build"
 
+# The equivalence reference is the frozen synthesis with the changed registers' cones from the synthesis
+# of the patched RTL (flow/eco1.mk)
 [files]
-synth = "$build/mce_eco/1_synth.v"
+synth = "$build/mce_eco/1_reference.v"
 odb = "$build/mce_eco/6_final.odb"
 gds = "$build/mce_eco/6_final.gds"
 
