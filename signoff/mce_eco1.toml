@@ -85,3 +85,29 @@ reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] dec
 
 [power]
 workload = "test=workload"
+
+# ECO targets on the frozen figures, from the patch (runs/, ECO 1 on release 1.2)
+# Added: the STATUS.TABLE_REJECT flop and its 11 gates, 68 port buffers and one repeater; the ID change
+# swaps two gates' connections and adds none. Nothing is removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 81
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 177 nets change pins (176 of the patch and the clock net routed again beside reg_addr[0]), and the
+# router rewires some neighbours while it connects them (637 on the trial layout). The bound keeps the
+# rewired share under 1.5% of the 69,737 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
