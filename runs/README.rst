@@ -350,6 +350,51 @@ stage, macros included.
      - 0
      - 0
      - 19,173
+   * - ECO 1 trial 1, no port buffers
+     - 85b221a
+     - ECO final
+     - +32.7
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 19,175
+   * - ECO 1 run 2, port buffers
+     - a0fc935
+     - ECO final (signoff)
+     - +32.4
+     - 0
+     - +14.6
+     - n/a
+     - 1 short
+     - 19,181
+   * - ECO 1 trial 3, wide wires as special wires
+     - 38f07dc
+     - ECO detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 short
+     - n/a
+   * - ECO 1 trial 4, global route off wide wires
+     - 38f07dc (stage edited)
+     - ECO final (signoff, partial)
+     - +32.4
+     - 0
+     - +14.6
+     - n/a
+     - 1 short
+     - 19,181
+   * - ECO 1 trial 5, clock net routed again
+     - de12356
+     - ECO final (signoff)
+     - +32.4
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 19,181
 
 Records:
 
@@ -371,3 +416,4 @@ Records:
 - Gate clones at one tap (``clock_tap_balance.rst``)
 - Timing models of the hand-off (``timing_models.rst``)
 - Hand-off corrections of release 1.2 (``handoff_corrections.rst``)
+- ECO 1 on release 1.2 (``eco1.rst``)

@@ -410,3 +410,45 @@ What failed or went unchecked
   stuck enable there is not caught by the check.
 - The test-mode frames exercise scan-free test mode only, with ``scan_en``
   low.
+
+ECO 1 bench
+-----------
+
+eco/tb.patch adds the checks of STATUS.TABLE_REJECT and of the new ID to the
+existing runs, so the bench still has twelve. The reference model keeps its
+own copy of the bit and its own ID value (0x4D43_0200 + NUM_CLASSES), where
+it had read the RTL's constant, so the ID check can now fail. Bus reads drive
+all ones on ``hwdata``, which the slave must ignore, so that a bit that a
+read clears would show.
+
+- ``+test=bus``: STATUS after the 192 accepted table accesses and after the
+  unmapped and bad-size errors (bit clear). During a frame: other errors
+  leave it clear, a rejected write sets it, writing 0x8 clears it and keeps
+  BAD_FRAME, a rejected read sets it, writes of 0x0, 0x1 and 0xFFFF_FFF7 to
+  STATUS and writes to CTRL and FILTER leave it, a clear right after a
+  rejection gives 0 and a rejection right after a clear gives 1. After the
+  frame the rejected words are unchanged, and an accepted access leaves the
+  bit clear. A table read during a pixel reset leaves it clear.
+- ``+test=resets`` (both ``hclk`` phases): a pixel reset in mid-frame keeps
+  it; table accesses during a pixel reset, and one in the first ``hclk``
+  cycle after ``pix_rst_n`` rises, end with ERROR and leave it clear; a bus
+  reset at each of cycles 0 to 11 of a rejected table read or write clears
+  it, and no table word changes; the first STATUS read after a bus reset in
+  mid-frame reads 0, and a rejection after it reads 1.
+
+On the patched RTL (``signoff run signoff/mce.toml --only
+lock,design,bench,coverage`` and ``--only mutants`` in a worktree with the
+patch applied): bench 16 of 16, lines 99.679% (1,244 of 1,248), branches
+98.807% (414 of 419), mutants 29 of 30 and 19 of 20, with the same two
+survivors, 18 and 97. All twelve runs took 7.5 s together. No drawn mutant
+fell in the new logic, so seven hand-made changes of the new flop were run
+in scratch copies (reset by the pixel reset, set without ``table_error``,
+clear at any address, clear on a read, clear from bit 0, no reset,
+``write`` inverted), and the bench failed on each. On release 1.2's RTL the
+patched bench fails at the ID (``read of ffc: expected 4d430203, got
+4d430103``), and with only the ID patched, at the new bit (``read of 004:
+expected 0000000d, got 00000007``).
+
+Not checked from the ports: whether a table access cut off by a pixel reset
+had been answered by the lanes, and the meeting of a rejection and its
+clear in one cycle, which the bus cannot produce.

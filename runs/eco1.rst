@@ -1,0 +1,164 @@
+ECO 1 on release 1.2
+====================
+
+Release 1.3 is release 1.2's routed layout with one scripted change. The
+RTL in rtl/ and the bench in tb/ stay at release 1.2; eco/rtl.patch and
+eco/tb.patch hold the change, which make applies to a copy in the build
+folder (flow/eco1_source.sh). flow/eco1.tcl edits release 1.2's
+6_final.odb, and flow/final.tcl then fills, extracts and writes the views as
+for the frozen design, into ``build/mce_eco/``. The sign-off configuration is
+signoff/mce_eco1.toml (``mce-eco1``), with the same locked limits.
+
+The patch
+---------
+
+eco/rtl.patch changes two files. In mce_regs it adds ``table_reject_q``,
+set when a table access that the registers are waiting for comes back from
+the lanes with ``table_error`` (a frame is active), cleared by a STATUS write
+with bit 3 set, cleared by the bus reset, set winning over clear; the STATUS
+read returns it as bit 3. In mce_pkg, ``ID_VALUE`` becomes
+``32'h4D43_0200 + NUM_CLASSES``, so ID reads 0x4D43_0203.
+
+From the patch to cells
+-----------------------
+
+Every flop here has only QN, so the inputs below are complements of the
+RTL's signals (``waiting_n`` is the QN of ``u_regs.waiting_q_reg``, and so
+on). The cells are found by register name, so the script reads as the patch
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Cells
+     - Inputs
+   * - ``waiting_q && table_ack && table_error``
+     - eco1_set NOR3x1
+     - waiting_n and the QN of table_ack_reg and table_error_reg
+   * - ``reg_addr == ADDR_STATUS`` (0x004)
+     - eco1_addr_high and eco1_addr_middle NAND4xp75, eco1_addr_low NAND3x1, eco1_status_n OR4x1
+     - the QN of reg_addr bits 11 to 3, 1 and 0 on the NANDs and of bit 2 on the OR4, so eco1_status_n is low at offset 0x004
+   * - ``write && reg_addr == ADDR_STATUS && reg_wdata[3]``
+     - eco1_clear NOR4xp75
+     - the QN of reg_req_reg, reg_write_reg and reg_wdata[3]_reg, and eco1_status_n
+   * - hold, ``table_reject_q`` and no clear
+     - eco1_keep NOR2x1
+     - the new flop's QN and eco1_clear
+   * - set or hold
+     - eco1_next_n NOR2x1
+     - eco1_set and eco1_keep
+   * - ``!bus_rst_n`` clears
+     - eco1_next NOR2x1
+     - the bus reset term that already clears BAD_FRAME (pin C of its O2A1O1I), which includes the reset synchronizer's test-mode bypass
+   * - the register
+     - u_regs.table_reject_q_reg SDFHx1
+     - clock leaf clkbuf_leaf_4_5_262_net, and the scan enable and scan input of u_regs.bad_frame_q_reg, whose scan input it now drives
+   * - STATUS read, bit 3
+     - eco1_read NOR2x1, eco1_read_mux AO21x1
+     - ``~waiting_q & status & table_reject_q``, ORed into the D of reg_rdata[3]_reg
+   * - ID bits 8 and 9
+     - none
+     - bit 8 had hresetn & (ID_WAIT | data) on an AOI21 and bit 9 hresetn & ~ID_WAIT & data on a NOR2, so the two gates swap their data inputs and their flops
+
+The new flop joins scan chain 4, which was one flop short of chains 2, 3,
+5, 6 and 7, ahead of ``u_regs.bad_frame_q_reg`` on the same ungated leaf, so
+chains 1 to 7 now hold 1,193 or 1,194 flops and the scan shift simulation
+follows chain 4 at 1,194.
+
+Port isolation (flow/eco1_ports.tcl) runs the query of
+scripts/port_query.tcl over every signal port. On release 1.2 it finds 68
+misses among 233 signal ports: every hrdata bit, hresp, hreadyout,
+in_ready (driven by a BUFx2 that also feeds the logic behind in_valid),
+out_valid, out_eol, ten out_data bits and every scan_out, whose drivers sit
+15 to 230 um from their pins, and every scan_in and five in_data inputs,
+whose first cells are hold buffers up to 112 um away or shared between two.
+Each gets one buffer at the row point nearest its pin, BUFx2 on inputs, the
+driver's own master where that is a buffer, else BUFx4. scan_out[0]'s chain
+ends at the bus registers 230 um from its pin, and that wire gave the new
+buffer 402 ps of input slew on the placement estimate, so a BUFx4 repeater
+stands half way. Not judged: the clock ports, whose root buffers belong to
+the frozen trees, and htrans[0], which nothing reads. The east pins face the
+frame memories, and the nearest row ends 55 um from them, so those buffers
+are as near as a row allows and their pins keep that wire (about 10 fF).
+
+New cells are placed with every other cell locked and legalized by
+detailed_placement (largest move 2.7 um), fill is removed first and put back
+by flow/final.tcl. Then only the 176 nets whose pins changed lose their
+wires, and the incremental global route and the detailed router connect
+them.
+
+Runs
+----
+
+Five runs of the stage and the sign-off runs on them:
+
+1. Without port isolation (stage of 85b221a). 12 cells, detailed route 1,045
+   s with 0 markers, setup +32.66 ps at SS and hold +14.55 ps at FF. The
+   sign-off command could not read its netlist: Yosys stopped with ``Cannot
+   add cell `\eco1_addr_high' because a signal with the same name was
+   already created``, since each new gate and its output net shared a name.
+2. With port isolation (a0fc935), 81 cells, 0 markers. The sign-off run
+   failed structure (46 loops, 46 nets with two drivers), equiv and rtl (46
+   outputs differ), four-state on the netlist, power and ir (the workload
+   ran into unknowns), frozen (two except names matched nothing), routing
+   and lvs (``1 shorts: _000421_ to clkbuf_h2_14_net on M5 at 119.580
+   132.348 um``). Behind the 46 outputs the port had moved to the new net
+   while the old net kept the port's name, so the written netlist drove
+   each port from both the buffer and the old driver. Now the port keeps its
+   net and the old driver moves. The short is the rerouted wire of
+   ``reg_addr[0]`` (net ``_000421_``, which feeds eco1_addr_low) on M5,
+   x 119.568 to 119.592 um, running into the wide wire of
+   ``clkbuf_h2_14_net``, x 119.472 to 119.592 um. The router's own count
+   was 0: it reads the existing wires of a net with a non-default rule at
+   the layer's default width.
+3. The wide clock shapes copied as special wires of their nets for the
+   route (38f07dc): the same wire, the same short.
+4. The global route kept off every wide clock shape on its layer (230
+   shapes, capacity 0 within two tracks): the same short. Its sign-off run
+   (``--only``) passed structure, frozen, electrical, slack, clocks, power,
+   gatesim (24 of 24) and drc, but equiv left five registers undecided
+   (``u_lane1.s6_a[12]_reg`` to ``[16]``) against the synthesis of the
+   patched RTL, and so it did with patience 20. That synthesis has 58,103
+   cells against the frozen 58,237: ABC restructures logic far from the
+   change. The reference is now the frozen synthesis with the D cones of
+   the four changed registers from the new one (scripts/eco_reference.py,
+   58 cells); against it equiv proved 8,462 of 8,462 registers and 98 of 98
+   outputs.
+5. The stage finds rerouted nets that meet a wide clock wire after the
+   route (scripts/wide_wires.tcl) and routes them again with that clock net,
+   which the router then builds with its own rule (de12356). The first
+   route gave 0 markers and the same one conflict; the second route of
+   ``_000421_`` and ``clkbuf_h2_14_net`` gave 0 markers and no conflict.
+   Sign-off: frozen 7 of 7 (cells_added 81, cells_removed, resized and
+   moved 0, nets_rerouted 814), routing 6 of 6.
+
+The detailed router did not crash in any of the five runs (the first timing
+ECO of the second pass had stopped with a segmentation fault after a few
+inserted buffers). Each plain detailed route took 13.5 to 17.5 minutes on 8
+threads.
+
+Before and after
+----------------
+
+Release 1.2 is the clean run of acf15a2; the ECO figures are from run 5,
+the stage's last version.
+
+=============================== =============== ===============
+Figure                          Release 1.2     ECO 1
+=============================== =============== ===============
+Setup, pix_clk, SS              +32.69 ps       +32.38 ps
+Hold, FF                        +14.55 ps       +14.55 ps
+pix_clk insertion, SS           298.5 ps        298.5 ps
+pix_clk skew, SS                52.1 ps         52.1 ps
+Placed cells                    68,938          69,019
+Router markers                  0               0
+=============================== =============== ===============
+
+What was not done
+-----------------
+
+The clean run of both layouts, with the sign-off runs, the views and the
+release runs, is recorded in Release runs. The clock ports keep their
+root buffers 22.8 um (hclk, two loads) and 24.4 um (pix_clk) from their
+pins, and the east pins keep 55 um of wire across the frame memories.
