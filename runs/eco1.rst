@@ -141,19 +141,55 @@ threads.
 Before and after
 ----------------
 
-Release 1.2 is the clean run of acf15a2; the ECO figures are from run 5,
-the stage's last version.
+Release 1.2 is the sign-off run of the clean run of acf15a2, and ECO 1 the
+full sign-off run on run 5 (``SIGNOFF FAIL mce-eco1 (not signed off): 28
+passed; failed: record; open: goals``, the record because no run of this
+configuration had been recorded yet). Slacks in ps, by the sign-off
+command's items:
 
-=============================== =============== ===============
-Figure                          Release 1.2     ECO 1
-=============================== =============== ===============
-Setup, pix_clk, SS              +32.69 ps       +32.38 ps
-Hold, FF                        +14.55 ps       +14.55 ps
-pix_clk insertion, SS           298.5 ps        298.5 ps
-pix_clk skew, SS                52.1 ps         52.1 ps
-Placed cells                    68,938          69,019
-Router markers                  0               0
-=============================== =============== ===============
+=================== ============ ============ ============ ============
+Mode, corner        Setup 1.2    Setup ECO    Hold 1.2     Hold ECO
+=================== ============ ============ ============ ============
+func, SS            +32.69       +32.38       +45.42       +45.42
+func, TT            +289.48      +289.48      +27.26       +27.26
+func, FF            +431.39      +431.39      +14.55       +14.55
+shift, SS           +498.74      +499.92      +45.42       +45.42
+shift, TT           +725.99      +726.70      +27.26       +27.26
+shift, FF           +848.19      +848.67      +14.55       +14.55
+=================== ============ ============ ============ ============
+
+At the outputs the port buffers cost setup and gave hold: output setup at SS
+(func) went from +330.89 to +299.12 ps at ``out_valid``, and output hold at
+FF from +55.83 to +62.99 ps, now at ``out_data[25]``. The worst setup path
+is still the classifier's product stage, 0.31 ps slower, and the worst hold
+step is the same scan shift step between two template words.
+
+==================================== =============== ===============
+Figure                               Release 1.2     ECO 1
+==================================== =============== ===============
+pix_clk insertion, SS (clock report) 298.5 ps        298.5 ps
+pix_clk skew, SS (clock report)      52.1 ps         52.1 ps
+Port register skew                   24.13 ps        24.14 ps
+Clock pin slew, TT                   53.99 ps        53.98 ps
+Placed cells                         68,938          69,019
+Router markers                       0               0
+DRC beyond stock markers             0 (50,942)      0 (50,940)
+LVS                                  7 of 7          7 of 7, 69,737 nets
+Power, workload at TT                79.20 mW        79.21 mW
+IR drop                              1.85%           1.85%
+==================================== =============== ===============
+
+The tool's lines on run 5::
+
+    PASS  frozen       7 of 7 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  lvs          7 of 7 items passed, 316 s
+    PASS  routing      6 of 6 items passed, 871 s
+    PASS  gatesim      24 of 24 items passed, 1532 s
+    PASS  rtl          7 of 7 items passed, 1676 s
+    PASS  drc          3 of 3 items passed, 2014 s
+    PASS  mutants      2 of 2 items passed, 2084 s
+    OPEN  goals        6 of 7 items passed, 0 s
 
 What was not done
 -----------------

@@ -13,3 +13,17 @@ mce,setup_slack_ns,0.032687
 mce,synth_cells,58237
 mce,timed_endpoints,36353
 mce,wire_length_um,303390
+mce-eco1,bench_pixels_per_kcycle,2000
+mce-eco1,cell_area_um2,8627.8
+mce-eco1,core_area_um2,41763.4
+mce-eco1,die_area_um2,46200.4
+mce-eco1,excepted_endpoints,1410
+mce-eco1,exceptions,16
+mce-eco1,hold_slack_ns,0.014553
+mce-eco1,max_delays_ns,1.176
+mce-eco1,period_ns,1.176
+mce-eco1,power_mw,79.2112
+mce-eco1,setup_slack_ns,0.032377
+mce-eco1,synth_cells,58296
+mce-eco1,timed_endpoints,36357
+mce-eco1,wire_length_um,303797
