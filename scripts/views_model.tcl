@@ -11,7 +11,10 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 # Each axis gets the midpoints between its index points as well, where the tables are judged.
 set clock_slews {5 20 40 80}
 set data_slews {5 20 40 80 160 320}
-set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+# On the ECO layout the BUFx4 port buffers' delay bends above 46 fF (401, 442 and 491 ps at 46.08,
+# 69.12 and 92.16 fF for hrdata[11] at SS), and a single step there read 4.7 ps off at its midpoint,
+# so the top of the load axis takes steps of 1.5 instead of 2.
+set loads {1.44 2.88 5.76 11.52 23.04 34.56 46.08 69.12 92.16}
 
 read_db $::env(DATABASE)
 
