@@ -8,10 +8,13 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-The figures below come from the final layout of release 1.2, the clean run
-of commit acf15a2 (``make signoff`` from an empty build folder): the
-hand-off views (``make views``), the clock report (``make clock-report``)
-and the sign-off run (``signoff run signoff/mce.toml``) on that layout.
+Release 1.3 is release 1.2's layout with ECO 1 (the Getxo-MCE block
+specification gives the change). Software tells the two apart by the ID
+register: 0x4D43_0203 in release 1.3, 0x4D43_0103 in release 1.2. The
+figures below come from the ECO layout of the clean run of commit 16b4fdd
+(``make signoff`` from an empty build folder): the hand-off views (``make
+views``), the clock report (``make eco1-clock-report``) and the sign-off run
+(``signoff run signoff/mce_eco1.toml``) on that layout.
 
 Outline and placement
 ---------------------
@@ -94,6 +97,14 @@ the SoC has the output delay for its wires and the next register. Every
 stream input goes straight into a flop and every stream output comes
 straight from one. Inputs are assumed driven by a BUFx4_ASAP7_75t_R and
 outputs loaded with 10 fF.
+
+Every signal output is driven by a buffer that drives only its port, and
+every signal input meets one buffer and nothing else, each placed at the
+row point nearest its pin (``make eco1-check-ports`` queries every port).
+The SoC's load and driver therefore reach only that buffer. On the east edge
+the rows end 55 um short of the pins, across the frame memories, so those
+port nets keep about 10 fF of wire. The two clock ports go straight to the
+root buffers of their trees.
 
 The stand-alone SDC views give each budget as a plain number for one corner.
 The mean clock arrival is measured on the layout, so an input delay there is
@@ -289,11 +300,9 @@ optimistic for any driver between those two. The two shifts differ most at
 ``pix_rst_n`` they differ by 5.2 to 10.6 ps, because the block's maximum
 delay there ignores clock latency, the driver of ``pix_clk`` included.
 
-The input constraints hold for outputs loaded as at sign-off (10 fF). The
-timer takes the worst transition at a pin over all its inputs, and the
-``in_ready`` net also feeds the logic behind ``in_valid``, so a heavier load
-on the outputs makes the block's own setup at ``in_valid`` worse (see Not
-signed off). Ports that the mode holds constant (``scan_en`` and
+The models hold for every output load of their index, up to 92.16 fF, and
+for input drivers from ``BUFx2_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_R``,
+which the model check shows at both ends (Checks of the views). Ports that the mode holds constant (``scan_en`` and
 ``test_mode``, and in scan shift ``pix_rst_n`` and ``hresetn`` too) and
 ``htrans[0]``, which no logic uses, have no arcs. ``pix_rst_n`` has no hold
 check, as in the block. Its setup arc takes the SoC's uncertainty, which its
@@ -401,16 +410,10 @@ layout of release 1.2 (clean run of commit acf15a2):
 * Hold at FF passes with 14.55 ps to spare, on a scan shift step inside the
   block (Hold margin, above). The gate clones at one tap still arrive up to
   15.7 ps apart at SS and 7.9 ps at FF.
-* The models' input constraints hold for the sign-off output load of 10 fF.
-  With every output at 92.16 fF instead, the block's own STA reads the setup
-  of ``in_valid`` 20.9 ps worse at SS (12.4 ps at TT, 6.0 ps at FF), because
-  the worst transition on the ``in_ready`` net reaches the gate that
-  ``in_valid`` drives. The models do not show this, so the SoC should keep the
-  load on ``in_ready`` near 10 fF or allow that margin at ``in_valid``.
-* ``scan_in[0]`` and ``out_ready`` have 12.4 and 10.2 fF of port net without a
-  buffer near the pin. Their models are anchored for drivers from
-  ``BUFx2_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_R`` and read up to 2.8 ps
-  pessimistic between them. A driver outside that range is not covered.
+* The east ports (``out_*`` and ``out_ready``) keep about 10 fF of port net
+  across the frame memories, since no row comes nearer than 55 um to their
+  pins. The models are anchored for drivers from ``BUFx2_ASAP7_75t_R`` to
+  ``BUFx12f_ASAP7_75t_R``, and a driver outside that range is not covered.
 * The SPEF files do not vary with the corner (one extraction in the kit).
 * The abstract leaves the wide-metal spacing to its obstructions to the SoC
   router.

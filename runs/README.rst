@@ -395,6 +395,24 @@ stage, macros included.
      - n/a
      - 0
      - 19,181
+   * - Clean run 1.3, release 1.2 layout (sign-off run)
+     - 16b4fdd
+     - final (signoff)
+     - +32.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 19,173
+   * - Clean run 1.3, ECO 1 (sign-off run)
+     - 16b4fdd
+     - ECO final (signoff)
+     - +32.4
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 19,181
 
 Records:
 

@@ -191,10 +191,48 @@ The tool's lines on run 5::
     PASS  mutants      2 of 2 items passed, 2084 s
     OPEN  goals        6 of 7 items passed, 0 s
 
+Clean run and views
+-------------------
+
+``make signoff THREADS=8`` from a clean checkout of commit 16b4fdd with an
+empty build folder took 129 minutes. It rebuilt release 1.2's layout, whose
+sign-off run gave ``SIGNOFF OPEN mce (not signed off): 28 passed; open:
+goals`` with every recorded figure equal, and the ECO on it, whose stage
+again found the one conflict and routed ``_000421_`` and
+``clkbuf_h2_14_net`` again (first detailed route 1,224 s, 0 markers). The
+ECO's sign-off run gave ``SIGNOFF FAIL mce-eco1 (not signed off): 28 passed;
+failed: record; open: goals``: that checkout held no record of the ECO
+configuration, and the 14 figures that run 5 had recorded meanwhile equal
+the clean run's. The cell report of the ECO layout::
+
+    origin           cells  share
+    synthesis        58175  84.3%
+    clock_tree         654   0.9%
+    hold              1967   2.8%
+    port                27   0.0%
+    repair            8099  11.7%
+    repair_clone         7   0.0%
+    tie                  9   0.0%
+    eco1                81   0.1%
+    placed           69019
+
+The first ``make views`` of the ECO layout (THREADS=4) passed the abstract
+and SDC checks and every port comparison of the models, at the sign-off
+conditions, at 92.16 fF and behind both reference drivers, but failed each
+model's own midpoint check::
+
+    FAIL the tables read 4.212 ps optimistic and 4.655 ps pessimistic between index points
+    late delay pessi    3392   -4.655  hrdata[11] fall, clock 80 ps, load 69.12 fF
+
+The BUFx4 at each hrdata pin bends the clock-to-output above 46 fF (400.8,
+441.6 and 490.7 ps at 46.08, 69.12 and 92.16 fF at SS), which one step of
+the load axis could not follow. The axis now has 34.56 and 69.12 fF as
+index points as well (scripts/views_model.tcl, commit 3de12dd), and
+``make views`` ran again on the same layout.
+
 What was not done
 -----------------
 
-The clean run of both layouts, with the sign-off runs, the views and the
-release runs, is recorded in Release runs. The clock ports keep their
+The release runs are recorded in Release runs. The clock ports keep their
 root buffers 22.8 um (hclk, two loads) and 24.4 um (pix_clk) from their
 pins, and the east pins keep 55 um of wire across the frame memories.

@@ -12,15 +12,17 @@ set block [ord::get_db_block]
 # Origin by name
 # The flow names what it adds: the designed pix_clk tree (clkbuf_port, clkbuf_h*, clkbuf_leaf_* and
 # the gate clones *_tap<column>_<row>_<n>), the tool's hclk tree (clkbuf_<n>_<n>_), hold and port
-# buffers, and the repair buffers of each resizer step. Everything else came from synthesis.
+# buffers, the repair buffers of each resizer step, and the cells of ECO 1. Everything else came from
+# synthesis.
 set origins {
   clock_tree   {^clkbuf_|_tap\d+_\d+_\d+$}
   hold         {^hold\d+$}
   port         {^(input|output)\d+$|^port_buf_|^scan_out_buffer}
   repair       {^(place|rebuffer|load_slew|wire|split|max_length|max_cap|fanout)\d+$}
   repair_clone {^clone\d+$}
+  eco1         {^eco1_|^eco_port_|^u_regs\.table_reject_q_reg$}
 }
-set counts [dict create synthesis 0 clock_tree 0 hold 0 port 0 repair 0 repair_clone 0 tie 0]
+set counts [dict create synthesis 0 clock_tree 0 hold 0 port 0 repair 0 repair_clone 0 tie 0 eco1 0]
 set macros 0
 set physical 0
 foreach inst [$block getInsts] {
