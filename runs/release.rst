@@ -1,6 +1,79 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with ECO 1 (ECO 1 on release 1.2). Both
+layouts come from one ``make signoff THREADS=8`` in a clean checkout of
+commit 16b4fdd with an empty build folder (129 minutes). The sign-off
+command was then run once with the release bars on each configuration, on
+that build, from a checkout of commit a8265f5, which holds the record of
+both (runs/signoff.csv), at the same time with four threads each::
+
+    signoff run signoff/mce_eco1.toml --release -D build=build -j 4 --out build/signoff/release_mce_eco1
+    signoff run signoff/mce.toml --release -D build=build -j 4 --out build/signoff/release_mce
+
+With ``--release`` nothing may be open, so the die area goal, whose miss is
+listed in signoff/pending for both configurations, fails instead of
+standing open. The ECO configuration's verdict lines, in the order the
+checks finished::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  frozen       7 of 7 items passed, 190 s
+    PASS  crossings    7 of 7 items passed, 202 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  grid         7 of 7 items passed, 242 s
+    PASS  lvs          7 of 7 items passed, 300 s
+    PASS  electrical   13 of 13 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 417 s
+    PASS  slack        36 of 36 items passed, 420 s
+    PASS  corners      11 of 11 items passed, 420 s
+    PASS  bench        16 of 16 items passed, 556 s
+    PASS  clocks       16 of 16 items passed, 708 s
+    PASS  constrained  19 of 19 items passed, 708 s
+    PASS  exceptions   3 of 3 items passed, 708 s
+    PASS  sdc          23 of 23 items passed, 708 s
+    PASS  macros       15 of 15 items passed, 787 s
+    PASS  coverage     3 of 3 items passed, 808 s
+    PASS  power        4 of 4 items passed, 1125 s
+    PASS  routing      6 of 6 items passed, 1194 s
+    PASS  ir           2 of 2 items passed, 1470 s
+    PASS  gatesim      24 of 24 items passed, 1772 s
+    PASS  rtl          7 of 7 items passed, 2006 s
+    PASS  drc          3 of 3 items passed, 2367 s
+    PASS  mutants      2 of 2 items passed, 2380 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        6 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce-eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+Its failing item, shortened to its first 200 characters::
+
+            fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: ECO 1 keeps release 1.2's outline, which must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outli
+
+The ECO's own targets passed (cells_added 81 of at most 81, cells_removed,
+cells_resized and cells_moved 0, nets_rerouted 814 of at most 1,000), and
+the record check passed all 16 figures. Release 1.2's configuration on the
+rebuilt frozen layout gave::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+            fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: the core must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 um2 and can
+
+with the other 27 checks passing. Release 1.3 is therefore not signed off,
+for one reason: the die area goal (46,200 against 38,700 um2), which the
+frame memories of the specification set. The README gives the cause.
+
 Release 1.2
 -----------
 

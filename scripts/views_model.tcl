@@ -11,10 +11,9 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 # Each axis gets the midpoints between its index points as well, where the tables are judged.
 set clock_slews {5 20 40 80}
 set data_slews {5 20 40 80 160 320}
-# On the ECO layout the port buffers' clock-to-output bends where the load passes the end of the
-# cell's own load table, between 69 and 92 fF for the hrdata BUFx4s (at SS, 27.6 then 21.5 ps per step
-# of 11.52 fF at hrdata[11]), and one step of 23 fF there read 4.9 ps off at its midpoint. Above 46 fF
-# the axis therefore takes steps of 5.76 fF.
+# On the ECO layout the port buffers' clock-to-output has a kink between 69 and 92 fF, at a load that
+# differs from port to port (at SS, 27.6 then 21.5 ps per step of 11.52 fF at hrdata[11]), and one step
+# of 23 fF there read 4.9 ps off at its midpoint. Above 46 fF the axis therefore takes steps of 5.76 fF.
 set loads {1.44 2.88 5.76 11.52 23.04 34.56 46.08 51.84 57.6 63.36 69.12 74.88 80.64 86.4 92.16}
 
 read_db $::env(DATABASE)
