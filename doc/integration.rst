@@ -123,9 +123,9 @@ loads:
 ====== ================================ ============== ==============
 Corner Inside the block                 Inputs         Outputs
 ====== ================================ ============== ==============
-FF     +14.55 ps, a scan shift step     +20.80 ps      +55.97 ps
-TT     +27.26 ps                        +34.66 ps      +85.72 ps
-SS     +45.42 ps                        +61.33 ps      +134.00 ps
+FF     +14.55 ps, a scan shift step     +25.70 ps      +63.00 ps
+TT     +27.26 ps                        +43.72 ps      +92.36 ps
+SS     +45.42 ps                        +72.72 ps      +141.39 ps
 ====== ================================ ============== ==============
 
 The SoC can count on these margins at these parasitics. A flat timing run
@@ -338,39 +338,45 @@ each of them rejecting a broken copy.
   by a ``BUFx2_ASAP7_75t_R`` and then by a ``BUFx12f_ASAP7_75t_R``. A clock's
   driver also moves the arrival at the register that the budgets count from
   (10.4 ps later behind a ``BUFx2`` at SS), so the wrapper's port delays move
-  with it. In ``make views`` with these conditions on release 1.2's layout
-  (clean run of commit acf15a2), both modes passed behind both drivers at
-  every corner and failed at 92.16 fF at the setup of ``in_valid`` alone,
-  which read 15.3 ps optimistic at SS, 7.2 ps at TT and 3.3 ps at FF. The
+  with it. In ``make views`` on release 1.3's layout every model passed at
+  all three conditions. At 92.16 fF the setup of ``in_valid`` read 0.13 ps
+  pessimistic at SS, where on release 1.2's layout, before ``in_ready`` had a
+  buffer of its own, it read 15.3 ps optimistic (7.2 ps at TT, 3.3 ps at FF)
+  and failed. The
   self-test scales the clock-to-output of ``out_valid`` in the late
   functional model at SS by 1.2 and lowers the hold constraints of
   ``in_data[0]`` in the early one by 2 ps, and the scaled ``out_valid`` must
   fail at 92.16 fF as well.
 
 The bound of 1.5 ps is the error of reading the tables between their index
-points. The model session also times the block at every midpoint between
-index points, at the sign-off load, and at three loads at the largest clock
-transition, where the clock-to-output is the sum of the two sweeps. The
-largest difference between a model and the block at those points, counted
-as slack that the SoC would gain or lose, was 1.31 ps optimistic and 1.35 ps
-pessimistic on release 1.2 (1.30 and 1.40 ps on release 1.1's layout, when
-the bound was set), so 1.5 ps bounds both. The model check also holds each model's
-own figures to it. The output transitions differ from the block by at most
-3.4 ps, at SS between the smallest loads.
+points, as measured on release 1.1's and 1.2's layouts (1.40 ps at most).
+The model session also times the block at every midpoint between index
+points, at the sign-off load, and at three loads at the largest clock
+transition, where the clock-to-output is the sum of the two sweeps, and the
+model check holds each model's own figures to the bound. On release 1.3's
+layout this midpoint check fails in every mode and corner: the
+clock-to-output of some hrdata bits, now driven by a BUFx4 at the pin, reads
+up to 4.2 to 4.5 ps off at 89.28 fF, either way (``hrdata[30]`` optimistic,
+``hrdata[5]`` pessimistic). The load axis was refined twice for this run,
+with steps of 5.76 fF above 46 fF, and the figure did not fall, so the
+block's own delay changes abruptly near that load rather than bending. The
+report gives only the largest difference of each table, so which other
+midpoints exceed 1.5 ps was not broken down. The output transitions differ
+from the block by up to 6.3 ps at that point.
 
-The figures below come from ``make views`` on the final layout of release
-1.2 (clean run of commit acf15a2), with its extraction. The tables between
-their index points read, as slack at the SoC in ps:
+The figures below come from ``make views`` on the ECO layout of the clean
+run of commit 16b4fdd, with its extraction, built from commit dde94fc. The
+tables between their index points read, as slack at the SoC in ps:
 
 ====== ====== ========== ======================================== ========== =========================================
 Mode   Corner Optimism   Where                                    Pessimism  Where
 ====== ====== ========== ======================================== ========== =========================================
-func   SS     +1.22      early clock-to-output, ``scan_out[6]``   -1.35      late clock-to-output, ``scan_out[6]``
-func   TT     +1.31      late clock-to-output, ``out_data[11]``   -1.27      late clock-to-output, ``out_data[28]``
-func   FF     +0.77      early clock-to-output, ``out_data[58]``  -0.81      late clock-to-output, ``out_data[38]``
-shift  SS     +1.22      early clock-to-output, ``scan_out[6]``   -1.35      late clock-to-output, ``scan_out[6]``
-shift  TT     +1.31      late clock-to-output, ``out_data[11]``   -1.27      late clock-to-output, ``out_data[28]``
-shift  FF     +0.77      early clock-to-output, ``out_data[58]``  -0.81      late clock-to-output, ``out_data[38]``
+func   SS     +4.23      late clock-to-output, ``hrdata[30]``     -4.25      late clock-to-output, ``hrdata[5]``
+func   TT     +4.33      late clock-to-output, ``hrdata[30]``     -4.50      late clock-to-output, ``hrdata[5]``
+func   FF     +4.46      late clock-to-output, ``hrdata[30]``     -4.54      late clock-to-output, ``hrdata[5]``
+shift  SS     +4.23      late clock-to-output, ``hrdata[30]``     -4.25      late clock-to-output, ``hrdata[5]``
+shift  TT     +4.33      late clock-to-output, ``hrdata[30]``     -4.50      late clock-to-output, ``hrdata[5]``
+shift  FF     +4.46      late clock-to-output, ``hrdata[30]``     -4.54      late clock-to-output, ``hrdata[5]``
 ====== ====== ========== ======================================== ========== =========================================
 
 At the ports, with the sign-off environment, the models read, as model slack
@@ -379,29 +385,25 @@ less block slack in ps:
 ====== ====== ====== =============================== =============================== ==============================
 Mode   Corner Checks Most optimistic                 Most pessimistic                ``pix_rst_n`` setup
 ====== ====== ====== =============================== =============================== ==============================
-func   SS     461    +0.66 ``scan_out[7]`` hold      -2.76 ``scan_in[0]`` setup      -40.73 (-35.00 expected)
-func   TT     461    +0.50 ``out_data[12]`` hold     -2.75 ``scan_in[0]`` setup      -38.99 (-35.00 expected)
-func   FF     461    +0.45 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      -37.67 (-35.00 expected)
-shift  SS     458    +0.66 ``scan_out[7]`` hold      -2.76 ``scan_in[0]`` setup      constant
-shift  TT     458    +0.50 ``out_data[12]`` hold     -2.76 ``scan_in[0]`` setup      constant
-shift  FF     458    +0.45 ``out_data[32]`` hold     -2.36 ``scan_in[0]`` setup      constant
+func   SS     461    +0.52 ``hrdata[22]`` hold       -0.66 ``hrdata[20]`` setup      -40.73 (-35.00 expected)
+func   TT     461    +0.50 ``out_data[54]`` hold     -0.62 ``hrdata[4]`` setup       -38.98 (-35.00 expected)
+func   FF     461    +0.40 ``out_data[48]`` hold     -1.39 ``out_ready`` setup       -37.66 (-35.00 expected)
+shift  SS     458    +0.52 ``hrdata[22]`` hold       -0.66 ``hrdata[20]`` setup      constant
+shift  TT     458    +0.50 ``out_data[54]`` hold     -0.62 ``hrdata[4]`` setup       constant
+shift  FF     458    +0.40 ``out_data[48]`` hold     -1.39 ``out_ready`` setup       constant
 ====== ====== ====== =============================== =============================== ==============================
 
-Every model passed. Apart from ``pix_rst_n`` and ``scan_in[0]``, no port read
-more than 0.8 ps pessimistic. In the same run every stand-alone SDC gave the
-signed-off slack at all 236 ports, in both modes and at every corner, with
-at most 0.001 ps of difference. In scan shift, 202 ports had no path in the
-port figures before the clock gates were mended, and all of them have one
-now. The abstract check passed. ``make views-selftest`` on the same build
-rejected each broken copy: the abstract, the functional SDC at SS and the
-functional models at SS.
+Every port comparison passed, at the sign-off conditions and at the three
+others. In the same run every stand-alone SDC gave the signed-off slack at
+all 236 ports, in both modes and at every corner, and the abstract check
+passed. ``make views-selftest`` on the same build rejected each broken copy.
 
 Not signed off
 --------------
 
 The block is not signed off. The sign-off command passes every check but
-one goal; these items are open or weak, with their figures on the final
-layout of release 1.2 (clean run of commit acf15a2):
+one goal; these items are open or weak, with their figures on the ECO
+layout of release 1.3 (clean run of commit 16b4fdd):
 
 * The starting utilization is 43.4% against the 53% target, and the die is
   46,200 um2 against the goal of 38,700 um2, because the core must hold one
@@ -414,6 +416,10 @@ layout of release 1.2 (clean run of commit acf15a2):
   across the frame memories, since no row comes nearer than 55 um to their
   pins. The models are anchored for drivers from ``BUFx2_ASAP7_75t_R`` to
   ``BUFx12f_ASAP7_75t_R``, and a driver outside that range is not covered.
+* The models' own midpoint check fails (``make check-views``): at 89.28 fF
+  some hrdata clock-to-output tables read up to 4.5 ps off, either way,
+  against the bound of 1.5 ps (Checks of the views). Every port comparison
+  passes.
 * The SPEF files do not vary with the corner (one extraction in the kit).
 * The abstract leaves the wide-metal spacing to its obstructions to the SoC
   router.

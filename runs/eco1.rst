@@ -227,8 +227,26 @@ model's own midpoint check::
 The BUFx4 at each hrdata pin bends the clock-to-output above 46 fF (400.8,
 441.6 and 490.7 ps at 46.08, 69.12 and 92.16 fF at SS), which one step of
 the load axis could not follow. The axis now has 34.56 and 69.12 fF as
-index points as well (scripts/views_model.tcl, commit 3de12dd), and
-``make views`` ran again on the same layout.
+index points as well (commit 3de12dd), and ``make views`` ran again on the
+same layout: the check still failed (4.4 ps optimistic, 4.9 ps pessimistic,
+at 80.64 fF). A third run with steps of 5.76 fF above 46 fF (commit
+dde94fc, 23 minutes on 6 threads beside the release runs) gave::
+
+    late delay optim    5088    4.234  hrdata[30] fall, clock 5 ps, load 89.28 fF
+    late delay pessi    5088   -4.249  hrdata[5] fall, clock 5 ps, load 89.28 fF
+    check-views-lib: mce_func_SS FAILED with 1 misses
+    check-views-lib: func_SS load 92.16 fF PASS
+    check-views-lib: func_SS driver BUFx2_ASAP7_75t_R PASS
+    check-views-lib: func_SS driver BUFx12f_ASAP7_75t_R PASS
+
+The error did not fall with the step, so the block's own clock-to-output
+changes abruptly near 89 fF at those bits rather than bending, and a finer
+axis cannot follow it. Its cause (the timer's effective-capacitance model at
+the end of the buffer's table is one guess) was not found. The check stays
+failed and listed; the hand-off views are those of the third run. Every
+port comparison passed in all three runs, and at 92.16 fF ``in_valid``
+setup now reads -0.13 ps (model less block), where on release 1.2 it read
++15.3 ps and failed. ``make views-selftest`` rejected each broken copy.
 
 What was not done
 -----------------

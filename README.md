@@ -122,10 +122,15 @@ Weak points that pass, and what is still open:
   no row comes nearer than 55 um to their pins, and the clock ports go
   straight to their trees' root buffers; the port query lists both and does
   not judge them.
-- The timing models are a late and an early model for each mode and
-  corner, checked against the block at the sign-off conditions, at 92.16 fF
-  on every output and behind BUFx2 and BUFx12f drivers. They were read only
-  by OpenSTA, and their output transitions are not bounded.
+- **The models' own midpoint check fails** on the ECO layout (listed in
+  `signoff/pending`): at 89.28 fF some hrdata clock-to-output tables read up
+  to 4.5 ps off, either way, against the bound of 1.5 ps. Two finer load
+  axes did not lower it (ECO 1 on release 1.2, in runs/). Every port
+  comparison of the models with the block passes, at the sign-off
+  conditions, at 92.16 fF on every output and behind BUFx2 and BUFx12f
+  drivers, where `in_valid` now reads 0.13 ps pessimistic instead of 15.3 ps
+  optimistic. The models were read only by OpenSTA, and their output
+  transitions are not bounded.
 - Mutants 18 and 97 survive the sign-off command's mutant check on both
   configurations. Mutant 97 (a clock gate enable stuck at 1) is caught by
   `make clock-activity`, the project's check of gated clocks in quiet
@@ -137,7 +142,8 @@ Weak points that pass, and what is still open:
 The project's own checks that stand in for what the sign-off command does
 not measure (clock report, clock activity, scan shift, four-state, Vt,
 floorplan, port isolation) pass on both layouts; `make utilization` and
-`make eco1-utilization` fail at 43.4% and are listed. The design has one
+`make eco1-utilization` fail at 43.4% and are listed, and so is the models'
+midpoint check of `make views`. The design has one
 level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
