@@ -46,9 +46,10 @@ The figures come from one `make signoff THREADS=8` from a clean checkout of
 commit 16b4fdd with an empty build folder (129 minutes). It rebuilt
 release 1.2's layout from the frozen scripts, the ECO on it, both sign-off
 runs and the project's own checks on both layouts, and `make views` then
-built the hand-off views of the ECO layout. The sign-off command gave
-`SIGNOFF OPEN mce (not signed off): 28 passed; open: goals` on release 1.2's
-layout, the same figures as its release run, and `SIGNOFF FAIL mce-eco1 (not
+built the hand-off views of the ECO layout on that build, from commit
+dde94fc, whose timing models have a finer load axis. The sign-off command
+gave `SIGNOFF OPEN mce (not signed off): 28 passed; open: goals` on release
+1.2's layout, with every recorded figure of release 1.2 equal, and `SIGNOFF FAIL mce-eco1 (not
 signed off): 28 passed; failed: record; open: goals` on the ECO layout,
 because that checkout held no record of the ECO configuration yet. The
 record (runs/signoff.csv) had been written by `signoff run --record` on the
