@@ -46,21 +46,31 @@ ci:
 	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
 	$(MAKE) eco1-source
 	$(SIGNOFF_ECO) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco1-function
+	$(SIGNOFF_SPARES) --only lock,design --out $(SIGNOFF_DIR)/ci-spares-function
 
-# Full sign-off of release 1.2's layout and of ECO 1 on it: every stage to the GDS, then the sign-off
-# command and the project's own checks on both layouts. Every step runs, and any failure fails the target.
-# The sign-off run of the frozen layout goes on while the ECO is built, and its output is shown after.
+# Full sign-off of release 1.4: release 1.2's layout, ECO 1 on it and the spare cells on that, each to
+# the GDS, then the sign-off command and the project's own checks on release 1.4. Every step runs, and
+# any failure fails the target.
 OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
 LAYOUT_REPORTS = picture cell-report
 
-.PHONY: signoff
+.PHONY: signoff signoff-r12 signoff-r13
 signoff: final
 	@status=0; mkdir -p $(SIGNOFF_DIR); \
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1 & frozen=$$!; \
-	$(MAKE) eco1-synth eco1-final || status=1; \
-	wait $$frozen || status=1; \
-	cat $(SIGNOFF_DIR)/$(DESIGN).log; \
-	$(SIGNOFF_ECO) --out $(SIGNOFF_DIR)/$(DESIGN)_eco1 || status=1; \
-	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS) $(ECO_OWN_CHECKS) $(ECO_LAYOUT_REPORTS) eco1-check-ports-frozen; do \
+	$(MAKE) eco1-synth eco1-final spares-final || status=1; \
+	$(SIGNOFF_SPARES) --out $(SIGNOFF_DIR)/$(DESIGN)_spares || status=1; \
+	for target in $(SPARE_OWN_CHECKS) $(SPARE_LAYOUT_REPORTS); do \
 	  $(MAKE) $$target || status=1; done; \
+	exit $$status
+
+# Sign-off of the earlier releases and the project's own checks on them
+signoff-r12: final
+	@status=0; $(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS); do $(MAKE) $$target || status=1; done; \
+	exit $$status
+
+signoff-r13: final
+	@status=0; $(MAKE) eco1-synth eco1-final || status=1; \
+	$(SIGNOFF_ECO) --out $(SIGNOFF_DIR)/$(DESIGN)_eco1 || status=1; \
+	for target in $(ECO_OWN_CHECKS) $(ECO_LAYOUT_REPORTS) eco1-check-ports-frozen; do $(MAKE) $$target || status=1; done; \
 	exit $$status

@@ -298,3 +298,44 @@ working the cases below through the patch and the layout.
      - The ``in_ready`` port net also feeds the logic behind ``in_valid``, so with 92.16 fF on every output the block's setup at ``in_valid`` reads 15.5 ps worse at SS, which the timing models cannot show (model check at that load on release 1.2: 15.3 ps optimistic). ``scan_in[0]`` meets its first cell 112 um from its pin. A query over every signal port found 68 such ports: outputs whose driver sits far from the pin or drives other loads, and inputs whose first cell is far or shared.
      - Every signal output gets a buffer that drives only its port, and every signal input one buffer, each at the row point nearest its pin; ``scan_out[0]``, 230 um from its chain's end, also gets a repeater half way. The east pins stay 55 um from the nearest row across the frame memories, and the two clock ports keep their trees' root buffers.
      - ``make eco1-check-ports`` on the ECO layout, which fails on release 1.2's layout and names ``in_ready`` and ``scan_in[0]`` (``make eco1-check-ports-frozen``); ``make check-views`` at 92.16 fF and behind BUFx2 and BUFx12f drivers
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3's layout with spare cells added by a scripted
+stage (specification, Spare cells). The cases below were worked through the
+stage script, the spare check and the metal-only trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - serious
+     - A spare connected by mistake: a spare output wired into the logic, or an input on a signal net, changes the function and can fight a driver.
+     - Every spare input is on its own cluster's tie net and every output is open. The stage creates the tie nets and connects nothing else.
+     - ``make check-spares`` on the release 1.4 layout; ``make check-spares-selftest``, whose bad copy has ``spares_c000_nand2_0/Y`` on a register's next state and must be rejected; ``signoff run signoff/mce_spares.toml`` (equiv and rtl against release 1.3's design, structure)
+   * - S-2
+     - serious
+     - A spare flop on a clock net is a clock sink that the tree was not built for, and a spare on a scan chain changes the chain's length and the test patterns.
+     - The spare flop's CLK, SE, SI and D are tied low, and its QN is open.
+     - ``make check-spares`` (clock nets found from the tree's buffers and the clock ports, chains traced from each ``scan_out``); the self-test's bad copy has a spare flop on the leaf of its nearest register and another stitched into a chain; ``make spares-clock-report`` and ``make spares-scan-sim``; [frozen] clock_tree in ``signoff/mce_spares.toml``
+   * - S-3
+     - serious
+     - A spare removed, sized or used by a later stage: a hold repair or timing ECO that sees an unloaded gate may delete it or take it as a buffer, and the next metal-only fix then finds no spare.
+     - Every spare and tie is dont_touch in the database, and so are the tie nets.
+     - ``make check-spares`` (each listed spare present, its master unchanged, dont_touch); the self-test's bad copy has one spare removed and one without dont_touch
+   * - S-4
+     - serious
+     - A spare out of metal reach: too far from the register that a fix needs, so the added wire breaks the pixel period at SS, or so hemmed in that it cannot be wired without moving cells.
+     - Clusters in every tile with a register or busy logic, 18 um of Manhattan distance at most from each register to the nearest spare of each kind (specification, Spare cells).
+     - ``make check-spares`` (farthest register for each kind, against 18 um; the self-test's bad copy has the spare flops around one register removed); ``make spares-trial``, which wires one spare of each kind by metal alone on a copy and judges it with ``signoff run signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs`` (base layers kept)
+   * - S-5
+     - minor
+     - The spares stage changes release 1.3's placed cells or clock tree, or reroutes far more than the tie nets.
+     - The stage locks every existing cell, routes only the tie nets, and has its own goals on the frozen figures.
+     - ``signoff run signoff/mce_spares.toml``: [frozen] ports, pins, pin_order, outline, placement and clock_tree against release 1.3, goals cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted

@@ -628,6 +628,101 @@ are split over two stages. At placement, with scan flops, clock gates,
 derates and uncertainty in, the worst setup slack at SS must be within 5% of
 the period (59 ps) before layout work goes on.
 
+Spare cells
+-----------
+
+A fix found after tape-out should cost metal masks alone, so from release 1.4
+the layout carries spare cells in every part of the standard-cell area. They
+sit unused, with their inputs tied and their outputs open, until a change
+wires them in.
+
+The mix follows from the fixes that this block is likely to need late:
+
+* a few gates on a register's next state or on a read multiplexer, as in
+  ECO 1, which took one NOR3, four NAND and NOR gates of three or four
+  inputs, an OR4, four NOR2 and an AO21. With spare NAND2, NOR2, AOI21,
+  OAI21 and inverters, any such function is built in two or three levels,
+  and a wider gate comes from two clusters;
+* a new register with scan, which needs a scan flop (SDFHx1, the only flop of
+  the design) joined to a clock leaf and stitched into a chain;
+* a buffer or an inverter pair for a slew or timing fix on a long net, for
+  which the cluster has a BUFx2, a BUFx4f and two inverters;
+* a comparison or parity term, for which the cluster has an XNOR2;
+* a changed constant, such as the ID revision, which needs a spare TIEHI or
+  TIELO whose output is open.
+
+One cluster therefore holds 14 spares and the tie that holds their inputs:
+
+=============== ===== ===========================================
+Cell            Count Use
+=============== ===== ===========================================
+INVx1           2     polarity, inverter pair
+NAND2xp5        2     next-state and read logic
+NOR2xp33        2     next-state and read logic
+AOI21xp5        1     hold or load term of a register
+OAI21xp5        1     hold or load term of a register
+XNOR2xp5        1     comparison, parity
+BUFx2           1     short net repair
+BUFx4f          1     long net or high fanout repair
+SDFHx1          1     new register with scan
+TIEHIx1         1     new constant 1
+TIELOx1         1     new constant 0
+TIELOx1 (tie)   1     holds every spare input of the cluster
+=============== ===== ===========================================
+
+The cells are RVT like the rest of the logic, and a cluster takes 4.75 um of
+row and 1.28 um2.
+
+How far a spare may be from the register that it serves follows from a wire
+that must still meet the pixel period at SS. A fix in a register's next state
+adds about twice the distance ``d`` in wire, from the logic to the spare and
+back. The placement estimate is 0.173 fF/um, and a NAND2xp5 at SS slows by
+9.6 ps/fF (rise, 8.7 fall), so each micrometre of ``d`` costs about 3.3 ps
+when gates of that size drive both legs. Holding the wire's share to 5% of
+the 1176 ps period (59 ps), as the placement budget does for the worst path,
+gives ``d`` of 17.7 um. The rule is therefore 18 um of Manhattan distance
+from every register, in the ``pix_clk`` and the ``hclk`` regions alike, to
+the nearest spare of each kind. The gate's own delay (20 to 60 ps at SS) comes
+on top, so a next-state fix needs a path with about 100 ps of slack, which the
+register ends of the block mostly have. A path with less needs a timing fix
+first, for which the buffers and inverters are meant.
+
+The clusters are placed by a rule over the placed rows. The core is cut into
+tiles of 60 rows (16.2 um) square. A tile that holds a register, or at least
+100 logic cells, gets one cluster at the centroid of its registers (of its
+cells where it has no register), so clusters are as dense as the registers
+and the lanes' arithmetic. Any other tile on a grid of twice that pitch gets
+one at its centre, where the centre lies outside the memories and their
+halos, for buffers on nets that cross empty areas. The cells are legalized
+into the white space around the anchor with every other cell locked. On
+release 1.3 the rule gives 119 clusters, 1,666 spares and 119 ties, 2.5% of
+the placed cells and about 1.7% of the standard-cell area.
+
+Every spare is dont_touch in the database, as are the tie nets, so no later
+repair, hold fix or timing ECO sizes, buffers, removes or uses them. No spare
+is a clock sink or on a scan chain. The project's spare check
+(``make check-spares``) finds every listed spare placed, tied to its own
+cluster's tie at every input, open at its output, off every clock net and
+chain, and dont_touch, and reports the farthest register from the nearest
+spare of each kind.
+
+A metal-only change connects spares as follows:
+
+* a spare gate: its inputs are cut from the cluster's tie net and wired to
+  the new signals, and its output to the pin it must drive, after that pin is
+  cut from its old net;
+* a spare flop: CLK goes to the leaf net of a register beside it (a leaf of
+  the same clock and gating), SE to the chain's scan enable, SI to the scan
+  input of a chain register and that register's SI to the spare's QN, so the
+  chain grows by one flop (QN only, as for every chain flop); D is the new
+  next state;
+* a new constant: the spare TIEHI or TIELO drives the pin, which is cut from
+  its old net; a 0 can also come from the cluster's tie net.
+
+The database's cells, fill included, stay where they are, so only the
+touched nets are routed again. The metal-only trial on a copy of release 1.4
+is recorded in the run records.
+
 Implementation
 --------------
 
