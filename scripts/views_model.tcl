@@ -11,9 +11,13 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 # Each axis gets the midpoints between its index points as well, where the tables are judged.
 set clock_slews {5 20 40 80}
 set data_slews {5 20 40 80 160 320}
-# On the ECO layout the port buffers' clock-to-output has a kink between 69 and 92 fF, at a load that
-# differs from port to port (at SS, 27.6 then 21.5 ps per step of 11.52 fF at hrdata[11]), and one step
-# of 23 fF there read 4.9 ps off at its midpoint. Above 46 fF the axis therefore takes steps of 5.76 fF.
+# Above 46 fF the axis takes steps of 5.76 fF. Finer steps don't help 21 outputs (mostly hrdata bits)
+# whose clock-to-output jumps by 4 to 9 ps at one load between 53 and 92 fF, which differs from port
+# to port. Their port buffers drive under 1 fF of wire, and once the near capacitance of the port
+# net's pi model drops below a thousandth of the far one, the sign-off delay calculator
+# (dmp_ceff_elmore) moves from its pi algorithm to its C2=0 algorithm and takes the whole load as
+# effective instead of about 90 % of it. The step of the axis that holds the jump reads about half of
+# it off at its midpoint, so the models' midpoint check fails there.
 set loads {1.44 2.88 5.76 11.52 23.04 34.56 46.08 51.84 57.6 63.36 69.12 74.88 80.64 86.4 92.16}
 
 read_db $::env(DATABASE)
