@@ -199,36 +199,41 @@ close $file
 puts "spares: largest distance from a cluster's anchor [format %.3f [ord::dbu_to_microns $worst_move]] um"
 
 # Routing of the tie nets
+# After the spares are placed, the router finds no access point on the pins below, whose nets the stage
+# does not touch, and stops with DRT-1231. A second detailed route in the same session after that
+# error started from a broken state (9,954 markers after its first pass), so these nets lose their
+# wires ahead of the one route instead, and are routed with the tie nets.
+set access_pins {
+  {u_classify.templates\[17\]_reg SE}
+}
 set names {}
 foreach net $tie_nets {
   lappend names [$net getName]
 }
-global_route -end_incremental
-
-# The router can stop with DRT-1231 on a pin of an untouched net that finds no access point once the
-# new cells' pin access is computed. That net's wire is destroyed and the route runs again. The output
-# is captured because the error itself carries only its number.
-set_thread_count $::env(THREADS)
-set droute_start [clock seconds]
-set attempts 0
-while {[catch {tee -variable route_output {detailed_route -output_drc $reports_dir/5_spares_drc.rpt \
-    -droute_end_iter 40 -verbose 1}} message]} {
-  incr attempts
-  if {$attempts > 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_output -> inst_name term_name]} {
-    error "spares: detailed route failed: $message"
-  }
+foreach pin $access_pins {
+  lassign $pin inst_name term_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
-    error "spares: detailed route failed at $inst_name/$term_name, which the database does not hold"
+    error "spares: no net on $inst_name/$term_name"
   }
   set net [[$inst findITerm $term_name] getNet]
-  puts "spares: no access point at $inst_name/$term_name, routing [$net getName] again"
-  global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental
   lappend names [$net getName]
+  puts "spares: [$net getName] on $inst_name/$term_name loses its wire"
+}
+global_route -end_incremental
+
+# The error carries only its number, so the router's output is kept to name the pin.
+set_thread_count $::env(THREADS)
+set droute_start [clock seconds]
+if {[catch {tee -variable route_output {detailed_route -output_drc $reports_dir/5_spares_drc.rpt \
+    -droute_end_iter 40 -verbose 1}} message]} {
+  if {[regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+    error "spares: detailed route stopped, no access point at $pin_name, whose net must join access_pins"
+  }
+  error "spares: detailed route failed: $message"
 }
 puts "spares: detailed route took [expr {[clock seconds] - $droute_start}] s"
 set violations [detailed_route_num_drvs]
