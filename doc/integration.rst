@@ -8,13 +8,16 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-Release 1.3 is release 1.2's layout with ECO 1 (the Getxo-MCE block
-specification gives the change). Software tells the two apart by the ID
-register: 0x4D43_0203 in release 1.3, 0x4D43_0103 in release 1.2. The
-figures below come from the ECO layout of the clean run of commit 16b4fdd
-(``make signoff`` from an empty build folder): the hand-off views (``make
-views``), the clock report (``make eco1-clock-report``) and the sign-off run
-(``signoff run signoff/mce_eco1.toml``) on that layout.
+Release 1.4 is release 1.3's layout with spare cells, and release 1.3 is
+release 1.2's layout with ECO 1 (the Getxo-MCE block specification gives both
+changes). The spares change no function, so the ID register reads
+0x4D43_0203 in releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. Pins,
+outline, placement of every earlier cell and the clock trees are those of
+release 1.3. The figures below come from the release 1.4 layout of the clean
+run of commit {{COMMIT}} (``make signoff`` from an empty build folder): the
+hand-off views (``make views``), the clock report (``make
+spares-clock-report``) and the sign-off run (``signoff run
+signoff/mce_spares.toml``) on that layout.
 
 Outline and placement
 ---------------------
@@ -219,6 +222,7 @@ mce_shift_SS_early.lib, _TT, _FF  early timing models of scan shift, one per cor
 mce_func_SS.sdc, _TT, _FF         stand-alone SDC of the functional mode, one per corner
 mce_shift_SS.sdc, _TT, _FF        stand-alone SDC of scan shift, one per corner
 mce_vt.txt                        Vt report of mce.v and mce.gds
+mce_spares.txt                    spare cells: instance, cluster, kind, master, location (um) and orientation
 ================================= ====================================================================
 
 ASAP7 has one set of extraction rules, with a single model and no corners,
@@ -397,6 +401,20 @@ Every port comparison passed, at the sign-off conditions and at the three
 others. In the same run every stand-alone SDC gave the signed-off slack at
 all 236 ports, in both modes and at every corner, and the abstract check
 passed. ``make views-selftest`` on the same build rejected each broken copy.
+
+Spare cells
+-----------
+
+The layout holds 119 clusters of spare cells for a fix in metal alone
+(block specification, Spare cells). ``mce_spares.txt`` in the views lists
+every spare with its cluster, kind, master, location and orientation. A
+metal-only change on the SoC's copy of the block reconnects spare pins and
+routes the touched nets, with every cell and the fill kept in place, so the
+base layers of both copies stay the same. Each spare input is tied to its own
+cluster's TIELO (``spares_cNNN_tie``), and that tie net must be cut at each
+input that a change uses. A spare flop joins a leaf of the clock of the
+registers beside it and a scan chain. The spares are dont_touch in the
+database, and a hold or timing repair at the top must keep them.
 
 Not signed off
 --------------

@@ -17,13 +17,15 @@ function, the arithmetic that the reference model and the RTL share bit for
 bit, the behaviour at frame boundaries, errors and resets, and the floorplan
 and clocking.
 
-This is version 1.3 of the block (release 1.3): release 1.2's layout (RTL of
-commit db148af, flow of commit acf15a2) with ECO 1, which adds
-STATUS.TABLE_REJECT and moves the ID revision to 2, so that ID reads
-0x4D43_0203 where release 1.2 read 0x4D43_0103, and gives every signal port
-its own buffer at the pin. It is not signed off: it misses the die area goal
-(see Floorplan). Versions 1.2, 1.1 (flow of commit 452e9bf) and 1.0 (flow of
-commit 980d5cd) are superseded. The README lists the open items.
+This is version 1.4 of the block (release 1.4): release 1.3's layout with
+spare cells (Spare cells, below), which change no function, so ID still reads
+0x4D43_0203. Release 1.3 is release 1.2's layout (RTL of commit db148af,
+flow of commit acf15a2) with ECO 1, which adds STATUS.TABLE_REJECT and moves
+the ID revision to 2, so that ID reads 0x4D43_0203 where release 1.2 read
+0x4D43_0103, and gives every signal port its own buffer at the pin. The block
+is not signed off: it misses the die area goal (see Floorplan). Versions
+1.3, 1.2, 1.1 (flow of commit 452e9bf) and 1.0 (flow of commit 980d5cd) are
+superseded. The README lists the open items.
 The RTL is frozen at commit db148af (three classes), and ECO 1 is a patch
 on it (eco/rtl.patch) that make applies to a copy. The 53% outline that
 the floorplan script derives from the frozen netlist has a die area of

@@ -203,9 +203,9 @@ puts "spares: largest distance from a cluster's anchor [format %.3f [ord::dbu_to
 # does not touch, and stops with DRT-1231. A second detailed route in the same session after that
 # error started from a broken state (9,954 markers after its first pass), so these nets lose their
 # wires ahead of the one route instead, and are routed with the tie nets.
-set access_pins {
-  {u_classify.templates\[17\]_reg SE}
-}
+set access_pins [list \
+  [list {u_classify.templates\[17\]_reg} SE] \
+]
 set names {}
 foreach net $tie_nets {
   lappend names [$net getName]

@@ -11,20 +11,30 @@ its templates, tables and controls. The SoC carries two copies.
 
 ![Routed layout](runs/6_final.png)
 
-The picture is the final layout of release 1.3, the ECO layout of the clean
-run of commit 16b4fdd (`make eco1-picture`, fill left out): the two frame
-memories upright against the east edge with the out_* wires crossing them on
-M5 to M7, the nine 64 x 28 memories in a column west of them, and the eight
+The picture is the final layout of release 1.4, from the clean run of commit
+{{COMMIT}} (`make spares-picture`, fill left out): the two frame memories
+upright against the east edge with the out_* wires crossing them on M5 to
+M7, the nine 64 x 28 memories in a column west of them, and the eight
 histogram banks in the southwest. Every routing layer is drawn: M1 and M2
 pale under the rest, M3 and M4 blue, M5 and up orange. The layout has no
-signal wire on M1, M8 or M9.
+signal wire on M1, M8 or M9. The spare clusters are drawn in
+runs/spares.png.
 
 ## Release
+
+Release 1.4 is release 1.3's routed layout with spare cells, so that a fix
+after tape-out can be made in metal alone. A scripted stage
+(flow/spares.tcl) places 119 clusters of 14 spares (inverters, NAND2, NOR2,
+AOI21, OAI21, XNOR2, two buffers, a scan flop and two spare ties), each with
+the tie that holds their inputs, in the white space with every other cell
+locked, and routes only the tie nets (Spare cells on release 1.3, in runs/;
+the block specification, Spare cells). The function does not change, so ID
+still reads **0x4D43_0203**, as in release 1.3.
 
 Release 1.3 is release 1.2's routed layout (RTL of commit db148af, flow of
 commit acf15a2) with ECO 1, a scripted change on that database. The ECO adds
 STATUS.TABLE_REJECT, a sticky bit that records a table access rejected during
-a frame, moves the ID revision to 2, so that ID reads **0x4D43_0203** where
+a frame, moves the ID revision to 2, so that ID reads 0x4D43_0203 where
 release 1.2 read 0x4D43_0103, and gives every signal port its own buffer at
 the pin. rtl/ and tb/ stay at release 1.2; the change is eco/rtl.patch and
 eco/tb.patch, which make applies to a copy, and flow/eco1.tcl edits the
@@ -32,13 +42,7 @@ frozen final database (ECO 1 on release 1.2, in runs/).
 
 The release is **not signed off**: the die area goal (46,200 um2 against
 38,700 um2), which the specification's frame memories set (below), stays
-open for both layouts. The release run of the sign-off command on the ECO
-layout (`signoff run signoff/mce_eco1.toml --release`) gave `SIGNOFF FAIL
-mce-eco1 (not signed off): 29 passed; failed: goals`, with the die area the
-one failing item and the ECO's own targets met, and the release run of
-release 1.2's configuration on the rebuilt frozen layout gave `SIGNOFF FAIL
-mce (not signed off): 28 passed; failed: goals` (Release runs, in runs/).
-Releases 1.2, 1.1 and 1.0 are superseded.
+open. {{RELEASE_RUN}} Releases 1.3, 1.2, 1.1 and 1.0 are superseded.
 
 ## Status
 
@@ -156,18 +160,21 @@ link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the four-state simulation, the flow through placement, the Vt report, the floorplan and scan check with its self-test, signoff's early, placement, macro and grid checks on the placed database, and the ECO configuration's lock, design and bench checks on the patched copy |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the four-state simulation, the flow through placement, the Vt report, the floorplan and scan check with its self-test, signoff's early, placement, macro and grid checks on the placed database, the ECO configuration's lock, design and bench checks on the patched copy, and the release 1.4 configuration's lock and design checks |
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset on the RTL and, once it exists, the final netlist |
 | `make cts groute route eco final` | clock tree; port buffers, clock leaf drive on global route wires and global route; detailed route; timing ECO on the routed database; fill and GDS |
 | `make eco1-source eco1-synth eco1-layout eco1-final` | ECO 1: the patched copy of the RTL and bench, its synthesis and the equivalence reference, the ECO stage on the frozen final database, and fill, extraction and GDS of the ECO layout |
-| `make views` | hand-off views of the ECO layout (GDS, netlists, SPEF, LEF abstract, early and late Liberty models per mode and corner, stand-alone SDC per mode and corner, Vt report) with their checks, the model check also at 92.16 fF and behind BUFx2 and BUFx12f drivers; `make views-selftest` shows each check rejecting a broken copy; `make views-frozen` builds the same views of release 1.2's layout |
+| `make spares-layout spares-final` | the spares stage on release 1.3's final database, and fill, extraction and GDS of release 1.4 |
+| `make check-spares` | every listed spare placed, tied to its own cluster's tie, open at its output, off every clock net and scan chain and dont_touch, and the farthest register from each kind of spare against 18 um; `make check-spares-selftest` shows it rejecting a bad copy and release 1.3's layout |
+| `make spares-trial` | the metal-only trial: one spare of each kind wired into existing nets on a scratch copy of release 1.4, judged by `signoff run signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs` with its base layers kept; never released |
+| `make views` | hand-off views of the release 1.4 layout (GDS, netlists, SPEF, LEF abstract, early and late Liberty models per mode and corner, stand-alone SDC per mode and corner, the list of spare cells, Vt report) with their checks, the model check also at 92.16 fF and behind BUFx2 and BUFx12f drivers; `make views-selftest` shows each check rejecting a broken copy; `make views-eco1` and `make views-frozen` build the same views of the layouts of releases 1.3 and 1.2 |
 | `make eco1-check-ports` | the port query on the ECO layout: every signal output driven by a buffer of its own and every signal input meeting one buffer, at the pin; `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout |
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
 | `make clock-activity` | the testbench's quiet windows with a monitor on every clock gate, which fails on a gated clock that runs there; `make clock-activity-selftest` shows it rejecting a stuck enable |
 | `make picture cell-report` | the layout picture of the final DEF, and the final layout's placed cells by origin |
-| `make signoff` | every stage of release 1.2's layout to the GDS and ECO 1 on it, the sign-off command on both (signoff/mce.toml and signoff/mce_eco1.toml) with the build folder that make uses, the project's own checks on both layouts (clock report, clock activity, scan shift, four-state on RTL and netlist, Vt, floorplan, utilization, port isolation), the pictures and the cell reports |
+| `make signoff` | every stage of release 1.2's layout to the GDS, ECO 1 on it and the spare cells on that, the sign-off command on release 1.4 (signoff/mce_spares.toml) with the build folder that make uses, the project's own checks on release 1.4 (clock report, clock activity, scan shift, four-state on RTL and netlist, Vt, floorplan, utilization, port isolation, spare check and its self-test), the pictures, the cell report and the registers' setup slack; `make signoff-r13` and `make signoff-r12` sign off the layouts of releases 1.3 and 1.2 with their own checks |
 
 ## Documents
 
