@@ -405,7 +405,7 @@ passed. ``make views-selftest`` on the same build rejected each broken copy.
 Spare cells
 -----------
 
-The layout holds 119 clusters of spare cells for a fix in metal alone
+The layout holds 140 clusters of spare cells for a fix in metal alone
 (block specification, Spare cells). ``mce_spares.txt`` in the views lists
 every spare with its cluster, kind, master, location and orientation. A
 metal-only change on the SoC's copy of the block reconnects spare pins and

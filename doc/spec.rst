@@ -690,15 +690,18 @@ register ends of the block mostly have. A path with less needs a timing fix
 first, for which the buffers and inverters are meant.
 
 The clusters are placed by a rule over the placed rows. The core is cut into
-tiles of 60 rows (16.2 um) square. A tile that holds a register, or at least
+tiles of 52 rows (14.04 um) square. A tile that holds a register, or at least
 100 logic cells, gets one cluster at the centroid of its registers (of its
 cells where it has no register), so clusters are as dense as the registers
 and the lanes' arithmetic. Any other tile on a grid of twice that pitch gets
 one at its centre, where the centre lies outside the memories and their
 halos, for buffers on nets that cross empty areas. The cells are legalized
 into the white space around the anchor with every other cell locked. On
-release 1.3 the rule gives 119 clusters, 1,666 spares and 119 ties, 2.5% of
-the placed cells and about 1.7% of the standard-cell area.
+release 1.3 the rule gives 140 clusters, 1,960 spares and 140 ties, 2.95% of
+the placed cells and 2.04% of the standard-cell area (180 of 8,807 um2).
+Tiles of 60 rows gave 119 clusters, whose farthest register was 18.7 um from
+the nearest spare of a kind after legalization. With 52 rows the farthest is
+15.1 um.
 
 Every spare is dont_touch in the database, as are the tie nets, so no later
 repair, hold fix or timing ECO sizes, buffers, removes or uses them. No spare

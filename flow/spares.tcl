@@ -28,10 +28,10 @@ set block [ord::get_db_block]
 source flow/spares_mix.tcl
 
 # Tiles
-# The core is cut into tiles of 60 rows (16.2 um) square. A tile with a register or with 100 logic
+# The core is cut into tiles of 52 rows (14.04 um) square. A tile with a register or with 100 logic
 # cells gets a cluster at the centroid of its registers (or of its cells). Other tiles get one on a
 # grid of twice the pitch, at the tile's centre, where rows are free there, for buffers on long nets.
-set tile [expr {60 * 270}]
+set tile [expr {52 * 270}]
 set busy_cells 100
 set core [$block getCoreArea]
 set columns [expr {int(ceil(double([$core dx]) / $tile))}]

@@ -34,9 +34,17 @@ proc touch {net} {
     lappend ::touched [$net getName]
   }
 }
+# A spare and its tie net are dont_touch, which the database enforces, so a spare that a change takes
+# into use loses dont_touch first.
 proc connect {inst pin net} {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  if {$old ne "NULL" && [$old isDoNotTouch]} {
+    $old setDoNotTouch 0
+  }
   if {$old ne "NULL"} {
     touch $old
     $iterm disconnect

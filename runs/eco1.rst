@@ -241,8 +241,10 @@ dde94fc, 23 minutes on 6 threads beside the release runs) gave::
 
 The error did not fall with the step, so the block's own clock-to-output
 changes abruptly near 89 fF at those bits rather than bending, and a finer
-axis cannot follow it. Its cause (the timer's effective-capacitance model at
-the end of the buffer's table is one guess) was not found. The check stays
+axis cannot follow it. Its cause was not found in this work. It was found
+later (Spare cells on release 1.3, Views): the timer's delay calculator
+changes algorithm on these short port nets, and the buffer's table plays no
+part. The check stays
 failed and listed; the hand-off views are those of the third run. Every
 port comparison passed in all three runs, and at 92.16 fF ``in_valid``
 setup now reads -0.13 ps (model less block), where on release 1.2 it read

@@ -64,7 +64,53 @@ Metal-only trial
 Views
 -----
 
-{{VIEWS}}
+The models' own midpoint check failed on release 1.3's layout at the hrdata
+clock-to-output (4.2 to 4.5 ps against 1.5 ps), and a finer load axis did not
+help. The cause is a step in the timer's delay calculation at the port
+buffers, found by sweeping the load at ``hrdata[30]`` in OpenSTA with
+release 1.3's layout, SPEF and SDC (scripts under a scratch folder, not
+kept). Its clock-to-output jumps between 86.470 and 86.475 fF, by 7.56 ps
+(rise) and 8.51 ps (fall) at SS, 7.89 and 8.68 ps at TT, and 7.96 and 8.95 ps
+at FF, with the output transition 12.3 ps higher. ``hrdata[5]`` jumps between
+91.30 and 91.35 fF. The load of the jump is the same in every corner.
+
+ECO 1's port buffers drive under 1 fF of wire, so the pi model of each port
+net holds almost all its capacitance at the far end (``hrdata[30]``: 0.0868
+fF near, 208 ohm, 0.32 fF of wire plus the load far). Once the near part is
+less than a thousandth of the far part, dmp_ceff_elmore, the calculator that
+sign-off and the views use, leaves its pi algorithm (effective capacitance
+79.8 of 86.8 fF on the rising edge) for its C2=0 algorithm, which takes the
+whole load. The BUFx4's delay then goes from 174.2 to 185.4 ps (rise) and
+145.1 to 157.6 ps (fall). The calculator's debug output prints ``Using DMP
+Pi`` at 86.45 fF and ``Using DMP C2=0`` at 86.50 fF, and the switch loads
+that this rule predicts (86.47 and 91.30 fF) are those measured. The cell
+table runs to 184.32 fF, so nothing is extrapolated.
+
+=================== ================= =================
+Calculator          86.45 fF (ps)     86.50 fF (ps)
+=================== ================= =================
+dmp_ceff_elmore     462.80 / 425.90   470.44 / 434.48
+dmp_ceff_two_pole   458.46 / 421.70   466.08 / 430.22
+arnoldi             455.60 / 434.92   455.68 / 434.99
+lumped_cap          450.34 / 414.77   450.42 / 414.84
+=================== ================= =================
+
+(``hrdata[30]`` arrival at SS, rise and fall.) 21 outputs switch inside the
+load axis, each at a load of its own between 53 and 92 fF (17 hrdata bits,
+hreadyout, hresp, scan_out[3] and scan_out[5]), with jumps of 4 to 9 ps. A
+table interpolates linearly, so the step that holds a jump reads about half
+of it off at its midpoint, however short the step. Index points on both
+sides of a switch leave the same error between them. A calculator without
+the jump would time the block unlike sign-off: under lumped_cap the tables
+read within 0.41 ps but ``hrdata[30]`` at its sign-off load arrives 6.7 ps
+early, and arnoldi's tables read 5.2 and 6.4 ps off elsewhere. Ending the
+axis below 53 fF would fail the check at 92.16 fF. The views therefore stay as
+they were, and the midpoint check stays failed and listed with this cause.
+Only the comment on the load axis in scripts/views_model.tcl changed (commit
+3bda156). A rebuild of release 1.3's views with that commit gave every model
+file byte for byte equal and the same figures.
+
+{{VIEWS14}}
 
 What was not done
 -----------------

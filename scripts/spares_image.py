@@ -34,7 +34,7 @@ with open(arguments.def_file) as def_file:
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-placements = re.findall(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M)
+placements = re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M)
 if not placements:
     raise SystemExit("spares_image: no placed components in " + arguments.def_file)
 

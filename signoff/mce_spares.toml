@@ -85,12 +85,12 @@ reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] dec
 workload = "test=workload"
 
 # Stage targets on the frozen figures (runs/, Spare cells on release 1.3)
-# Added: 119 clusters of 14 spares and the tie that holds their inputs (specification, Spare cells). Nothing is removed, resized or
+# Added: 140 clusters of 14 spares and the tie that holds their inputs (specification, Spare cells). Nothing is removed, resized or
 # moved.
 [[goal]]
 figure = "cells_added"
-min = 1785
-max = 1785
+min = 2100
+max = 2100
 
 [[goal]]
 figure = "cells_removed"
@@ -104,9 +104,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 119 tie nets, any net that the router must route again for pin access, and the neighbours that
+# The 140 tie nets, any net that the router must route again for pin access, and the neighbours that
 # it rewires where it clears its own violations around them. ECO 1 rewired 3.6 neighbours for each net
 # it changed; the bound allows 12 rerouted nets for each tie net.
 [[goal]]
 figure = "nets_rerouted"
-max = 1428
+max = 1680

@@ -24,7 +24,7 @@ runs/spares.png.
 
 Release 1.4 is release 1.3's routed layout with spare cells, so that a fix
 after tape-out can be made in metal alone. A scripted stage
-(flow/spares.tcl) places 119 clusters of 14 spares (inverters, NAND2, NOR2,
+(flow/spares.tcl) places 140 clusters of 14 spares (inverters, NAND2, NOR2,
 AOI21, OAI21, XNOR2, two buffers, a scan flop and two spare ties), each with
 the tie that holds their inputs, in the white space with every other cell
 locked, and routes only the tie nets (Spare cells on release 1.3, in runs/;
