@@ -225,11 +225,12 @@ foreach pin $access_pins {
 }
 global_route -end_incremental
 
-# The error carries only its number, so the router's output is kept to name the pin.
+# The error carries only its number, so the router's output is kept to name the pin. tee takes the
+# command as a list and substitutes nothing in it.
 set_thread_count $::env(THREADS)
 set droute_start [clock seconds]
-if {[catch {tee -variable route_output {detailed_route -output_drc $reports_dir/5_spares_drc.rpt \
-    -droute_end_iter 40 -verbose 1}} message]} {
+set route [list detailed_route -output_drc $reports_dir/5_spares_drc.rpt -droute_end_iter 40 -verbose 1]
+if {[catch {tee -variable route_output $route} message]} {
   if {[regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
     error "spares: detailed route stopped, no access point at $pin_name, whose net must join access_pins"
   }

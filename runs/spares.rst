@@ -14,21 +14,34 @@ the reach rule are derived in the block specification (Spare cells).
 The stage
 ---------
 
-The core is cut into tiles of 60 rows (16.2 um) square, 16 by 11. A tile
+The core is cut into tiles of 52 rows (14.04 um) square, 18 by 12. A tile
 with a register or with 100 logic cells gets a cluster at the centroid of its
-registers (or cells), and any other tile on the grid of twice that pitch
-gets one at its centre where that lies outside the memories and their halos.
-On release 1.3 this gives 119 clusters: {{ANCHORS}}. Each cluster is two
-INVx1, two NAND2xp5, two NOR2xp33, an AOI21xp5, an OAI21xp5, an XNOR2xp5, a
-BUFx2, a BUFx4f, an SDFHx1, a TIEHIx1 and a TIELOx1 as spares, and one
-TIELOx1 that holds every spare input of the cluster: 1,666 spares and 119
-ties, 1,785 cells.
+registers (or cells), and any other tile on the grid of twice that pitch gets
+one at its centre where that lies outside the memories and their halos. On
+release 1.3 this gives 140 clusters, 128 at register centroids, 5 at the
+centroids of busy tiles without registers and 7 on the coarse grid. Each
+cluster is two INVx1, two NAND2xp5, two NOR2xp33, an AOI21xp5, an OAI21xp5,
+an XNOR2xp5, a BUFx2, a BUFx4f, an SDFHx1, a TIEHIx1 and a TIELOx1 as spares,
+and one TIELOx1 that holds every spare input of the cluster: 1,960 spares
+and 140 ties, 2,100 cells, 2.95% of the placed cells and 2.04% of the cell
+area.
 
 All of them start at their anchor and are legalized by detailed_placement
 with every other cell locked, fill removed first and put back by
-flow/final.tcl. The largest move from an anchor was 4.3 um. Every spare, tie
-and tie net is dont_touch. Only the 119 tie nets are new, and the
-incremental global route and one detailed route connect them.
+flow/final.tcl. Most cells land within 4 um of their anchor. The largest move
+was 11.0 um (``spares_c001_flop_0``, a flop in a crowded tile). Every spare,
+tie and tie net is dont_touch, which the database enforces: it refuses to
+connect a pin of a dont_touch cell (``ODB-0369``), so a metal-only change
+lifts dont_touch on the spares that it uses. Only the 140 tie nets are new,
+and the incremental global route and one detailed route connect them.
+
+The first rule used tiles of 60 rows (16.2 um), which gave 119 clusters and
+1,785 cells. Placed and checked without routing, its farthest register was
+18.7 um from the nearest holding tie, 18.6 um from the nearest spare flop
+and 18.5 and 18.4 um from the spare ties (``u_lane1.s4_word[38]_reg`` and
+``u_lane1.kept_word[12]_reg``), over the 18 um reach. Tiles of 52 rows bring
+the anchors within 14.3 um of every register, and the placed spares within
+15.1 um (``make check-spares``, below).
 
 Failed on the way
 -----------------
