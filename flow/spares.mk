@@ -86,10 +86,10 @@ check-spares-selftest:
 	@log=$(SPARE_CHECKS_DIR)/check_spares_bad.log; \
 	if DATABASE=$(SPARE_CHECKS_DIR)/spares_bad.odb $(CHECK_SPARES) > $$log 2>&1; then \
 	  echo "check-spares-selftest: the bad copy passed"; exit 1; fi; \
-	for expected in 'spares_c000_nand2_0/Y is not open' 'spares_c001_flop_0/CLK is on the clock net' \
-	    'spares_c002_bufx4_0 (BUFx4f_ASAP7_75t_R) is not in the layout' 'spares_c003_inv_1 is not dont_touch' \
-	    'spares_c004_flop_0 is on a scan chain' 'from the nearest flop spare, over'; do \
-	  grep -qF "MISS $$expected" $$log || { cat $$log; echo "check-spares-selftest: '$$expected' not reported"; exit 1; }; \
+	for expected in 'MISS spares_c000_nand2_0/Y is not open' 'MISS spares_c001_flop_0/CLK is on the clock net' \
+	    'MISS spares_c002_bufx4_0 (BUFx4f_ASAP7_75t_R) is not in the layout' 'MISS spares_c003_inv_1 is not dont_touch' \
+	    'MISS spares_c004_flop_0 is on a scan chain' 'um from the nearest flop spare, over 18 um'; do \
+	  grep -qF -- "$$expected" $$log || { cat $$log; echo "check-spares-selftest: '$$expected' not reported"; exit 1; }; \
 	done; \
 	grep -E '^(MISS|check-spares)' $$log; echo "check-spares-selftest: bad copy rejected"
 	@log=$(SPARE_CHECKS_DIR)/check_spares_release13.log; \

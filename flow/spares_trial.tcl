@@ -127,7 +127,7 @@ connect $flop SI [[$neighbour findITerm SI] getNet]
 connect $flop D [[$neighbour findITerm QN] getNet]
 connect $flop QN $link
 connect $neighbour SI $link
-note flop "[$flop getName] on [[$neighbour findITerm CLK] getNet] getName] ahead of [$neighbour getName] in its chain,\
+note flop "[$flop getName] on [[[$neighbour findITerm CLK] getNet] getName] ahead of [$neighbour getName] in its chain,\
   [um [distance $flop $neighbour]] um away"
 
 # A buffer into a long net

@@ -413,6 +413,70 @@ stage, macros included.
      - n/a
      - 0
      - 19,181
+   * - Spares 1, tiles of 60 rows
+     - before 43ea58a
+     - spares detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped, DRT-1231 at u_classify.templates[17]_reg/SE
+     - n/a
+   * - Spares 2, route again after the error
+     - 43ea58a
+     - spares detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped, pin not read from the log
+     - n/a
+   * - Spares 3, router output captured
+     - 43ea58a (stage edited)
+     - spares detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,954 markers after the second route's first pass, stopped
+     - n/a
+   * - Spares 4, pin's net routed from the start
+     - e52cade
+     - spares placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed, escaped name lost
+     - n/a
+   * - Spares 5
+     - 0dfcd91
+     - spares detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped for the tile change
+     - n/a
+   * - Spares 6, tiles of 52 rows
+     - 5093eea
+     - spares detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, then failed writing the marker file
+     - n/a
+   * - Clean runs of 43ea58a, e52cade, 0dfcd91, 5093eea
+     - as named
+     - release 1.2 synthesis to detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped for fixes to the spares stage
+     - n/a
+{{ROWS14}}
 
 Records:
 
@@ -435,3 +499,4 @@ Records:
 - Timing models of the hand-off (``timing_models.rst``)
 - Hand-off corrections of release 1.2 (``handoff_corrections.rst``)
 - ECO 1 on release 1.2 (``eco1.rst``)
+- Spare cells on release 1.3 (``spares.rst``)

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # Origin by name
 # The flow names what it adds: the designed pix_clk tree (clkbuf_port, clkbuf_h*, clkbuf_leaf_* and
 # the gate clones *_tap<column>_<row>_<n>), the tool's hclk tree (clkbuf_<n>_<n>_), hold and port
-# buffers, the repair buffers of each resizer step, and the cells of ECO 1. Everything else came from
-# synthesis.
+# buffers, the repair buffers of each resizer step, the cells of ECO 1 and the spare cells with their
+# ties. Everything else came from synthesis.
 set origins {
   clock_tree   {^clkbuf_|_tap\d+_\d+_\d+$}
   hold         {^hold\d+$}
@@ -21,8 +21,9 @@ set origins {
   repair       {^(place|rebuffer|load_slew|wire|split|max_length|max_cap|fanout)\d+$}
   repair_clone {^clone\d+$}
   eco1         {^eco1_|^eco_port_|^u_regs\.table_reject_q_reg$}
+  spares       {^spares_c\d+_}
 }
-set counts [dict create synthesis 0 clock_tree 0 hold 0 port 0 repair 0 repair_clone 0 tie 0 eco1 0]
+set counts [dict create synthesis 0 clock_tree 0 hold 0 port 0 repair 0 repair_clone 0 tie 0 eco1 0 spares 0]
 set macros 0
 set physical 0
 foreach inst [$block getInsts] {
@@ -38,15 +39,14 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set origin synthesis
-  if {[string match TIE* $master_name]} {
-    set origin tie
-  } else {
-    foreach {key pattern} $origins {
-      if {[regexp $pattern $name]} {
-        set origin $key
-        break
-      }
+  foreach {key pattern} $origins {
+    if {[regexp $pattern $name]} {
+      set origin $key
+      break
     }
+  }
+  if {$origin eq "synthesis" && [string match TIE* $master_name]} {
+    set origin tie
   }
   dict incr counts $origin
 }

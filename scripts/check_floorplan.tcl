@@ -512,9 +512,17 @@ proc find_port {name} {
   return NULL
 }
 
+# Spare flops stay off the chains with every input tied, which make check-spares judges.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[regexp {^spares_c[0-9]+_} [$inst getName]]} {
+    if {[string match SDFH* $master_name]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match SDFH* $master_name]} {
     incr scan_flops
     set root [through_buffers [[$inst findITerm SE] getNet]]
@@ -574,6 +582,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {$stitched != $scan_flops} {
   miss "chains hold $stitched of $scan_flops scan flops"
+}
+if {$spare_flops > 0} {
+  puts "spare flops off the chains: $spare_flops"
 }
 if {[llength $pixel_lengths] == 7} {
   set sorted [lsort -integer $pixel_lengths]

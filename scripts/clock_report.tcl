@@ -58,7 +58,12 @@ foreach cell [get_cells -hierarchical *] {
   } else {
     continue
   }
-  if {[llength $pin] != 1 || [lsearch -exact [get_full_name [get_property $pin clocks]] pix_clk] < 0} {
+  if {[llength $pin] != 1} {
+    continue
+  }
+  # A spare flop's clock pin is tied and carries no clock.
+  set pin_clocks [get_property $pin clocks]
+  if {[llength $pin_clocks] == 0 || [lsearch -exact [get_full_name $pin_clocks] pix_clk] < 0} {
     continue
   }
   lappend $kind [list [arrival $pin] [get_full_name $pin]]

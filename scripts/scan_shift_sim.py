@@ -339,7 +339,11 @@ def main():
             misses.append(f"chain {chain}: ends on synchronizer first stage {flops[-1]}")
         if not flops:
             misses.append(f"chain {chain}: no flops")
-    unchained = [flop for flop in all_flops if flop not in owner]
+    # Spare flops stay off the chains with every input tied, which make check-spares judges.
+    spares = [flop for flop in all_flops if flop not in owner and re.match(r"spares_c\d+_", flop)]
+    if spares:
+        print(f"scan-sim: {len(spares)} spare flops off the chains")
+    unchained = [flop for flop in all_flops if flop not in owner and flop not in spares]
     if unchained:
         shown = ", ".join(unchained[:5]) + (" ..." if len(unchained) > 5 else "")
         misses.append(f"{len(unchained)} SDFH flops are on no chain: {shown}")

@@ -17,6 +17,8 @@ gds = "$build/mce_spare/6_final.gds"
 [frozen]
 start = "$build/mce_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spares_c*_flop_0"]
+reason = "clock_tree counts every flop as a sink, and the 140 spare flops are new; their CLK is tied low within their cluster, so no clock reaches them (make check-spares)"
 
 [[mode]]
 name = "func"
