@@ -59,10 +59,34 @@ Failed on the way
    its wire and the second detailed route started over. Its first pass ended
    with 9,954 markers against 425 in the first route, so the state after the
    error was broken, and the run was stopped.
-4. The stage now destroys the wire of that pin's net ahead of the one
-   detailed route, with the tie nets (commit e52cade), as the sign-off
-   command's notes on ECOs advise. Should another pin fail, the stage stops
-   and names it. {{RUN4}}
+4. The stage then destroyed the wire of that pin's net ahead of the one
+   detailed route, with the tie nets, as the sign-off command's notes on
+   ECOs advise (e52cade). That run stopped before routing: the pin list lost
+   the backslashes of the instance's escaped bus bits (fixed in 0dfcd91).
+5. With tiles of 60 rows (0dfcd91) the run was stopped during routing for
+   the change to 52 rows (The stage, above).
+6. Tiles of 52 rows (5093eea, 8 threads): the route converged, 465, 358,
+   356 and 50 markers after the first four passes and 0 after the fifth,
+   with ``net2446`` routed from the start and no DRT-1231. The stage then
+   stopped: ``tee`` takes its command as a list and substitutes nothing, so
+   the router could not open ``$reports_dir/5_spares_drc.rpt``.
+7. 6e7ea00 (7 threads): the same route, 0 markers, 1,164 s of detailed
+   route, no rerouted net meets a wide clock wire. This is the dev layout on
+   which the checks below and the metal-only trial were first run.
+
+Four of the project's own checks did not yet know the spare flops on that
+layout, and each failed on all 140 of them: the floorplan check (``SE is
+driven from '', not scan_en`` and ``chains hold 8462 of 8602 scan flops``),
+the scan shift simulation (``140 SDFH flops are on no chain``), the clock
+report (``get_property  is not an object``, a flop pin without a clock) and
+the cell report, which counted the spares as synthesis and tie cells. They
+now skip the spares by name and say how many they skipped (809772c); the
+spare check judges those cells. The sign-off command's frozen check failed
+with ``clock_tree: 140 changes: spares_c000_flop_0 (added) ...``, since it
+counts every flop as a sink, and the configuration lists the spare flops
+under except with that reason. The database refuses a connection to a pin of
+a dont_touch cell (``ODB-0369``), so the self-test's faults and the trial
+lift dont_touch on the spares that they use.
 
 Before and after
 ----------------
