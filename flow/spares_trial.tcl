@@ -220,36 +220,44 @@ source scripts/wide_wires.tcl
 set conflicts [wide_wire_conflicts $block $touched]
 puts "spares-trial: [llength $conflicts] rerouted nets meet wide clock wires: $conflicts"
 
+write_db $design_dir/6_final.odb
+write_def $design_dir/6_final.def
+write_verilog $design_dir/6_final.v
+
 # Wire of each touched net
+proc wire_report {net} {
+  set length 0
+  set vias 0
+  set layers {}
+  if {[$net getWire] ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          incr vias
+        } else {
+          incr length [expr {max([$box getDX], [$box getDY])}]
+          lappend layers [[$shape cget -layer] getName]
+        }
+      }
+    }
+  }
+  list [um $length] $vias [lsort -unique $layers]
+}
 set file [open $reports_dir/trial.rpt w]
 foreach entry $record {
   puts $file "connection [lindex $entry 0]: [lindex $entry 1]"
 }
 foreach name [lsort $touched] {
   set net [$block findNet $name]
-  set length 0
-  set vias 0
-  set layers {}
-  if {[$net getWire] ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        incr vias
-      } else {
-        incr length [expr {max([$shape getDX], [$shape getDY])}]
-        lappend layers [[$shape getTechLayer] getName]
-      }
-    }
-  }
-  puts $file [format "net %-34s pins %3d wire %7s um vias %4d layers %s" $name [llength [$net getITerms]] \
-    [um $length] $vias [lsort -unique $layers]]
+  lassign [wire_report $net] length vias layers
+  puts $file [format "net %-34s pins %3d wire %7s um via shapes %4d layers %s" $name [llength [$net getITerms]] \
+    $length $vias $layers]
 }
 puts $file "router violations $violations"
 puts $file "wide clock wire conflicts [llength $conflicts]"
 close $file
-
-write_db $design_dir/6_final.odb
-write_def $design_dir/6_final.def
-write_verilog $design_dir/6_final.v

@@ -96,7 +96,81 @@ Before and after
 Metal-only trial
 ----------------
 
-{{TRIAL}}
+``make spares-trial`` (flow/spares_trial.tcl) takes a scratch copy of the
+release 1.4 database and wires one spare of each kind into existing nets by
+connections alone. No cell is added, moved or resized and the fill stays, so
+only the touched nets lose their wires and are routed again (incremental
+global route, one detailed route). The copy is judged by ``signoff run
+signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs`` with
+its own output folder, on a scratch configuration whose [frozen] keeps
+base_layers, ports, pins, pin_order and outline against the release 1.4
+database. The trial ran on the layout of run 7 (6e7ea00, 6 threads). It is
+never released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Spares and nets
+     - What it needed
+   * - A gate into a register's next state
+     - ``spares_c095_nand2_0`` and ``spares_c095_inv_0`` ahead of the D of
+       ``u_regs.table_reject_q_reg`` (ECO 1's flop), 6.6 um away, with the
+       cluster's ``spares_c095_one_0`` on the NAND's second input, so the
+       next state is unchanged and two gates longer
+     - the old next state ``eco1_next_y`` to the NAND (8.6 um), NAND to
+       inverter (2.6 um), inverter to D (8.5 um, up to M6), TIEHI to the NAND
+       (1.8 um), and the cluster's tie net cut at three pins
+   * - A spare flop on a clock leaf and in a chain
+     - ``spares_c095_flop_0`` on the gated leaf
+       ``u_regs.u_grid.u_gate_word.u_icg_tap4_5_274_net``, ahead of
+       ``u_regs.programming[33]_reg`` in its chain, 0.4 um away
+     - the leaf rerouted with its new sink (13 pins, 27.1 um), scan enable
+       and scan input taken from the register, the register's SI moved to the
+       spare's QN (1.1 um), D on the register's QN
+   * - A buffer into a long net
+     - ``spares_c072_bufx4_0`` on ``net17136``, the signal net of 3 to 40
+       pins with the widest span (129.1 um), in front of the 4 loads within
+       20 um of it
+     - ``net17136`` rerouted (141.8 um), 7.8 um of new net behind the buffer
+   * - A tie onto a constant
+     - ``spares_c105_one_0`` onto ``u_lane0.u_hue.large_q[10]_reg/D``, an
+       input that a TIELO of the logic held, 6.0 um away
+     - 6.5 um of new net, the old tie left driving nothing
+
+15 nets were routed again, with 0 router markers and no rerouted net against a
+wide clock wire. The wires stayed on M2 to M4, with two of the gate's and the
+clock leaf's reaching M5 and M6. From the trial report::
+
+    net eco1_next_y                        pins   2 wire     8.6 um via shapes   12 layers M2 M3 M4 M5 M6
+    net net17136                           pins   6 wire   141.8 um via shapes   54 layers M2 M3 M4
+    net spares_trial_buffered              pins   5 wire     7.8 um via shapes   21 layers M2 M3 M4
+    net spares_trial_chain                 pins   2 wire     1.1 um via shapes    3 layers M2 M3
+    net spares_trial_constant              pins   2 wire     6.5 um via shapes    3 layers M2 M3
+    net spares_trial_nand                  pins   2 wire     2.6 um via shapes   10 layers M2 M3 M4
+    net spares_trial_next                  pins   2 wire     8.5 um via shapes    9 layers M2 M3 M4 M5 M6
+    net spares_trial_one                   pins   2 wire     1.8 um via shapes    4 layers M2 M3
+    net u_regs.u_grid.u_gate_word.u_icg_tap4_5_274_net pins  13 wire    27.1 um via shapes   58 layers M2 M3 M4 M5 M6
+    router violations 0
+    wide clock wire conflicts 0
+
+The sign-off command on the copy::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  frozen       5 of 5 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 254 s
+    PASS  routing      6 of 6 items passed, 509 s
+    PASS  drc          3 of 3 items passed, 964 s
+    SIGNOFF PARTIAL mce-spares-trial (not signed off): 4 passed; not applicable: antenna; not run: ...
+
+Every connection was made in metal and vias alone, and the kit's rules held
+as the sign-off command judges them. The trial used a spare input on the
+cluster's tie net, which must be cut at each pin that a change takes, and
+dont_touch had to be lifted on each spare used. The timing of the trial was
+not judged: the gate ahead of ECO 1's flop lengthens a path with 659 ps of
+setup slack at SS on release 1.3 (a probe in OpenSTA on its extracted layout,
+func mode), and the
+new sink on the gated leaf shifts that leaf's arrival.
 
 Views
 -----
