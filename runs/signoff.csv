@@ -27,3 +27,17 @@ mce-eco1,setup_slack_ns,0.032377
 mce-eco1,synth_cells,58296
 mce-eco1,timed_endpoints,36357
 mce-eco1,wire_length_um,303797
+mce-spares,bench_pixels_per_kcycle,2000
+mce-spares,cell_area_um2,8807.43
+mce-spares,core_area_um2,41763.4
+mce-spares,die_area_um2,46200.4
+mce-spares,excepted_endpoints,1410
+mce-spares,exceptions,16
+mce-spares,hold_slack_ns,0.013918
+mce-spares,max_delays_ns,1.176
+mce-spares,period_ns,1.176
+mce-spares,power_mw,79.2118
+mce-spares,setup_slack_ns,0.032365
+mce-spares,synth_cells,58296
+mce-spares,timed_endpoints,36357
+mce-spares,wire_length_um,304609
