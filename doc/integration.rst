@@ -13,10 +13,10 @@ release 1.2's layout with ECO 1 (the Getxo-MCE block specification gives both
 changes). The spares change no function, so the ID register reads
 0x4D43_0203 in releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. Pins,
 outline, placement of every earlier cell and the clock trees are those of
-release 1.3. The figures below come from the release 1.4 layout of the clean
-run of commit {{COMMIT}} (``make signoff`` from an empty build folder): the
-hand-off views (``make views``), the clock report (``make
-spares-clock-report``) and the sign-off run (``signoff run
+release 1.3. The figures below come from the release 1.4 layout that the
+clean run of commit 6e7ea00 built (``make signoff`` from an empty build
+folder): the hand-off views (``make views`` of commit 5e3b57a), the clock
+report (``make spares-clock-report``) and the sign-off run (``signoff run
 signoff/mce_spares.toml``) on that layout.
 
 Outline and placement
@@ -126,16 +126,20 @@ loads:
 ====== ================================ ============== ==============
 Corner Inside the block                 Inputs         Outputs
 ====== ================================ ============== ==============
-FF     +14.55 ps, a scan shift step     +25.70 ps      +63.00 ps
-TT     +27.26 ps                        +43.72 ps      +92.36 ps
-SS     +45.42 ps                        +72.72 ps      +141.39 ps
+FF     +13.92 ps, a classifier step     +25.60 ps      +62.95 ps
+TT     +27.19 ps                        +43.54 ps      +92.30 ps
+SS     +45.41 ps                        +72.77 ps      +141.32 ps
 ====== ================================ ============== ==============
 
 The SoC can count on these margins at these parasitics. A flat timing run
 of the SoC times the block's own paths with the same extraction, but its
 clock arrives through the SoC's tree and its ports see the SoC's drivers,
 so it can read hold inside the block a few ps worse than the block alone.
-If it reads 6 ps worse, for example, about 8 ps remain at FF. Flat timing of
+If it reads 6 ps worse, for example, about 8 ps remain at FF. On release
+1.4 the worst step at FF runs from ``u_classify.sum_col[3]_reg`` to
+``u_classify.block_col[3]_reg`` (+13.92 ps, +14.6 ps in release 1.3). Its cells
+did not move, so the router's rewiring around the spares' tie nets changed
+it. In release 1.3 Flat timing of
 the two copies in the SoC was not run here. The worst step at FF lies between two template words
 (``u_regs.g_template[10]`` to ``[7]``, bit 10), whose gate clones share a
 tap (Gate clones at one tap, in runs/).
@@ -364,13 +368,25 @@ up to 4.2 to 4.5 ps off at 89.28 fF, either way (``hrdata[30]`` optimistic,
 ``hrdata[5]`` pessimistic). The load axis was refined twice for this run,
 with steps of 5.76 fF above 46 fF, and the figure did not fall, so the
 block's own delay changes abruptly near that load rather than bending. The
-report gives only the largest difference of each table, so which other
-midpoints exceed 1.5 ps was not broken down. The output transitions differ
+cause was found for release 1.4 (Spare cells on release 1.3, in the run
+records). The port buffers at the pins drive under 1 fF of wire, and 21 port
+nets each cross, at a load of its own between 53 and 92 fF, the ratio at
+which the timer's delay calculator (dmp_ceff_elmore, the one sign-off uses)
+changes algorithm, so their clock-to-output jumps by 4 to 9 ps there
+(``hrdata[30]``: 7.6 ps at 86.47 fF at SS). A table cannot follow a jump, so
+the midpoint of the step that holds one reads about half of it off. An SoC
+that times these ports with the same calculator sees the same jump. The output transitions differ
 from the block by up to 6.3 ps at that point.
 
-The figures below come from ``make views`` on the ECO layout of the clean
-run of commit 16b4fdd, with its extraction, built from commit dde94fc. The
-tables between their index points read, as slack at the SoC in ps:
+On release 1.4 (``make views`` of commit 5e3b57a on the layout of the clean
+run of commit 6e7ea00) the midpoint figures are the same to 0.01 ps, every
+port comparison passed at all four conditions, and the largest differences at
+the ports in the sign-off environment were +0.47 ps optimistic
+(``hrdata[19]`` hold, SS) and -1.39 ps pessimistic (``out_ready`` setup, FF),
+``pix_rst_n`` setup aside. The tables below are those of release 1.3's views
+(the ECO layout of the clean run of commit 16b4fdd, views built from commit
+dde94fc). The tables between their index points read, as slack at the SoC in
+ps:
 
 ====== ====== ========== ======================================== ========== =========================================
 Mode   Corner Optimism   Where                                    Pessimism  Where
@@ -420,14 +436,18 @@ Not signed off
 --------------
 
 The block is not signed off. The sign-off command passes every check but
-one goal; these items are open or weak, with their figures on the ECO
-layout of release 1.3 (clean run of commit 16b4fdd):
+two goals, the die area and the count of added cells, which it reads short
+of the spares placed (a tool item, listed). These items are open or weak,
+with their figures on the layout of release 1.4:
 
 * The starting utilization is 43.4% against the 53% target, and the die is
   46,200 um2 against the goal of 38,700 um2, because the core must hold one
   upright frame memory (block specification, Floorplan). This is the one
-  open item of the sign-off run.
-* Hold at FF passes with 14.55 ps to spare, on a scan shift step inside the
+  open item of the design in the sign-off run.
+* The sign-off command reads 1,820 cells added where the spares stage placed
+  2,100, leaving out the 280 spare ties, whose only pin is an open output.
+  The project's spare check finds all 2,100.
+* Hold at FF passes with 13.92 ps to spare, on a classifier step inside the
   block (Hold margin, above). The gate clones at one tap still arrive up to
   15.7 ps apart at SS and 7.9 ps at FF.
 * The east ports (``out_*`` and ``out_ready``) keep about 10 fF of port net
@@ -436,7 +456,8 @@ layout of release 1.3 (clean run of commit 16b4fdd):
   ``BUFx12f_ASAP7_75t_R``, and a driver outside that range is not covered.
 * The models' own midpoint check fails (``make check-views``): at 89.28 fF
   some hrdata clock-to-output tables read up to 4.5 ps off, either way,
-  against the bound of 1.5 ps (Checks of the views). Every port comparison
+  against the bound of 1.5 ps, where the timer's delay calculator changes
+  algorithm on short port nets (Checks of the views). Every port comparison
   passes.
 * The SPEF files do not vary with the corner (one extraction in the kit).
 * The abstract leaves the wide-metal spacing to its obstructions to the SoC

@@ -685,9 +685,10 @@ the 1176 ps period (59 ps), as the placement budget does for the worst path,
 gives ``d`` of 17.7 um. The rule is therefore 18 um of Manhattan distance
 from every register, in the ``pix_clk`` and the ``hclk`` regions alike, to
 the nearest spare of each kind. The gate's own delay (20 to 60 ps at SS) comes
-on top, so a next-state fix needs a path with about 100 ps of slack, which the
-register ends of the block mostly have. A path with less needs a timing fix
-first, for which the buffers and inverters are meant.
+on top, so a next-state fix needs a path with about 100 ps of slack. On
+release 1.4, 94.7% of the registers' next-state inputs have that much at SS
+(``make spares-register-slack``). A path with less needs a timing fix first,
+for which the buffers and inverters are meant.
 
 The clusters are placed by a rule over the placed rows. The core is cut into
 tiles of 52 rows (14.04 um) square. A tile that holds a register, or at least

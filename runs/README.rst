@@ -476,7 +476,51 @@ stage, macros included.
      - n/a
      - stopped for fixes to the spares stage
      - n/a
-{{ROWS14}}
+   * - Spares 7, dev layout (sign-off run, trial)
+     - 6e7ea00 (stage)
+     - spares final (signoff)
+     - +32.4
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 19,361
+   * - Metal-only trial on the copy of spares 7
+     - 5e3b57a
+     - trial detailed route (signoff --only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 19,361
+   * - Clean run 1.4, release 1.2 layout
+     - 6e7ea00
+     - final
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 19,173
+   * - Clean run 1.4, ECO 1
+     - 6e7ea00
+     - ECO final
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,181
+   * - Clean run 1.4, spares (sign-off runs of 5e3b57a and ae84119)
+     - 6e7ea00
+     - spares final (signoff)
+     - +32.4
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 19,361
 
 Records:
 

@@ -1,6 +1,73 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout with spare cells (Spare cells on release
+1.3). The layout comes from ``make signoff THREADS=8`` in a clean checkout
+of commit 6e7ea00 with an empty build folder, whose sign-off step was
+stopped for configuration and check fixes that change no layout input (that
+record gives the sequence). The sign-off command was then run once with the
+release bars on the release 1.4 configuration, on that build, from a
+checkout of commit ae84119, which holds its record, beside ``make signoff``
+of the same commit::
+
+    signoff run signoff/mce_spares.toml --release -j 6 -D build=build --out build/signoff/release_mce_spares
+
+With ``--release`` nothing may be open, so the two goals listed in
+signoff/pending, the die area and the sign-off command's count of added
+cells, fail instead of standing open. The verdict lines, in the order the
+checks finished::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  grid         7 of 7 items passed, 232 s
+    PASS  frozen       7 of 7 items passed, 238 s
+    PASS  bench        16 of 16 items passed, 278 s
+    PASS  crossings    7 of 7 items passed, 303 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    PASS  electrical   13 of 13 items passed, 341 s
+    PASS  slack        36 of 36 items passed, 351 s
+    PASS  corners      11 of 11 items passed, 352 s
+    PASS  coverage     3 of 3 items passed, 400 s
+    PASS  lvs          7 of 7 items passed, 420 s
+    PASS  exceptions   3 of 3 items passed, 648 s
+    PASS  constrained  19 of 19 items passed, 649 s
+    PASS  clocks       16 of 16 items passed, 649 s
+    PASS  sdc          23 of 23 items passed, 649 s
+    PASS  power        4 of 4 items passed, 956 s
+    PASS  macros       15 of 15 items passed, 1035 s
+    PASS  ir           2 of 2 items passed, 1231 s
+    PASS  routing      6 of 6 items passed, 1340 s
+    PASS  gatesim      24 of 24 items passed, 1528 s
+    PASS  rtl          7 of 7 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 1842 s
+    PASS  mutants      2 of 2 items passed, 1907 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        6 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce-spares (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The failing items, shortened::
+
+    fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: release 1.4 keeps release 1.2's outline, which must hold one upright frame memory length (core 250.290 x 166.860 um); the 5
+    fail cells_added/min: 1820 (at least 2100) [open: tool: the sign-off command reads 1,820 cells added where the spares stage added 2,100. The 280 left out are the spare TIEHIx1 and TIELOx1 cells, whose
+
+The record check passed all 16 figures against runs/signoff.csv. Release
+1.4 is therefore not signed off. Its one miss of the design is the die area
+goal (46,200 against 38,700 um2). The other failing goal is the command's
+count of added cells, 1,820 where the stage placed 2,100, since it leaves out
+the 280 spare ties whose only pin is an open output; ``make check-spares``
+finds all 2,100.
+
 Release 1.3
 -----------
 

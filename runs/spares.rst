@@ -39,9 +39,10 @@ The first rule used tiles of 60 rows (16.2 um), which gave 119 clusters and
 1,785 cells. Placed and checked without routing, its farthest register was
 18.7 um from the nearest holding tie, 18.6 um from the nearest spare flop
 and 18.5 and 18.4 um from the spare ties (``u_lane1.s4_word[38]_reg`` and
-``u_lane1.kept_word[12]_reg``), over the 18 um reach. Tiles of 52 rows bring
-the anchors within 14.3 um of every register, and the placed spares within
-15.1 um (``make check-spares``, below).
+``u_lane1.kept_word[12]_reg``), over the 18 um reach. In a probe of the rule
+over the placed cells, tiles of 52 rows bring the anchors within 14.3 um of
+every register, and the placed spares are within 15.1 um (``make
+check-spares``, below).
 
 Failed on the way
 -----------------
@@ -91,7 +92,116 @@ lift dont_touch on the spares that they use.
 Before and after
 ----------------
 
-{{FIGURES}}
+Release 1.3 is the ECO sign-off run of the clean run of commit 16b4fdd, and
+release 1.4 the sign-off run of ``make signoff`` of commit ae84119 on the
+release 1.4 layout of the clean build (Clean run, below), whose recorded
+figures equal those of the --record run of commit 5e3b57a. Slacks in ps, by
+the sign-off command's items:
+
+=================== ============ ============ ============ ============
+Mode, corner        Setup 1.3    Setup 1.4    Hold 1.3     Hold 1.4
+=================== ============ ============ ============ ============
+func, SS                  +32.38       +32.36       +45.42       +45.41
+func, TT                 +289.48      +289.51       +27.26       +27.19
+func, FF                 +431.39      +431.42       +14.55       +13.92
+shift, SS                +499.92      +499.76       +45.42       +45.41
+shift, TT                +726.70      +725.73       +27.26       +27.19
+shift, FF                +848.67      +847.99       +14.55       +13.92
+=================== ============ ============ ============ ============
+
+Setup moved by 0.02 ps at SS. Hold at FF fell by 0.63 ps, and the worst hold
+step is now ``u_classify.sum_col[3]_reg`` to ``u_classify.block_col[3]_reg``
+(+13.92 ps; +14.6 ps on release 1.3). No spare cell is on that path, and the
+placement of its cells is unchanged, so the change comes from wiring that the
+router redid around the tie nets and ``net2446``. Which wire moved was not
+traced.
+
+==================================== ==================== ====================
+Figure                               Release 1.3          Release 1.4
+==================================== ==================== ====================
+Placed cells                         69,019               71,119
+Cell area (um2)                      8,627.8              8,807.4
+Wire length (um)                     303,797              304,609
+Vias                                 609,301              615,592
+Router markers                       0                    0
+pix_clk arrival, SS (sign-off)       0.2708 ns            0.2708 ns
+Clock skew (sign-off)                52.14 ps             52.14 ps
+Port register skew                   24.14 ps             24.15 ps
+Clock pin slew, TT                   53.98 ps             53.98 ps
+Power, workload at TT                79.211 mW            79.212 mW
+Leakage, TT                          2460.5 uW            2460.6 uW
+IR drop                              1.85% (13.0 mV)      1.85% (13.0 mV)
+DRC beyond stock (stock markers)     0 (50,940)           0 (51,870)
+Cells added, nets rerouted           81, 814              1,820 (2,100 placed), 398
+==================================== ==================== ====================
+
+The clock report (``make spares-clock-report``) gives pix_clk insertion
+298.5, 228.9 and 189.6 ps and skew 52.1, 38.9 and 31.7 ps at SS, TT and FF
+(release 1.3: 298.5, 228.9 and 189.5 ps, 52.1, 38.9 and 31.7 ps). The spare
+check on the release 1.4 layout::
+
+    kind     spares reach um  farthest register
+    tie         140   13.986  u_lane0.s3_neutral\[8\]_reg
+    inv         280   14.364  u_lane0.s4_weights\[6\]_reg
+    nand2       280   13.635  u_upsample.s2_top\[1\]\[4\]_reg
+    nor2        280   13.905  u_upsample.s2_top\[1\]\[4\]_reg
+    aoi21       140   14.040  u_lane1.s8_luma\[5\]_reg
+    oai21       140   15.066  u_classify.product_high\[43\]_reg
+    xnor2       140   14.310  u_classify.product_high\[43\]_reg
+    buf         140   14.310  u_upsample.s2_top\[1\]\[4\]_reg
+    bufx4       140   14.553  u_classify.product_high\[43\]_reg
+    flop        140   14.418  u_upsample.s3_weight\[1\]\[23\]_reg
+    one         140   14.742  u_upsample.s2_top\[1\]\[4\]_reg
+    zero        140   15.120  u_upsample.s2_top\[1\]\[4\]_reg
+    check-spares: 2100 spares and ties of 71119 placed cells (2.95%), 179.6 of 8807.4 um2 of cell area (2.04%)
+    check-spares: 8462 registers, 2100 of 2100 listed cells found, 0 misses
+    check-spares: PASS
+
+The tool's lines of that run::
+
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  frozen       7 of 7 items passed, 295 s
+    PASS  lvs          7 of 7 items passed, 410 s
+    PASS  clocks       16 of 16 items passed, 425 s
+    PASS  routing      6 of 6 items passed, 782 s
+    PASS  power        4 of 4 items passed, 872 s
+    PASS  ir           2 of 2 items passed, 1090 s
+    PASS  gatesim      24 of 24 items passed, 1115 s
+    PASS  rtl          7 of 7 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 1446 s
+    OPEN  goals        6 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN mce-spares (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Clean run
+---------
+
+``make signoff THREADS=8`` from a clean checkout of commit 6e7ea00 with an
+empty build folder rebuilt release 1.2's layout, ECO 1 on it and the spares
+stage on that in 128 minutes, to the start of its sign-off step. The stage
+gave 140 clusters, 2,100 cells, largest move 11.0 um, the one access pin's
+net routed from the start, 0 router markers (465, 358, 356, 50 and 0 after
+its five passes) and no wide clock wire met, as on run 7. That sign-off step
+was stopped three minutes in, because commit 6e7ea00's configuration did not
+list the spare flops under except and four of its own checks did not know
+them (Failed on the way). The fixes (809772c and after) change no input of
+any layout stage, so on the same build folder:
+
+* ``signoff run signoff/mce_spares.toml --record`` of commit 5e3b57a gave
+  ``SIGNOFF OPEN mce-spares (not signed off): 28 passed; open: goals`` and
+  wrote the record rows (runs/signoff.csv, committed in ae84119);
+* ``make signoff THREADS=8`` of commit ae84119 rebuilt nothing but the
+  equivalence reference, whose rule goes by file dates (the same content),
+  and ran the sign-off command and every own check of release 1.4:
+  ``SIGNOFF OPEN mce-spares (not signed off): 29 passed; open: goals``, with
+  the record's 16 figures equal, and every own check passed (Vt, scan shift
+  with 140 spare flops off the chains, four-state on RTL and netlist, clock
+  report, clock activity, floorplan, port isolation 233 of 233, spare check
+  and its self-test) but ``make spares-utilization``, which fails at 43.4% as
+  listed, so the target exits with an error; 37 minutes;
+* ``make views THREADS=4`` of commit 5e3b57a (Views, below).
+
 
 Metal-only trial
 ----------------
@@ -221,9 +331,32 @@ Only the comment on the load axis in scripts/views_model.tcl changed (commit
 3bda156). A rebuild of release 1.3's views with that commit gave every model
 file byte for byte equal and the same figures.
 
-{{VIEWS14}}
+``make views`` on the release 1.4 layout of the clean build (commit 5e3b57a,
+4 threads, 27 minutes) gave the same picture as on release 1.3. The abstract
+check passed (236 signal pins, supply on M9), the stand-alone SDC gave the
+signed-off slack at all 236 ports in every mode and corner (largest
+difference 0.001 ps), the Vt report passed (94.9% RVT, no SLVT), and
+``mce_spares.txt`` lists the 2,100 spare cells with cluster, kind, master,
+location and orientation. Every port comparison of the models passed at the
+sign-off conditions and at the three others (18 of 18 runs under a condition
+pass). The models' own midpoint check failed in all six modes and corners,
+as before::
+
+    mce func at SS: 461 setup and hold checks, 3 ports without arcs; between index points +4.23 and -4.25 ps (limits +1.5 and -1.5)
+    check-views-lib: mce_func_SS FAILED with 1 misses
+    FAIL the tables read 4.458 ps optimistic and 4.538 ps pessimistic between index points
+    check-views-lib: mce_func_FF FAILED with 1 misses
+
+``make views-selftest`` on the same views rejected each broken copy.
 
 What was not done
 -----------------
 
-{{NOTDONE}}
+The spares' own timing after a change is not judged here. The reach rule
+rests on the placement estimate of wire capacitance and on one gate size,
+and the trial's connections were not timed. The spare flops are not in the
+gate-level or scan shift simulations, since nothing connects them. The
+release 1.4 layout was built by one ``make signoff`` at commit 6e7ea00 from
+an empty build folder, but its sign-off step was stopped and rerun at later
+commits, which change no stage input (Clean run, above). ``make views-eco1``
+and ``make views-frozen`` were not run.
