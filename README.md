@@ -48,7 +48,8 @@ mce-spares (not signed off): 29 passed; failed: goals`, with the die area and
 the command's count of added cells as the failing items (Release runs, in
 runs/). The count is a tool item: the command reads 1,820 cells added, where
 the stage placed 2,100, and leaves out the 280 spare ties whose only pin is an
-open output; `make check-spares` finds all 2,100. Releases 1.3, 1.2, 1.1 and 1.0 are superseded.
+open output; `make check-spares` finds all 2,100. Releases 1.3, 1.2, 1.1
+and 1.0 are superseded.
 
 ## Status
 
@@ -57,10 +58,10 @@ commit 6e7ea00 with an empty build folder, which built release 1.2's layout
 from the frozen scripts, ECO 1 on it and the spare cells on that in 128
 minutes. Its sign-off step was stopped three minutes in, because that
 commit's configuration did not yet list the spare flops that the frozen
-clock tree check counts, and four of the project's checks did not yet know
-them (Spare cells on release 1.3, in runs/). Those fixes (commit 809772c and
-later) change no input of any layout stage, so on the same build folder
-nothing was rebuilt, and the figures below come from the sign-off run of
+clock tree check counts, and four of the project's checks and reports did
+not yet know them (Spare cells on release 1.3, in runs/). Those fixes (commit
+809772c and later) change no input of any layout stage, so on the same build
+folder no layout stage ran again, and the figures below come from the sign-off run of
 commit 5e3b57a (`signoff run signoff/mce_spares.toml --record`), `make
 signoff` of commit ae84119 and `make views` of commit 5e3b57a on that build.
 The sign-off command gave `SIGNOFF OPEN mce-spares (not signed off): 29
