@@ -47,19 +47,21 @@ ci:
 	$(MAKE) eco1-source
 	$(SIGNOFF_ECO) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco1-function
 	$(SIGNOFF_SPARES) --only lock,design --out $(SIGNOFF_DIR)/ci-spares-function
+	$(MAKE) eco2-source
+	$(SIGNOFF_ECO2) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco2-function
 
-# Full sign-off of release 1.4: release 1.2's layout, ECO 1 on it and the spare cells on that, each to
-# the GDS, then the sign-off command and the project's own checks on release 1.4. Every step runs, and
-# any failure fails the target.
+# Full sign-off of release 1.5: release 1.2's layout, ECO 1 on it, the spare cells on that and ECO 2 in
+# metal alone on those, each to the GDS, then the sign-off command and the project's own checks on
+# release 1.5. Every step runs, and any failure fails the target.
 OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
 LAYOUT_REPORTS = picture cell-report
 
-.PHONY: signoff signoff-r12 signoff-r13
+.PHONY: signoff signoff-r12 signoff-r13 signoff-r14
 signoff: final
 	@status=0; mkdir -p $(SIGNOFF_DIR); \
-	$(MAKE) eco1-synth eco1-final spares-final || status=1; \
-	$(SIGNOFF_SPARES) --out $(SIGNOFF_DIR)/$(DESIGN)_spares || status=1; \
-	for target in $(SPARE_OWN_CHECKS) $(SPARE_LAYOUT_REPORTS); do \
+	$(MAKE) eco1-synth eco1-final spares-final eco2-synth eco2-final || status=1; \
+	$(SIGNOFF_ECO2) --out $(SIGNOFF_DIR)/$(DESIGN)_eco2 || status=1; \
+	for target in $(ECO2_OWN_CHECKS) $(ECO2_LAYOUT_REPORTS); do \
 	  $(MAKE) $$target || status=1; done; \
 	exit $$status
 
@@ -67,6 +69,14 @@ signoff: final
 signoff-r12: final
 	@status=0; $(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS); do $(MAKE) $$target || status=1; done; \
+	exit $$status
+
+signoff-r14: final
+	@status=0; mkdir -p $(SIGNOFF_DIR); \
+	$(MAKE) eco1-synth eco1-final spares-final || status=1; \
+	$(SIGNOFF_SPARES) --out $(SIGNOFF_DIR)/$(DESIGN)_spares || status=1; \
+	for target in $(SPARE_OWN_CHECKS) $(SPARE_LAYOUT_REPORTS); do \
+	  $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 signoff-r13: final

@@ -226,7 +226,9 @@ mce_shift_SS_early.lib, _TT, _FF  early timing models of scan shift, one per cor
 mce_func_SS.sdc, _TT, _FF         stand-alone SDC of the functional mode, one per corner
 mce_shift_SS.sdc, _TT, _FF        stand-alone SDC of scan shift, one per corner
 mce_vt.txt                        Vt report of mce.v and mce.gds
-mce_spares.txt                    spare cells: instance, cluster, kind, master, location (um) and orientation
+mce_spares.txt                    spare cells: instance, cluster, kind, master, location (um) and orientation,
+                                  and for a metal-only change that uses spares, each cell's use (used, free
+                                  or tie) and a used spare's function
 ================================= ====================================================================
 
 ASAP7 has one set of extraction rules, with a single model and no corners,

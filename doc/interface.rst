@@ -53,16 +53,28 @@ IDLE and BUSY transfers complete with OKAY in zero wait states. Every other
 transfer is answered with the two-cycle AHB-Lite ERROR response and changes
 nothing when any of these holds:
 
-* the size is not a word, or the address is not aligned or not mapped;
-* the pixel domain is in reset, as seen in ``hclk``;
+* the size is not a word, or the address is not aligned, at any offset,
+  mapped or not;
+* the address is in the pixel domain (any mapped offset but ID) and the
+  pixel domain is in reset, as seen in ``hclk``;
 * the address is a table entry and a frame is active in the lanes (the
   decision is made in the pixel domain, see Tables below).
 
-A transfer to the ID register completes with OKAY and one wait state. A
-transfer to any other mapped address crosses into the pixel domain, so
-``hreadyout`` stays low for roughly 7 to 11 ``hclk`` cycles (about 15 to 24
-``pix_clk`` cycles). A new transfer issued while the handshake of the previous
-one is still returning waits with ``hreadyout`` low.
+An aligned word transfer to the ID register or to an unmapped offset
+completes with OKAY and one wait state: ``hreadyout`` is low in the cycle
+after the address phase and high in the next, with the read data. Such a
+transfer never crosses into the pixel domain, so it is answered the same way
+while the pixel domain is in reset. A read of an unmapped offset returns 0
+and a write to one changes nothing; neither sets STATUS.TABLE_REJECT. So
+software can read or write the whole 4 KB window, for a register dump or a
+sweep, without a bus fault. A transfer to any other mapped address crosses
+into the pixel domain, so ``hreadyout`` stays low for roughly 7 to 11 ``hclk``
+cycles (about 15 to 24 ``pix_clk`` cycles). A new transfer issued while the
+handshake of the previous one is still returning waits with ``hreadyout``
+low.
+
+Release 1.5 made this change. Up to release 1.4, a word transfer to an
+unmapped offset got the two-cycle ERROR response, as a bad size does.
 
 Register map
 ------------
@@ -85,14 +97,19 @@ Offset Name          Access Reset        Fields
 0x020  MIN_MASS      Prog   0x0000_1000  [31:0] MIN_MASS
 0x040  TEMPLATE      Prog   0            word ``4 c + j`` at ``0x040 + 4 (4 c + j)``, byte i = bin ``4 j + i`` of class c
 0x400  TABLE         RW     none         class c, entry e at ``0x400 + 0x100 c + 4 e``; [27:14] a, [13:0] b, signed
-0xFFC  ID            RO     see text     ``0x4D43_0200 + NUM_CLASSES``, in the ``hclk`` domain
+0xFFC  ID            RO     see text     ``0x4D43_0300 + NUM_CLASSES``, in the ``hclk`` domain
 ====== ============= ====== ============ ============================================
 
 Templates and tables exist for classes 0 to NUM_CLASSES - 1 only, 16 bytes a
 class for the templates and 256 bytes a class for the tables. The block is
 built with three classes, so the templates span 0x040 to 0x06F, the tables
-0x400 to 0x6FF, and ID reads 0x4D43_0203. Byte 1 of ID is the revision:
-2 from release 1.3 on, 1 in release 1.2 (which read 0x4D43_0103). Every other offset is unmapped.
+0x400 to 0x6FF, and ID reads 0x4D43_0303. Byte 1 of ID is the revision:
+3 from release 1.5 on, 2 in releases 1.3 and 1.4 (which read 0x4D43_0203),
+1 in release 1.2 (which read 0x4D43_0103). Every other offset is unmapped:
+at three classes, 0x024 to 0x03C, 0x070 to 0x3FC (template words of classes
+not built and the gap after them), 0x700 to 0x7FC (tables of class 3) and
+0x800 to 0xFF8. An aligned word transfer there reads 0 and changes nothing
+(see Bus transfers).
 The reset values describe a 1920 x 1080 frame on a 60 x 30 grid of 32 x 36
 pixel blocks, with all templates zero, so that every pixel leaves unchanged
 until software programs the block. The tables are memories
@@ -110,7 +127,8 @@ table read or write completes with ERROR because a frame is active in the
 lanes (see Tables), so software that ignores bus errors can still find out.
 Writing 1 to bit 3 clears it, and bits 0 and 3 clear independently. Like
 BAD_FRAME, it is cleared by a bus reset and kept through a pixel reset alone.
-No other ERROR sets it: not an unmapped offset, a bad size, or the ERROR that
+An access to an unmapped offset completes with OKAY and never sets it. No
+other ERROR sets it: not a bad size or an unaligned address, or the ERROR that
 a pixel access gets while the bus side sees the pixel reset (see Resets),
 even when that access is a table access. A table access that is cut off by a
 pixel reset before the lanes answer does not set it either. The bit is set in
@@ -170,9 +188,22 @@ Frame memory requests              Fixed priority per memory: filter write, filt
                                    read. The loser waits. No read and write meet on one word.
 Pixel reset during a transfer      ERROR from the cycle that the bus side sees the reset. A write in
                                    flight may or may not have landed.
+Unmapped access during a pixel     OKAY after one wait state, read data 0, as without the reset: the
+reset                              access never crosses into the pixel domain. A pixel-domain access
+                                   in the same reset gets ERROR, and ID reads as usual.
+Unmapped access in the first       Served: OKAY after one wait state, read data 0. The same holds for
+``hclk`` cycle after ``hresetn``   ID, and a pixel-domain access there is handed to the bridge as
+rises                              usual.
+Unmapped access back to back with  Each transfer is answered in order and on its own: an unmapped
+ID or pixel-domain accesses        access reads 0 even right after an ID read or a pixel read, and
+                                   ID reads its value right after an unmapped access. An address
+                                   phase issued while the previous transfer waits is taken when
+                                   ``hreadyout`` returns high, as for any transfer.
 Bus reset during a transfer        The transfer is lost on the bus. A write already handed to the
                                    pixel domain lands as issued or not at all, never with changed
-                                   address or data.
+                                   address or data. On an unmapped or ID offset nothing is handed
+                                   over: ``hreadyout`` is high while ``hresetn`` is low, and ``hrdata``
+                                   is 0 from its first ``hclk`` edge.
 ================================== ===================================================================
 
 Resets

@@ -349,9 +349,10 @@ Pixel reset alone
     reset ends, with ``in_ready`` low (about 260 cycles). The programming, the
     committed copy, the tables and the frame memories keep their contents. The
     bus side sees the pixel reset through a synchronizer in ``hclk``: while it
-    sees it, an access in flight to the pixel domain and every new one ends
-    with ERROR. A write in flight when the pixel reset asserts may or may not
-    have landed.
+    sees it, an access in flight to the pixel domain and every new one to it
+    ends with ERROR, while ID and the unmapped offsets are answered as usual.
+    A write in flight when the pixel reset asserts may or may not have
+    landed.
 Bus reset alone
     The bus side is reset at the first ``hclk`` edge with ``hresetn`` low, and
     the first transfer after ``hresetn`` rises is served. Held address, data
@@ -728,6 +729,79 @@ A metal-only change connects spares as follows:
 The database's cells, fill included, stay where they are, so only the
 touched nets are routed again. The metal-only trial on a copy of release 1.4
 is recorded in the run records.
+
+A stage that uses spares writes them to ``reports/5_spares_used.rpt`` in its
+build folder, one line per used spare with its name, master, function (one
+word) and every pin with the net that it must be on, for example::
+
+    # spare master function pin=net ...
+    spares_c136_inv_0 INVx1_ASAP7_75t_R constant_one A=spares_c136_tie_lo Y=eco2_constant_one
+
+The spare check reads that list from ``SPARES_USED`` (``make
+check-spares-used``). A used spare must then have exactly the listed pins
+connected, on the listed nets, and be placed with its master as the spares
+stage listed it. It need not be dont_touch, and it may be on a clock or a
+chain where the list puts it there. An input left on the cluster's tie net
+where the list gives a logic net is a miss. Every free spare is judged as in
+release 1.4, and every tie net must still be dont_touch. The reach rule is
+judged on the free spares alone, and a used spare flop counts as a register.
+A list with no spare, an unparsed line, or a name or master that the spares
+stage did not list stops the check with an error.
+
+ECO 2: unmapped offsets
+-----------------------
+
+Up to release 1.4 an aligned word transfer to an unmapped offset got the
+two-cycle ERROR. Software that dumps the block's 4 KB window, or sweeps it,
+then takes a bus fault on every gap. From release 1.5 such a transfer is
+answered like ID: OKAY after one wait state, read data 0, no change, and no
+crossing into the pixel domain, so it is answered the same way during a pixel
+reset and never sets STATUS.TABLE_REJECT. A transfer that is not an aligned
+word still gets ERROR at any offset. The ID revision goes to 3, so ID reads
+0x4D43_0303. The Getxo-MCE interface description gives the bus behaviour and
+the offsets.
+
+The change is the second RTL patch (eco/rtl2.patch), applied after ECO 1's.
+In the bus slave, the address decode sends every aligned word that is not a
+pixel-domain offset to ID_WAIT, and ID_WAIT loads the ID word only when bits
+11:2 of the kept address are all ones, and 0 otherwise. ID_WAIT is entered
+only for an aligned word, so bits 1:0 need no compare. The patch changes the
+next state of the state register, ``hresp_q`` and ``hrdata_q`` only, and no
+clock gate enable. That is what lets it go into release 1.4 in metal alone.
+
+The stage (flow/eco2.tcl) works on release 1.4's routed database. It finds
+the logic by query (the ID_WAIT flop from the read data gates, the error,
+accept and START terms from ID_WAIT's next state) and stops where a cell is
+not of the expected kind. The logic difference on that netlist is:
+
+* error: the OAI211 loses its ``mapped`` input (``pixel | is_id``), which
+  takes a constant 1 from a spare inverter left on its tie net;
+* ID_WAIT's next state takes ``not_pixel`` in place of ``is_id``, and
+  START's takes ``pixel`` (a spare inverter on ``not_pixel``) in place of
+  ``~is_id``. Both are existing pins moved to other nets;
+* ``id_hit``, the AND of the kept address bits 11:2, from five NAND2, two
+  NOR2, a NAND2 and a NOR2 on the address inverters;
+* a read mask ``~hresetn | (ID_WAIT & ~id_hit)`` from a spare OAI21, which
+  replaces ``~hresetn`` at the AOI21 of each of the 10 read data bits that
+  are 1 in the old ID word;
+* read data bit 8, which is 1 in the new ID word, gets the same AOI21
+  function from a spare, and its old NOR2 is left without a load.
+
+That is 13 spares (6 NAND2, 3 NOR2, 2 INVx1, an OAI21 and an AOI21) in the
+clusters nearest the bus slave. The stage lifts dont_touch only on the
+spares that it uses and, around each cut, on the tie net that it cuts. It
+connects no spare tie, and every tie of the logic keeps its loads. Only the
+nets whose pins changed lose their wires and are routed again, by an
+incremental global route and a detailed route, followed by the wide clock
+wire pass of ECO 1. The fill stays, and fill, extraction and the GDS follow
+as for the earlier layouts. The stage writes the mapping and the list of used
+spares (reports/5_eco2_mapping.rpt, reports/5_spares_used.rpt), which the
+spare check and the hand-off list of spares read.
+
+The equivalence reference is release 1.4's reference with the next-state
+cones of the changed registers taken from a synthesis of the patched RTL,
+built as for ECO 1. A whole new synthesis as reference left five registers
+of ``u_lane1.s6_a`` undecided in ECO 1.
 
 Implementation
 --------------

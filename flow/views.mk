@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, which is release 1.4's (spare cells on release 1.3)
+# Hand-off views of the final layout, which is release 1.5's (ECO 2 in metal alone on release 1.4)
 
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
@@ -12,12 +12,13 @@ VIEW_SPEF = $(SPEF)
 VIEW_GDS = $(GDS)
 VIEW_DEF = $(DEF)
 else
-VIEW_DATABASE = $(SPARE_DIR)/6_final.odb
-VIEW_SPEF = $(SPARE_DIR)/6_final.spef
-VIEW_GDS = $(SPARE_DIR)/6_final.gds
-VIEW_DEF = $(SPARE_DIR)/6_final.def
+VIEW_DATABASE = $(ECO2_DIR)/6_final.odb
+VIEW_SPEF = $(ECO2_DIR)/6_final.spef
+VIEW_GDS = $(ECO2_DIR)/6_final.gds
+VIEW_DEF = $(ECO2_DIR)/6_final.def
+VIEW_SPARES_USED = $(ECO2_DIR)/reports/5_spares_used.rpt
 endif
-VIEWS_HOME ?= $(SPARE_DIR)
+VIEWS_HOME ?= $(ECO2_DIR)
 VIEWS_DIR = $(VIEWS_HOME)/views
 VIEWS_LOGS = $(VIEWS_HOME)/logs
 VIEWS_REPORTS = $(VIEWS_HOME)/reports
@@ -47,7 +48,7 @@ check_views_lib = TECH_TCL=$(VIEWS_TECH)/tech.tcl MODE=$(call model_mode,$(1)) C
   FIGURES=$(VIEWS_REPORTS)/views_ports_$(1)$(if $(2),_$(2)).txt MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$(1).txt \
   INTERPOLATION=$(VIEWS_REPORTS)/views_model_$(1).rpt $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl
 
-.PHONY: views views-eco1 views-frozen view-models check-views check-views-lef check-views-sdc check-views-lib
+.PHONY: views views-spares views-eco1 views-frozen view-models check-views check-views-lef check-views-sdc check-views-lib
 .PHONY: views-selftest check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
 
 # Each timing view is written in a session of its own, with one corner and one mode loaded.
@@ -62,7 +63,7 @@ views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	else echo "views: no SPEF given, so no SPEF views and timing on the placement estimate"; fi
 	$(VIEWS_RUN) -log $(VIEWS_LOGS)/views_layout.log scripts/views_layout.tcl
 	DATABASE=$(VIEW_DATABASE) SPARES_FILE=$(VIEWS_DIR)/$(DESIGN)_spares.txt \
-	  $(OPENROAD) -exit -no_splash -log $(VIEWS_LOGS)/views_spares.log scripts/views_spares.tcl | grep '^views:'
+	  $(if $(VIEW_SPARES_USED),SPARES_USED=$(VIEW_SPARES_USED)) $(OPENROAD) -exit -no_splash -log $(VIEWS_LOGS)/views_spares.log scripts/views_spares.tcl | grep '^views:'
 	$(PYTHON) scripts/views_lef.py $(VIEWS_REPORTS)/views_abstract.lef $(TECH)/asap7_tech_1x_201209.lef $(VIEWS_DIR)/$(DESIGN).lef
 	$(if $(VIEW_SPEF),$(PYTHON) scripts/views_spef.py $(VIEW_SPEF) $(VIEW_PORT_SPEF))
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -76,7 +77,11 @@ views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	  status=$$?; cat $(VIEWS_DIR)/$(DESIGN)_vt.txt; exit $$status
 	$(MAKE) --no-print-directory check-views
 
-# The same views of release 1.3's and release 1.2's layouts, on request
+# The same views of release 1.4's, release 1.3's and release 1.2's layouts, on request
+views-spares: spares-final
+	$(MAKE) --no-print-directory views DATABASE=$(SPARE_DIR)/6_final.odb SPEF=$(SPARE_DIR)/6_final.spef \
+	  GDS=$(SPARE_DIR)/6_final.gds DEF=$(SPARE_DIR)/6_final.def VIEWS_HOME=$(SPARE_DIR)
+
 views-eco1: eco1-final
 	$(MAKE) --no-print-directory views DATABASE=$(ECO_DIR)/6_final.odb SPEF=$(ECO_DIR)/6_final.spef \
 	  GDS=$(ECO_DIR)/6_final.gds DEF=$(ECO_DIR)/6_final.def VIEWS_HOME=$(ECO_DIR)

@@ -1,6 +1,7 @@
-# Spare cells of a layout against the spares stage's list
+# Spare cells of a layout against the spares stage's list, and against a change's list of used spares
 
 source flow/spares_mix.tcl
+source scripts/spares_used.tcl
 set database $::env(DATABASE)
 set list_file $::env(SPARES_LIST)
 set reach_um $::env(SPARES_REACH_UM)
@@ -31,6 +32,35 @@ while {[gets $file line] >= 0} {
 close $file
 if {[dict size $expected] == 0} {
   error "check-spares: $list_file lists no spare"
+}
+
+# Used spares, from a metal-only stage's report
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  set used [read_spares_used $used_file check-spares]
+  dict for {name entry} $used {
+    if {![dict exists $expected $name]} {
+      error "check-spares: $used_file lists $name, which $list_file does not"
+    }
+    if {[string match *_tie $name]} {
+      error "check-spares: $used_file lists $name, which is its cluster's tie and not a spare"
+    }
+    set master [dict get $expected $name]
+    if {[dict get $entry master] ne $master} {
+      error "check-spares: $used_file gives $name as [dict get $entry master], $list_file as $master"
+    }
+    set library_master [[ord::get_db] findMaster $master]
+    if {$library_master eq "NULL"} {
+      error "check-spares: no master $master in the database"
+    }
+    foreach pin [dict keys [dict get $entry pins]] {
+      set mterm [$library_master findMTerm $pin]
+      if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
+        error "check-spares: $used_file lists $name/$pin, but $master has no such signal pin"
+      }
+    }
+  }
 }
 
 # Mix of every cluster in the list
@@ -110,16 +140,50 @@ dict for {name master} $expected {
       miss "$name lies outside the core"
     }
   }
-  if {![$inst isDoNotTouch]} {
-    miss "$name is not dont_touch"
-  }
-  if {[dict exists $chained $name]} {
-    miss "$name is on a scan chain"
-  }
   set tie [$block findInst ${prefix}_tie]
   set tie_net ""
   if {$tie ne "NULL" && [[$tie findITerm L] getNet] ne "NULL"} {
     set tie_net [[$tie findITerm L] getNet]
+  }
+
+  # A used spare has exactly the listed pins connected, on the listed nets, and need not be dont_touch.
+  if {[dict exists $used $name]} {
+    set pins [dict get $used $name pins]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net_name ""
+        set place "open"
+      } elseif {$tie_net ne "" && [$net getName] eq [$tie_net getName]} {
+        set net_name [$net getName]
+        set place "on the tie net $net_name"
+      } else {
+        set net_name [$net getName]
+        set place "on $net_name"
+      }
+      if {[dict exists $pins $pin]} {
+        if {$net_name ne [dict get $pins $pin]} {
+          miss "$name/$pin is $place, the list puts it on [dict get $pins $pin]"
+        }
+      } elseif {$net_name ne ""} {
+        miss "$name/$pin is $place, the list leaves it open"
+      }
+    }
+    continue
+  }
+
+  if {![$inst isDoNotTouch]} {
+    miss "$name is not dont_touch"
+  }
+  if {[dict size $used] > 0 && $kind eq "tie" && $tie_net ne "" && ![$tie_net isDoNotTouch]} {
+    miss "tie net [$tie_net getName] is not dont_touch"
+  }
+  if {[dict exists $chained $name]} {
+    miss "$name is on a scan chain"
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -173,7 +237,8 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[regexp {^spares_c[0-9]+_} [[$iterm getInst] getName]]} {
+    set owner [[$iterm getInst] getName]
+    if {[regexp {^spares_c[0-9]+_} $owner] && ![dict exists $used $owner]} {
       miss "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on the clock net [$net getName]"
     }
   }
@@ -187,15 +252,15 @@ foreach inst [$block getInsts] {
 }
 
 # Reach
-# For each kind, the largest Manhattan distance from a register to the nearest placed spare of that
-# kind, between cell centres.
+# For each kind, the largest Manhattan distance from a register to the nearest placed free spare of
+# that kind, between cell centres. A used spare flop counts as a register.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spares_c[0-9]+_} [$inst getName]]} {
+  if {[regexp {^spares_c[0-9]+_} [$inst getName]] && ![dict exists $used [$inst getName]]} {
     if {[$inst isPlaced]} {
       regexp {^spares_c[0-9]+_(.*)$} [$inst getName] -> kind
       regexp {^(.*)_[0-9]+$} $kind -> kind
@@ -206,14 +271,15 @@ foreach inst [$block getInsts] {
   }
 }
 set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-puts [format "%-6s %8s %8s  %s" kind spares "reach um" "farthest register"]
+set free [expr {[dict size $used] > 0 ? "free " : ""}]
+puts [format "%-6s %8s %8s  %s" kind [expr {$free eq "" ? "spares" : "free"}] "reach um" "farthest register"]
 set reach_kinds {tie}
 foreach {kind master count} $spare_mix {
   lappend reach_kinds $kind
 }
 foreach kind $reach_kinds {
   if {![dict exists $spares_of $kind]} {
-    miss "no placed spare of kind $kind"
+    miss "no placed ${free}spare of kind $kind"
     continue
   }
   set spares [dict get $spares_of $kind]
@@ -236,7 +302,7 @@ foreach kind $reach_kinds {
   }
   puts [format "%-6s %8d %8.3f  %s" $kind [llength $spares] [ord::dbu_to_microns $worst] $worst_name]
   if {$worst > $reach} {
-    miss "$worst_name is [format %.3f [ord::dbu_to_microns $worst]] um from the nearest $kind spare, over $reach_um um"
+    miss "$worst_name is [format %.3f [ord::dbu_to_microns $worst]] um from the nearest $free$kind spare, over $reach_um um"
   }
 }
 
@@ -261,6 +327,10 @@ foreach inst [$block getInsts] {
 puts [format "check-spares: %d spares and ties of %d placed cells (%.2f%%), %.1f of %.1f um2 of cell area (%.2f%%)" \
   $spare_count $placed [expr {100.0 * $spare_count / $placed}] $spare_area $placed_area \
   [expr {100.0 * $spare_area / $placed_area}]]
+if {[dict size $used] > 0} {
+  set spare_total [llength [lsearch -all -inline -not [dict keys $expected] *_tie]]
+  puts "check-spares: [dict size $used] spares used and [expr {$spare_total - [dict size $used]}] free, as $used_file lists"
+}
 puts "check-spares: [llength $registers] registers, $found of [dict size $expected] listed cells found, $misses misses"
 if {$misses > 0} {
   puts "check-spares: FAIL"

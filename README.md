@@ -200,6 +200,7 @@ link to a cache folder.
 | `make eco1-source eco1-synth eco1-layout eco1-final` | ECO 1: the patched copy of the RTL and bench, its synthesis and the equivalence reference, the ECO stage on the frozen final database, and fill, extraction and GDS of the ECO layout |
 | `make spares-layout spares-final` | the spares stage on release 1.3's final database, and fill, extraction and GDS of release 1.4 |
 | `make check-spares` | every listed spare placed, tied to its own cluster's tie, open at its output, off every clock net and scan chain and dont_touch, and the farthest register from each kind of spare against 18 um; `make check-spares-selftest` shows it rejecting a bad copy and release 1.3's layout |
+| `make check-spares-used` | the spare check of a metal-only change against its list of used spares (`SPARES_USED=`, by default ECO 2's `reports/5_spares_used.rpt`, on `SPARES_USED_DATABASE=`, by default ECO 2's `6_final.odb`): used spares wired as listed, free spares as in release 1.4, and the reach of free spares; `make check-spares-used-selftest` shows it passing a copy of release 1.4 with three spares wired and rejecting a bad copy and bad lists |
 | `make spares-trial` | the metal-only trial: one spare of each kind wired into existing nets on a scratch copy of release 1.4, judged by `signoff run signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs` with its base layers kept; never released |
 | `make views` | hand-off views of the release 1.4 layout (GDS, netlists, SPEF, LEF abstract, early and late Liberty models per mode and corner, stand-alone SDC per mode and corner, the list of spare cells, Vt report) with their checks, the model check also at 92.16 fF and behind BUFx2 and BUFx12f drivers; `make views-selftest` shows each check rejecting a broken copy; `make views-eco1` and `make views-frozen` build the same views of the layouts of releases 1.3 and 1.2 |
 | `make eco1-check-ports` | the port query on the ECO layout: every signal output driven by a buffer of its own and every signal input meeting one buffer, at the pin; `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout |
