@@ -339,3 +339,51 @@ stage script, the spare check and the metal-only trial.
      - The spares stage changes release 1.3's placed cells or clock tree, or reroutes far more than the tie nets.
      - The stage locks every existing cell, routes only the tie nets, and has its own goals on the frozen figures.
      - ``signoff run signoff/mce_spares.toml``: [frozen] ports, pins, pin_order, outline, placement and clock_tree against release 1.3, goals cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted
+
+ECO 2 in metal alone
+--------------------
+
+Release 1.5 is release 1.4's layout with ECO 2, which answers unmapped word
+offsets with OKAY and 0 and moves the ID revision to 3, made by connecting
+spare cells (specification, ECO 2: unmapped offsets). The change was reviewed
+before the stage was written, and M-6 was found by the spare check on the
+first ECO 2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - M-1
+     - serious
+     - The tie nets are dont_touch, and the database refuses to disconnect a pin of a dont_touch net (``ODB-0372``), so the first cut of a spare input from its tie stops the stage.
+     - The stage lifts dont_touch on a tie net for each cut and sets it again at once, and lifts it on the spares that it uses and on no other cell.
+     - The ECO 2 stage (``make eco2-layout``), whose every cut goes through that step; ``make check-spares-used`` (every tie net still dont_touch), whose self-test has a tie net without dont_touch
+   * - M-2
+     - serious
+     - A whole new synthesis as the equivalence reference left five registers of ``u_lane1.s6_a`` undecided in ECO 1, so equivalence fails on points that the change never touched.
+     - The reference is release 1.4's reference with only the next-state cones of the bus slave's state, ``hreadyout_q``, ``hresp_q`` and ``hrdata_q`` registers taken from the patched synthesis (flow/eco2.mk).
+     - ``signoff run signoff/mce_eco2.toml``: equiv (ECO 2 layout against that reference) and rtl (patched RTL against it)
+   * - M-3
+     - serious
+     - The spare check fed release 1.4's list fails on every used spare (inputs off the tie, output driving logic, no dont_touch), counts used spares in the 18 um reach, and the hand-off list offers them again.
+     - The stage writes the list of used spares with every pin's net. The check judges each used spare as connected exactly as listed, leaves used spares out of the mix and the reach, and judges the free ones as before. The hand-off list marks each spare used, free or tie.
+     - ``make check-spares-used`` on the ECO 2 layout; ``make check-spares-used-selftest``, whose bad copy has a used spare left on its tie at one input and a free spare without dont_touch, and whose bad lists must stop the check; ``mce_spares.txt`` of ``make views``
+   * - M-4
+     - serious
+     - Without the wide wire pass, a rerouted bus net can meet a wide clock wire on M5 with 0 router markers and a short in LVS, as in ECO 1.
+     - The stage runs ECO 1's wide clock wire pass after the detailed route and stops if a rerouted net still meets a wide wire.
+     - The stage's report (``0 rerouted nets meet wide clock wires``); ``signoff run signoff/mce_eco2.toml``: lvs, drc and routing
+   * - M-5
+     - minor
+     - The sign-off command counts a tie by its connections, so a spare tie that gains a load reads as an added cell, and a tie of the logic left without a load as a removed one.
+     - The mapping connects no spare tie. The constant 1 on the error term comes from a spare inverter left on its tie net, and no pin of a logic tie is cut. The stage stops if a spare tie has a load or a logic tie has none.
+     - The stage's tie check; ``signoff run signoff/mce_eco2.toml``: goals cells_added and cells_removed at 0, frozen base_layers
+   * - M-6
+     - serious
+     - The first mapping took both NAND2 of the three clusters nearest the bus slave, which left ``bridge_addr[0]_reg`` 31.9 um from a free NAND2, over the 18 um reach, so the next fix near the bus slave could not be made in metal alone.
+     - A cluster gives up its last spare of a kind only where no cluster has two left, so the 13 spares come from six clusters.
+     - ``make check-spares-used`` on the ECO 2 layout (reach of the free spares of each kind)

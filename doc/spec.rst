@@ -17,17 +17,22 @@ function, the arithmetic that the reference model and the RTL share bit for
 bit, the behaviour at frame boundaries, errors and resets, and the floorplan
 and clocking.
 
-This is version 1.4 of the block (release 1.4): release 1.3's layout with
-spare cells (Spare cells, below), which change no function, so ID still reads
-0x4D43_0203. Release 1.3 is release 1.2's layout (RTL of commit db148af,
-flow of commit acf15a2) with ECO 1, which adds STATUS.TABLE_REJECT and moves
-the ID revision to 2, so that ID reads 0x4D43_0203 where release 1.2 read
-0x4D43_0103, and gives every signal port its own buffer at the pin. The block
-is not signed off: it misses the die area goal (see Floorplan). Versions
-1.3, 1.2, 1.1 (flow of commit 452e9bf) and 1.0 (flow of commit 980d5cd) are
-superseded. The README lists the open items.
-The RTL is frozen at commit db148af (three classes), and ECO 1 is a patch
-on it (eco/rtl.patch) that make applies to a copy. The 53% outline that
+This is version 1.5 of the block (release 1.5): release 1.4's layout with
+ECO 2 made in metal alone (ECO 2: unmapped offsets, below), which answers an
+aligned word transfer to an unmapped offset with OKAY and 0 in place of
+ERROR and moves the ID revision to 3, so that ID reads 0x4D43_0303. Release
+1.4 is release 1.3's layout with spare cells (Spare cells, below), which
+change no function, so its ID read 0x4D43_0203. Release 1.3 is release 1.2's
+layout (RTL of commit db148af, flow of commit acf15a2) with ECO 1, which adds
+STATUS.TABLE_REJECT and moves the ID revision to 2, so that ID reads
+0x4D43_0203 where release 1.2 read 0x4D43_0103, and gives every signal port
+its own buffer at the pin. The block is not signed off: it misses the die
+area goal (see Floorplan). Versions 1.4, 1.3, 1.2, 1.1 (flow of commit
+452e9bf) and 1.0 (flow of commit 980d5cd) are superseded. The README lists
+the open items.
+The RTL is frozen at commit db148af (three classes), and ECO 1 and ECO 2
+are patches on it (eco/rtl.patch, then eco/rtl2.patch) that make applies to
+a copy. The 53% outline that
 the floorplan script derives from the frozen netlist has a die area of
 38,323.2 um2. The block is built on the larger outline that one upright frame
 memory needs (46,200.4 um2, see Floorplan). After the freeze an RTL change
@@ -787,8 +792,12 @@ not of the expected kind. The logic difference on that netlist is:
 * read data bit 8, which is 1 in the new ID word, gets the same AOI21
   function from a spare, and its old NOR2 is left without a load.
 
-That is 13 spares (6 NAND2, 3 NOR2, 2 INVx1, an OAI21 and an AOI21) in the
-clusters nearest the bus slave. The stage lifts dont_touch only on the
+That is 13 spares (6 NAND2, 3 NOR2, 2 INVx1, an OAI21 and an AOI21). Each
+is the free spare of its kind nearest to what it connects, but a cluster
+gives up its last spare of a kind only where no cluster has two left. The
+first mapping took both NAND2 of the three clusters nearest the bus slave,
+and left ``bridge_addr[0]`` 31.9 um from a free NAND2, over the 18 um reach.
+The stage lifts dont_touch only on the
 spares that it uses and, around each cut, on the tie net that it cuts. It
 connects no spare tie, and every tie of the logic keeps its loads. Only the
 nets whose pins changed lose their wires and are routed again, by an
@@ -825,7 +834,8 @@ u_filter       mce_filter        recursive filter, two 2048 x 39 frame memories 
 u_upsample     mce_upsample      row fetch, three 64 x 28 line buffers, interpolation
 u_lane0/1      mce_lane          hue index, class tables, blend, chroma rotation
 u_skid_out     mce_skid          two-entry output buffer
-u_ahb          mce_ahb           AHB-Lite slave in ``hclk``, ID register, error responses
+u_ahb          mce_ahb           AHB-Lite slave in ``hclk``, ID register, unmapped
+                                 offsets, error responses
 u_bridge       mce_bridge        four-phase request/acknowledge crossing
 u_regs         mce_regs          programming registers, update bit, committed copy, status,
                                  table access

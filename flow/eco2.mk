@@ -74,7 +74,7 @@ ECO2_CHECKS_DIR = $(CHECKS_DIR)/eco2
 ECO2_OWN_CHECKS = eco2-vt eco2-scan-sim eco2-fourstate-rtl eco2-fourstate-netlist eco2-clock-report \
   eco2-clock-activity eco2-check-floorplan eco2-utilization eco2-check-ports check-spares-used \
   check-spares-used-selftest
-ECO2_LAYOUT_REPORTS = eco2-picture eco2-cell-report eco2-paths
+ECO2_LAYOUT_REPORTS = eco2-picture eco2-cell-report eco2-paths eco2-net-diff
 
 .PHONY: $(ECO2_OWN_CHECKS) $(ECO2_LAYOUT_REPORTS)
 
@@ -127,3 +127,8 @@ eco2-paths: eco2-final
 	      | sed "s|^|$$(basename $$layout): |"; \
 	  done; \
 	done
+
+# Nets whose pins or wires differ from release 1.4's, to set against the sign-off command's nets_rerouted
+eco2-net-diff: eco2-final
+	$(PYTHON) scripts/def_net_diff.py $(ECO2_START)/6_final.def $(ECO2_DIR)/6_final.def \
+	  --list $(ECO2_DIR)/reports/eco2_net_diff.txt

@@ -244,11 +244,31 @@ proc cells_on {nets} {
 }
 
 # The nearest free spare of a kind to the centre of what it connects
+# A cluster gives up its last spare of a kind only where no cluster has two left. Taking both NAND2
+# of the three clusters nearest the bus slave left bridge_addr[0] 31.9 um from a free NAND2, over the
+# 18 um reach.
 set ::used {}
+proc cluster_of {inst} {
+  regexp {^(spares_c[0-9]+)_} [$inst getName] -> prefix
+  return $prefix
+}
 proc take_spare {kind function anchor} {
   lassign $anchor anchor_x anchor_y
-  set best ""
+  set left {}
   foreach inst $::free($kind) {
+    dict incr left [cluster_of $inst]
+  }
+  set candidates {}
+  foreach inst $::free($kind) {
+    if {[dict get $left [cluster_of $inst]] > 1} {
+      lappend candidates $inst
+    }
+  }
+  if {[llength $candidates] == 0} {
+    set candidates $::free($kind)
+  }
+  set best ""
+  foreach inst $candidates {
     set spare_center [center [list $inst]]
     set distance [expr {abs([lindex $spare_center 0] - $anchor_x) + abs([lindex $spare_center 1] - $anchor_y)}]
     if {$best eq "" || $distance < $best_distance} {

@@ -58,11 +58,14 @@ if {[info exists ::env(SPARES_USED)]} {
     if {$pin eq ""} {
       error "eco2-paths: no output pin on $spare"
     }
-    set net [get_nets -of_objects $pin]
+    set net [get_full_name [get_nets -of_objects $pin]]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set load [sta::net_capacitance $net [sta::cmd_corner] max]
+    tee -quiet -variable report [list report_net -digits 3 $net]
+    if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $report -> load]} {
+      error "eco2-paths: no total capacitance for $net"
+    }
     puts [format "eco2-spare: %s %-22s %-14s slew %6.1f ps  load %6.2f fF" $corner $spare [lindex $line 2] \
-      $slew [expr {$load * 1e15}]]
+      $slew $load]
   }
   close $file
 }

@@ -103,10 +103,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 35 nets whose pins the mapping changes (13 spare outputs, the address, state, reset and read data
-# nets that gain or lose pins, and the three cut tie nets), the clock nets that the wide wire pass routes
-# again (none), and the neighbours that the router rewires while it clears its own violations around
-# them. ECO 1 rewired 3.6 neighbours for each net it changed, so the bound is 35 x 4.6.
+# The 38 nets whose pins the mapping changes (13 spare outputs, the address, state, reset and read data
+# nets that gain or lose pins, and the six cut tie nets), the clock nets that the wide wire pass routes
+# again (none), and the nets that the router rewires around them while it clears its own violations,
+# clock nets with a non-default rule among them. ECO 1 rewired 3.6 other nets for each net it changed,
+# so the bound is 38 x 4.6.
 [[goal]]
 figure = "nets_rerouted"
-max = 161
+max = 175
