@@ -27,6 +27,20 @@ mce-eco1,setup_slack_ns,0.032377
 mce-eco1,synth_cells,58296
 mce-eco1,timed_endpoints,36357
 mce-eco1,wire_length_um,303797
+mce-eco2,bench_pixels_per_kcycle,2000
+mce-eco2,cell_area_um2,8807.43
+mce-eco2,core_area_um2,41763.4
+mce-eco2,die_area_um2,46200.4
+mce-eco2,excepted_endpoints,1410
+mce-eco2,exceptions,16
+mce-eco2,hold_slack_ns,0.013915
+mce-eco2,max_delays_ns,1.176
+mce-eco2,period_ns,1.176
+mce-eco2,power_mw,79.2121
+mce-eco2,setup_slack_ns,0.032365
+mce-eco2,synth_cells,58384
+mce-eco2,timed_endpoints,36357
+mce-eco2,wire_length_um,304948
 mce-spares,bench_pixels_per_kcycle,2000
 mce-spares,cell_area_um2,8807.43
 mce-spares,core_area_um2,41763.4
