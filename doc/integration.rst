@@ -8,16 +8,23 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-Release 1.4 is release 1.3's layout with spare cells, and release 1.3 is
-release 1.2's layout with ECO 1 (the Getxo-MCE block specification gives both
-changes). The spares change no function, so the ID register reads
-0x4D43_0203 in releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. Pins,
-outline, placement of every earlier cell and the clock trees are those of
-release 1.3. The figures below come from the release 1.4 layout that the
-clean run of commit 6e7ea00 built (``make signoff`` from an empty build
-folder): the hand-off views (``make views`` of commit 5e3b57a), the clock
-report (``make spares-clock-report``) and the sign-off run (``signoff run
-signoff/mce_spares.toml``) on that layout.
+Release 1.5 is release 1.4's layout with ECO 2, made in metal alone, release
+1.4 is release 1.3's layout with spare cells, and release 1.3 is release
+1.2's layout with ECO 1 (the Getxo-MCE block specification gives each
+change). From release 1.5 an aligned word transfer to an unmapped offset
+completes with OKAY and reads 0, where earlier releases gave ERROR, so a
+register dump of the whole 4 KB window raises no bus fault. Software that
+probes for the block by an ERROR at an unmapped offset must read ID instead,
+which reads 0x4D43_0303 in release 1.5, 0x4D43_0203 in releases 1.4 and 1.3,
+and 0x4D43_0103 in release 1.2. Pins, outline, every cell and its place, the
+fill and the clock trees are those of release 1.4, so the abstract and the
+clock figures do not change. The figures below come from the release 1.4
+layout that the clean run of commit 6e7ea00 built (``make signoff`` from an
+empty build folder): the hand-off views (``make views`` of commit 5e3b57a),
+the clock report (``make spares-clock-report``) and the sign-off run
+(``signoff run signoff/mce_spares.toml``) on that layout. Release 1.5's
+sign-off run and clock report on the layout built from it (commit 0c6e965)
+give the same clock figures.
 
 Outline and placement
 ---------------------

@@ -521,6 +521,33 @@ stage, macros included.
      - n/a
      - 0
      - 19,361
+   * - ECO 2, 1, first mapping
+     - before 5d70714
+     - ECO 2 mapping
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped, Tcl error before routing
+     - n/a
+   * - ECO 2, 2, first mapping (sign-off --only, spare check)
+     - 5d70714
+     - ECO 2 final (signoff --only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0; spare reach 31.9 um, stage changed
+     - 19,361
+   * - ECO 2, 3, spares spread (sign-off --record, own checks, views)
+     - 26edfe3 (stage), 0c6e965
+     - ECO 2 final (signoff)
+     - +32.4
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 19,361
 
 Records:
 
@@ -544,3 +571,4 @@ Records:
 - Hand-off corrections of release 1.2 (``handoff_corrections.rst``)
 - ECO 1 on release 1.2 (``eco1.rst``)
 - Spare cells on release 1.3 (``spares.rst``)
+- ECO 2 in metal alone on release 1.4 (``eco2.rst``)
