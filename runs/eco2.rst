@@ -60,8 +60,11 @@ spares_c129_inv_0    INVx1            pixel         8.02    A=not_pixel; drives 
 ==================== ================ ============= ======= ===================================================
 
 Six clusters give 13 spares: c117 (2), c118 (1), c128 (1), c129 (4), c130
-(1) and c136 (4). Every other cluster keeps its 14 spares, and each of
-these six keeps at least one spare of every kind that it had two of. The old
+(1) and c136 (4), which leaves them 12, 13, 13, 10, 13 and 10 of their 14.
+The other 134 clusters keep all 14, so 1,947 of the 1,960 spares are free.
+Each of the six keeps at least one spare of every kind that it had two of;
+c129 has no AOI21 left and c136 no OAI21, and the nearest free ones are
+within 15.8 um of every register (spare check, below). The old
 ``hrdata[8]`` NOR2 and the gates behind ``mapped`` and ``~is_id`` are left
 with no load, and no cell is removed. No spare tie is connected, and every
 tie of the logic keeps its loads.
