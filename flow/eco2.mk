@@ -132,3 +132,20 @@ eco2-paths: eco2-final
 eco2-net-diff: eco2-final
 	$(PYTHON) scripts/def_net_diff.py $(ECO2_START)/6_final.def $(ECO2_DIR)/6_final.def \
 	  --list $(ECO2_DIR)/reports/eco2_net_diff.txt
+
+# Masks of the metal respin: the GDS layers whose drawn shapes differ from release 1.4's, with every
+# placed cell required to be the same. The self-test compares releases 1.3 and 1.4, whose placed cells
+# differ by the spares, and must fail.
+GDS_LAYER_DIFF = $(PYTHON) scripts/gds_layer_diff.py --top $(DESIGN) --lyt $(TECH)/asap7.lyt
+
+.PHONY: eco2-mask-diff eco2-mask-diff-selftest
+eco2-mask-diff: eco2-final
+	$(GDS_LAYER_DIFF) $(ECO2_START)/6_final.gds $(ECO2_DIR)/6_final.gds > $(ECO2_DIR)/reports/eco2_mask_diff.txt; \
+	  status=$$?; cat $(ECO2_DIR)/reports/eco2_mask_diff.txt; exit $$status
+
+eco2-mask-diff-selftest:
+	@mkdir -p $(ECO2_CHECKS_DIR); log=$(ECO2_CHECKS_DIR)/mask_diff_selftest.log; \
+	if $(GDS_LAYER_DIFF) $(ECO_DIR)/6_final.gds $(ECO2_START)/6_final.gds > $$log 2>&1; then \
+	  cat $$log; echo "eco2-mask-diff-selftest: releases 1.3 and 1.4 passed"; exit 1; fi; \
+	grep -q 'FAIL, the placed cells differ' $$log || { cat $$log; echo "eco2-mask-diff-selftest: no failure reported"; exit 1; }; \
+	grep -E 'placed cells|FAIL' $$log; echo "eco2-mask-diff-selftest: releases 1.3 and 1.4 rejected"

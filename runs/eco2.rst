@@ -110,6 +110,24 @@ pin access segments again without the TAPER mark, with the same points and
 layers. The command counts 20 of them. The goal's bound, 38 nets times 4.6
 (ECO 1 rewired 3.6 other nets for each net that it changed), is 175.
 
+Masks of the respin
+-------------------
+
+``make eco2-mask-diff`` compares release 1.4's and release 1.5's GDS layer by
+layer, with vias flattened and every placed cell (standard cells, fill,
+memories) required to be the same by name and place. On the layout of
+26edfe3's stage::
+
+    gds-layer-diff: 198291 and 198291 placed cells in the top cells, the same
+    gds-layer-diff: 13 layers differ: 19/0 M1, 20/0 M2, 21/0 V1, 25/0 V2, 30/0 M3, 35/0 V3, 40/0 M4, 45/0 V4, 50/0 M5, 55/0 V5, 60/0 M6, 65/0 V6, 70/0 M7
+
+The respin therefore needs new masks for M1 to M7 and V1 to V6. V0, M8, M9
+and every layer below M1 are unchanged. The differences on M6 and M7 are
+small (2 and 1 pieces, 0.006 and 0.028 um2). Its self-test (``make
+eco2-mask-diff-selftest``) compares releases 1.3 and 1.4, whose placed cells
+differ by the spares, and fails as it must (``FAIL, the placed cells
+differ``).
+
 Failed on the way
 -----------------
 

@@ -76,6 +76,7 @@ from an empty build folder) is in progress and not yet recorded.
 | Throughput | >= 1995 pixels per 1000 cycles | 2000 | bench `+test=workload` |
 | Size | about 50,000 placed instances and 19 macros | 71,119 placed cells and 19 macros, as in release 1.4 | `make eco2-cell-report`, sign-off size |
 | Metal alone | base layers of release 1.4 kept; no cell added, removed, resized or moved | base layers, ports, pins, pin order, outline and clock tree: 0 changes; cells 0, 0, 0, 0; nets rerouted 58 (bound 175) | sign-off, frozen and goals |
+| Masks of the respin | metal and via layers only | M1 to M7 and V1 to V6 differ, all 198,291 placed cells the same | `make eco2-mask-diff` |
 | Spare cells | every register within 18 um of each kind of free spare; used spares as listed | 13 used, 1,947 free; farthest register 15.8 um from a free AOI21; 0 misses | `make check-spares-used`, `make check-spares-used-selftest` |
 | Equivalence | the layout netlist against the patched design | 8,462 of 8,462 registers proved against release 1.4's reference with ECO 2's cones; rtl 7 of 7 | sign-off, equiv and rtl |
 | Function | bench, coverage, mutants, gate-level | 16 of 16 bench items on the patched RTL, lines 99.7% and branches 99.0%, mutants 29 of 30 and 19 of 20, gatesim 24 of 24 | sign-off |
@@ -201,7 +202,7 @@ link to a cache folder.
 | `make eco1-source eco1-synth eco1-layout eco1-final` | ECO 1: the patched copy of the RTL and bench, its synthesis and the equivalence reference, the ECO stage on the frozen final database, and fill, extraction and GDS of the ECO layout |
 | `make spares-layout spares-final` | the spares stage on release 1.3's final database, and fill, extraction and GDS of release 1.4 |
 | `make eco2-source eco2-synth eco2-layout eco2-final` | ECO 2: the copy with ECO 1's and ECO 2's patches, its synthesis and the equivalence reference, the metal-only stage on release 1.4's final database (mapping in `reports/5_eco2_mapping.rpt`, used spares in `reports/5_spares_used.rpt`), and extraction and GDS of release 1.5 |
-| `make eco2-paths eco2-net-diff` | slack of the changed bus registers and the used spares' slew and load at SS, TT and FF on releases 1.4 and 1.5; the nets whose pins or wires differ from release 1.4's |
+| `make eco2-paths eco2-net-diff eco2-mask-diff` | slack of the changed bus registers and the used spares' slew and load at SS, TT and FF on releases 1.4 and 1.5; the nets whose pins or wires differ from release 1.4's; the GDS layers that differ from release 1.4's, which are the masks of the respin (`make eco2-mask-diff-selftest` shows it rejecting releases 1.3 and 1.4, whose placed cells differ) |
 | `make check-spares` | every listed spare placed, tied to its own cluster's tie, open at its output, off every clock net and scan chain and dont_touch, and the farthest register from each kind of spare against 18 um; `make check-spares-selftest` shows it rejecting a bad copy and release 1.3's layout |
 | `make check-spares-used` | the spare check of a metal-only change against its list of used spares (`SPARES_USED=`, by default ECO 2's `reports/5_spares_used.rpt`, on `SPARES_USED_DATABASE=`, by default ECO 2's `6_final.odb`): used spares wired as listed, free spares as in release 1.4, and the reach of free spares; `make check-spares-used-selftest` shows it passing a copy of release 1.4 with three spares wired and rejecting a bad copy and bad lists |
 | `make spares-trial` | the metal-only trial: one spare of each kind wired into existing nets on a scratch copy of release 1.4, judged by `signoff run signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs` with its base layers kept; never released |
