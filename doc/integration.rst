@@ -22,9 +22,11 @@ clock figures do not change. The figures below come from the release 1.4
 layout that the clean run of commit 6e7ea00 built (``make signoff`` from an
 empty build folder): the hand-off views (``make views`` of commit 5e3b57a),
 the clock report (``make spares-clock-report``) and the sign-off run
-(``signoff run signoff/mce_spares.toml``) on that layout. Release 1.5's
-sign-off run and clock report on the layout built from it (commit 0c6e965)
-give the same clock figures.
+(``signoff run signoff/mce_spares.toml``) on that layout. The clean run of
+commit 4ac21ec built release 1.5, and its clock report, sign-off run and
+views (``make views`` of commit f57b4ec) give the same clock and port
+figures, and model figures within 0.001 ps. The hand-off list of spare cells (``mce_spares.txt``) of release
+1.5 marks the 13 spares that ECO 2 uses.
 
 Outline and placement
 ---------------------

@@ -548,6 +548,24 @@ stage, macros included.
      - n/a
      - 0
      - 19,361
+   * - Clean run 1.5, release 1.2 layout, ECO 1 and spares
+     - 4ac21ec
+     - spares final
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 19,361
+   * - Clean run 1.5, ECO 2 (make signoff; release run and views of f57b4ec)
+     - 4ac21ec
+     - ECO 2 final (signoff)
+     - +32.4
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 19,361
 
 Records:
 

@@ -254,6 +254,45 @@ The worst pixel clock paths do not pass near the bus slave, so setup at SS
 is unchanged. Hold at FF moved by 3 fs on ``u_classify.sum_col[3]`` to
 ``block_col[3]``, release 1.4's worst step.
 
+Clean run
+---------
+
+``make signoff THREADS=8`` in a clean checkout of commit 4ac21ec with an
+empty build folder ran from 21:02 to 00:05 (183 minutes). It built release
+1.2's layout from the frozen scripts, ECO 1 on it, the spares on that and
+ECO 2 on those. Apart from its header, the DEF of each of the four layouts
+equals that of the earlier build: releases 1.2 to 1.4 equal the clean build
+of 6e7ea00, and release 1.5 equals the layout of 26edfe3's stage above, so
+every figure above holds for the clean build. Its sign-off step gave::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mce-eco2: run once with --record, and commit it
+    SIGNOFF FAIL mce-eco2 (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The record rows were committed in 0c6e965, after the clean run had started
+from 4ac21ec, so that commit holds none, and the sign-off command then fails
+its record check. The other 28 checks passed, with every item equal to the
+--record run above (rtl's simulation time aside). The project's own checks
+of that run passed: Vt, scan shift, four-state on the patched RTL and the
+netlist, clock report, clock activity, floorplan, port isolation, the spare
+check against the used spares (``check-spares: PASS``) and its self-test,
+the picture, the cell report, the changed paths and the net comparison
+(``61 nets differ``). ``make eco2-utilization`` failed at 43.4%, as listed,
+and the target ended with status 2.
+
+On the same build, from a checkout of commit f57b4ec: ``make
+eco2-mask-diff`` gave the same 13 layers and its self-test rejected releases
+1.3 and 1.4; ``make views`` passed the LEF, SDC (6 of 6), Vt and every port
+comparison under four conditions in both modes and three corners, lists the
+13 used spares in ``mce_spares.txt``, and failed the models' midpoint check
+at 4.23 to 4.54 ps against 1.5, as on release 1.4 (listed); ``make
+views-selftest`` passed. The release run on that build (Release runs) gave
+``SIGNOFF FAIL mce-eco2 (not signed off): 29 passed; failed: goals``, the die
+area alone failing and the record check passing 16 of 16. ``.ci/run`` from
+an empty build folder and an empty
+environment (commit efa3ed7) passed in 976 s, beside the clean run.
+
 What was not checked
 --------------------
 

@@ -1,6 +1,69 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with ECO 2 made in metal alone (ECO 2 in
+metal alone on release 1.4). The layout comes from one ``make signoff
+THREADS=8`` in a clean checkout of commit 4ac21ec with an empty build folder.
+The sign-off command was then run once with the release bars on the release
+1.5 configuration, on that build, from a checkout of commit f57b4ec, which
+holds its record rows, beside the views of the same commit::
+
+    signoff run signoff/mce_eco2.toml --release -j 4 -D build=build --out build/signoff/release_mce_eco2
+
+With ``--release`` nothing may be open, so the die area goal listed in
+signoff/pending fails instead of standing open. The verdict lines, in the
+order the checks finished::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 232 s
+    PASS  frozen       6 of 6 items passed, 246 s
+    PASS  equiv        6 of 6 items passed, 247 s
+    PASS  lvs          7 of 7 items passed, 362 s
+    PASS  macros       15 of 15 items passed, 939 s
+    PASS  coverage     3 of 3 items passed, 940 s
+    PASS  electrical   13 of 13 items passed, 951 s
+    PASS  parasitics   3 of 3 items passed, 952 s
+    PASS  bench        16 of 16 items passed, 952 s
+    PASS  slack        36 of 36 items passed, 955 s
+    PASS  corners      11 of 11 items passed, 955 s
+    PASS  crossings    7 of 7 items passed, 970 s
+    PASS  power        4 of 4 items passed, 1303 s
+    PASS  constrained  19 of 19 items passed, 1334 s
+    PASS  exceptions   3 of 3 items passed, 1334 s
+    PASS  clocks       16 of 16 items passed, 1334 s
+    PASS  sdc          23 of 23 items passed, 1334 s
+    PASS  routing      6 of 6 items passed, 1420 s
+    PASS  ir           2 of 2 items passed, 1773 s
+    PASS  gatesim      24 of 24 items passed, 2272 s
+    PASS  rtl          7 of 7 items passed, 2544 s
+    PASS  drc          3 of 3 items passed, 2837 s
+    PASS  mutants      2 of 2 items passed, 2905 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        6 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mce-eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The failing item::
+
+    fail die_area_um2: 46200 (at most 38700) [open: 46,200.4 um2 against 38,700: release 1.5 keeps release 1.2's outline, which must hold one upright frame memory length (core 250.290 x 166.860 um); the 53% outline would be 38,323.2 u
+
+The record check passed all 16 figures against runs/signoff.csv, which the
+--record run of the ECO 2 dev layout wrote, so the clean build reproduces
+them. The frozen checks passed against release 1.4, and the goals of the
+metal-only change (cells added, removed, resized and moved 0, nets rerouted
+58 of at most 175) were met. Release 1.5 is therefore not signed off, and
+its one miss is the die area goal (46,200 against 38,700 um2).
+
 Release 1.4
 -----------
 

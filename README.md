@@ -11,9 +11,9 @@ its templates, tables and controls. The SoC carries two copies.
 
 ![Routed layout](runs/6_final.png)
 
-The picture is the final layout of release 1.4, built by the clean run of
-commit 6e7ea00 (`make spares-picture`, fill left out); release 1.5 changes
-only the wires of 61 nets in it. It shows the two frame memories upright
+The picture is the final layout of release 1.5, built by the clean run of
+commit 4ac21ec (`make eco2-picture`, fill left out); it differs from release
+1.4's only in the wires of 61 nets. It shows the two frame memories upright
 against the east edge with the out_* wires crossing them on M5 to M7, the
 nine 64 x 28 memories in a column west of them, and the eight histogram
 banks in the southwest. Every routing layer is drawn: M1 and M2 pale under
@@ -48,15 +48,24 @@ open. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are superseded.
 
 ## Status
 
-The figures below come from the sign-off command's run on the release 1.5
-layout built from the clean release 1.4 layout of commit 6e7ea00 by the ECO 2
-stage of commit 26edfe3 (`signoff run signoff/mce_eco2.toml --record`,
-commit 0c6e965), and from `make eco2-...` and `make views` of commit 0c6e965
-on that layout. The sign-off command gave `SIGNOFF OPEN mce-eco2 (not signed
-off): 28 passed; open: goals`, with the die area as the only open goal.
-Every timing, clock, electrical, physical, frozen, equivalence and
-functional check passes. The clean run of commit 4ac21ec (`make signoff`
-from an empty build folder) is in progress and not yet recorded.
+The layout comes from one `make signoff THREADS=8` in a clean checkout of
+commit 4ac21ec with an empty build folder, which built release 1.2's layout
+from the frozen scripts, ECO 1 on it, the spare cells on that and ECO 2 on
+those in 183 minutes. Each of the four layouts equals its earlier build, so
+the figures below, taken from the sign-off command's --record run on the
+ECO 2 layout of commit 26edfe3's stage (commit 0c6e965) and from `make
+eco2-...` on it, hold for the clean build too. That `make signoff` gave
+`SIGNOFF FAIL mce-eco2 (not signed off): 28 passed; failed: record; open:
+goals`, since commit 4ac21ec held no record rows for the new configuration
+yet (they came with 0c6e965); every other check and every item equal the
+--record run. The release run on the clean build (`signoff run
+signoff/mce_eco2.toml --release`, commit f57b4ec) gave `SIGNOFF FAIL mce-eco2
+(not signed off): 29 passed; failed: goals`, with the die area as the only
+failing item and the record check 16 of 16 (Release runs, in runs/). `make views`
+on the clean build (commit f57b4ec) passed all but the listed midpoint
+check. Every timing, clock, electrical, physical, frozen, equivalence and
+functional check passes. `.ci/run` from an empty build folder (commit
+efa3ed7) passed in 976 s.
 
 | Target (specification) | Limit | Release 1.5 | Run |
 |---|---|---|---|
