@@ -51,7 +51,8 @@ open. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are superseded.
 The layout comes from one `make signoff THREADS=8` in a clean checkout of
 commit 4ac21ec with an empty build folder, which built release 1.2's layout
 from the frozen scripts, ECO 1 on it, the spare cells on that and ECO 2 on
-those in 183 minutes. Each of the four layouts equals its earlier build, so
+those in 183 minutes. Each of the four layouts equals its earlier build
+(DEF compared without its header), so
 the figures below, taken from the sign-off command's --record run on the
 ECO 2 layout of commit 26edfe3's stage (commit 0c6e965) and from `make
 eco2-...` on it, hold for the clean build too. That `make signoff` gave
