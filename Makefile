@@ -10,13 +10,10 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Content stamps. $(STAMPS)/NAME.sha256 holds one hash over the content of the files given (and any settings in
 # the third argument), and is rewritten only when that hash changes. A stage depends on its stamp, so it reruns
-# when its inputs change in content, whatever their dates.
+# when its inputs change in content, whatever their dates (scripts/content_stamp.sh).
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.files
-	@echo '$(3)' | cat $$@.files - | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scripts/content_stamp.sh $$@ '$(3)' $(2)
 endef
 
 include flow/tech.mk flow/synth.mk
@@ -34,30 +31,43 @@ vt: $(BUILD)/$(DESIGN)/1_synth.v
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_DIR = $(BUILD)/signoff
 
-# Landing checks: bench and mutants on the RTL, the flow through placement,
-# then constraints, taps, macros and the grid judged on the placed database
+# Landing checks: bench and mutants on the RTL, release 2.0's flow through placement, then constraints,
+# taps, macros and the grid judged on its placed database, and the patched copies' benches
 .PHONY: ci
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) fourstate
-	$(MAKE) place vt check-floorplan check-floorplan-selftest
-	$(MAKE) utilization || grep -q '^utilization ' signoff/pending
-	$(SIGNOFF) --early $(BUILD)/$(DESIGN)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
-	$(SIGNOFF) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
+	$(MAKE) r2-place r2-vt r2-check-floorplan
+	$(MAKE) check-floorplan-selftest LAYOUT_DIR=$(R2_DIR)
+	$(MAKE) r2-utilization || grep -q '^r2-utilization ' signoff/pending
+	$(SIGNOFF_R2) --early $(R2_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
+	$(SIGNOFF_R2) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
+	$(SIGNOFF_R2) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-r2-function
 	$(MAKE) eco1-source
 	$(SIGNOFF_ECO) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco1-function
 	$(SIGNOFF_SPARES) --only lock,design --out $(SIGNOFF_DIR)/ci-spares-function
 	$(MAKE) eco2-source
 	$(SIGNOFF_ECO2) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco2-function
 
-# Full sign-off of release 1.5: release 1.2's layout, ECO 1 on it, the spare cells on that and ECO 2 in
-# metal alone on those, each to the GDS, then the sign-off command and the project's own checks on
-# release 1.5. Every step runs, and any failure fails the target.
-OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
-LAYOUT_REPORTS = picture cell-report
+# Full sign-off of release 2.0: its own layout to the GDS and, beside it, releases 1.2 to 1.5 rebuilt from
+# their own scripts with each DEF compared against its checksum (release 1.5's final database is also the
+# start of release 2.0's [frozen] table), then the sign-off command and the project's own checks on
+# release 2.0. Every step runs, and any failure fails the target.
+.PHONY: signoff signoff-eco2 signoff-r12 signoff-r13 signoff-r14
+signoff:
+	@status=0; mkdir -p $(SIGNOFF_DIR); \
+	$(MAKE) tech r2-source eco1-source eco2-source || exit 1; \
+	( $(MAKE) r2-final > $(SIGNOFF_DIR)/r2_build.log 2>&1; echo $$? > $(SIGNOFF_DIR)/r2_build.status ) & \
+	$(MAKE) signoff-r15 || status=1; \
+	wait; tail -5 $(SIGNOFF_DIR)/r2_build.log; \
+	[ "$$(cat $(SIGNOFF_DIR)/r2_build.status)" = 0 ] || { echo "signoff: release 2.0's build failed"; status=1; }; \
+	$(SIGNOFF_R2) --out $(SIGNOFF_DIR)/$(DESIGN)_r2 || status=1; \
+	for target in $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS); do \
+	  $(MAKE) $$target || status=1; done; \
+	exit $$status
 
-.PHONY: signoff signoff-r12 signoff-r13 signoff-r14
-signoff: final
+# Sign-off of release 1.5 with its own checks
+signoff-eco2: final
 	@status=0; mkdir -p $(SIGNOFF_DIR); \
 	$(MAKE) eco1-synth eco1-final spares-final eco2-synth eco2-final || status=1; \
 	$(SIGNOFF_ECO2) --out $(SIGNOFF_DIR)/$(DESIGN)_eco2 || status=1; \
@@ -66,6 +76,9 @@ signoff: final
 	exit $$status
 
 # Sign-off of the earlier releases and the project's own checks on them
+OWN_CHECKS = vt scan-sim fourstate-rtl fourstate-netlist clock-report clock-activity clock-activity-selftest check-floorplan utilization
+LAYOUT_REPORTS = picture cell-report
+
 signoff-r12: final
 	@status=0; $(SIGNOFF) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	for target in $(OWN_CHECKS) $(LAYOUT_REPORTS); do $(MAKE) $$target || status=1; done; \

@@ -53,9 +53,14 @@ cell-report: final
 	@DESIGN_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit -no_splash scripts/cell_report.tcl > $(LAYOUT_DIR)/reports/cell_report.txt; \
 	  status=$$?; sed -n '/^origin /,$$p' $(LAYOUT_DIR)/reports/cell_report.txt; exit $$status
 
-# pix_clk insertion and skew at every corner, on the latest of the final and the clock tree database
+# pix_clk insertion, skew and clock slew at every corner, on the latest of the final and the clock tree
+# database. Shift is timed with the kit's clock gates mended as sign-off mends them (scripts/views_tech.py),
+# since OpenSTA passes no rising edge through a gate held open.
 CLOCK_REPORT = TECH_TCL=$(TECH)/tech.tcl SDC_FILE=$(FUNC_SDC) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
   scripts/clock_report.tcl
+CLOCK_REPORT_MODES ?= func
+CLOCK_REPORT_SDC_func = $(FUNC_SDC)
+CLOCK_REPORT_SDC_shift = constraints/mce_shift.sdc
 
 .PHONY: clock-report clock-report-selftest
 clock-report:
@@ -66,15 +71,25 @@ clock-report:
 	  spef=$(LAYOUT_DIR)/6_final.spef; test -f $$spef || { echo "clock-report: $$spef is missing"; exit 1; }; \
 	fi; \
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; status=0; \
-	for corner in SS TT FF; do \
-	  DATABASE=$$database SPEF=$$spef CORNER=$$corner REPORT=$(LAYOUT_DIR)/reports/clock_report_$$corner.rpt \
-	    $(CLOCK_REPORT) > $(LAYOUT_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
-	  grep -q '^pix_clk at' $(LAYOUT_DIR)/logs/clock_report_$$corner.log || { tail -5 $(LAYOUT_DIR)/logs/clock_report_$$corner.log; status=1; }; \
-	  sed -n '/^pix_clk at/,$$p' $(LAYOUT_DIR)/logs/clock_report_$$corner.log; \
+	for mode in $(CLOCK_REPORT_MODES); do \
+	  tech=$(TECH)/tech.tcl; sdc=$(FUNC_SDC); suffix=; \
+	  if [ $$mode = shift ]; then \
+	    tech=$(LAYOUT_DIR)/clock_report_liberty/tech.tcl; sdc=$(CLOCK_REPORT_SDC_shift); suffix=_shift; \
+	    $(PYTHON) scripts/views_tech.py $(TECH)/tech.tcl $(LAYOUT_DIR)/clock_report_liberty > /dev/null || exit 1; \
+	  elif [ $$mode != func ]; then echo "clock-report: unknown mode $$mode"; exit 1; fi; \
+	  for corner in SS TT FF; do \
+	    log=$(LAYOUT_DIR)/logs/clock_report$${suffix}_$$corner.log; \
+	    DATABASE=$$database SPEF=$$spef CORNER=$$corner MODE=$$mode REPORT=$(LAYOUT_DIR)/reports/clock_report$${suffix}_$$corner.rpt \
+	      TECH_TCL=$$tech SDC_FILE=$$sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -q '^pix_clk at' $$log || { tail -5 $$log; status=1; }; \
+	    sed -n '/^pix_clk at/,$$p' $$log; \
+	  done; \
 	done; \
 	exit $$status
 
-# With limits of 10 ps the check must fail at SS and name both misses.
+# With limits of 10 ps the check must fail at SS and name both misses, and with a clock slew limit of
+# 10 ps at TT name that miss.
 clock-report-selftest:
 	@database=$$(ls -t $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_cts.odb 2>/dev/null | head -1); \
 	test -n "$$database" || { echo "clock-report-selftest: neither 6_final.odb nor 5_cts.odb exists"; exit 1; }; \
@@ -83,4 +98,9 @@ clock-report-selftest:
 	  echo "clock-report-selftest: limits of 10 ps passed"; exit 1; fi; \
 	grep -q '^FAIL insertion' $$log && grep -q '^FAIL skew' $$log \
 	  || { echo "clock-report-selftest: the misses were not reported"; tail -5 $$log; exit 1; }; \
-	grep '^FAIL' $$log; echo "clock-report-selftest: limits of 10 ps rejected"
+	grep '^FAIL' $$log; echo "clock-report-selftest: limits of 10 ps rejected"; \
+	log=$(LAYOUT_DIR)/logs/clock_report_slew_selftest.log; \
+	if DATABASE=$$database CORNER=TT CLOCK_SLEW_LIMIT_PS=10 $(CLOCK_REPORT) > $$log 2>&1; then \
+	  echo "clock-report-selftest: a clock slew limit of 10 ps passed"; exit 1; fi; \
+	grep -q '^FAIL clock pin slew' $$log || { echo "clock-report-selftest: the slew miss was not reported"; tail -5 $$log; exit 1; }; \
+	grep '^FAIL' $$log; echo "clock-report-selftest: a clock slew limit of 10 ps rejected"

@@ -1,4 +1,4 @@
-# pix_clk insertion delay and skew at one corner
+# pix_clk insertion delay, skew and clock slew at one corner and mode
 
 source $::env(TECH_TCL)
 set corner $::env(CORNER)
@@ -6,6 +6,8 @@ set database $::env(DATABASE)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set clock_slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 60.0}]
 
 read_db $database
 foreach lib $libs($corner) {
@@ -69,7 +71,7 @@ foreach cell [get_cells -hierarchical *] {
   lappend $kind [list [arrival $pin] [get_full_name $pin]]
 }
 if {[llength $flops] == 0 || [llength $macros] == 0} {
-  puts "clock-report: $corner found [llength $flops] flops and [llength $macros] macros on pix_clk"
+  puts "clock-report: $corner $mode found [llength $flops] flops and [llength $macros] macros on pix_clk"
   exit 1
 }
 
@@ -84,9 +86,57 @@ if {[llength $gates] > 0 && [lindex $gates end 0] > $insertion} {
 }
 set skew [expr {$latest - $earliest}]
 
+# Clock slew
+# Every pin on a clock net, buffers and gates included, and the register and memory clock pins among
+# them. The SDC sets no clock-path transition, so the clock pins are held to the specification's
+# 60 ps at TT, and the other corners are listed.
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+set tree_slew {0.0 ""}
+set sink_slew {0.0 ""}
+set macro_slew {0.0 ""}
+set tree_pins 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    incr tree_pins
+    if {$slew > [lindex $tree_slew 0]} {
+      set tree_slew [list $slew $name]
+    }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] isBlock]} {
+      if {$slew > [lindex $macro_slew 0]} {
+        set macro_slew [list $slew $name]
+      }
+    } elseif {![regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    if {$slew > [lindex $sink_slew 0]} {
+      set sink_slew [list $slew $name]
+    }
+  }
+}
+if {$tree_pins == 0} {
+  puts "clock-report: $corner $mode found no pin on a clock net"
+  exit 1
+}
+
 # Report
 set lines {}
-lappend lines "pix_clk at $corner, $parasitics, [file tail $database]"
+lappend lines "pix_clk at $corner in $mode, $parasitics, [file tail $database]"
 lappend lines "sinks: [llength $flops] flops, [llength $macros] macros, [llength $gates] clock gates"
 lappend lines [format "insertion %.1f ps at %s (limit %.0f)" $insertion $insertion_pin $insertion_limit]
 lappend lines [format "skew %.1f ps, %.1f to %.1f ps, %s to %s (limit %.0f)" \
@@ -127,7 +177,17 @@ if {[llength $spreads] > 0} {
   }
 }
 
+lappend lines [format "clock slew: worst %.1f ps over %d clock net pins at %s" [lindex $tree_slew 0] $tree_pins \
+  [lindex $tree_slew 1]]
+lappend lines [format "clock pin slew: worst %.1f ps at %s, memories %.1f ps at %s" \
+  [lindex $sink_slew 0] [lindex $sink_slew 1] [lindex $macro_slew 0] [lindex $macro_slew 1]]
+
 set failed 0
+if {$corner eq "TT" && [lindex $sink_slew 0] > $clock_slew_limit} {
+  lappend lines [format "FAIL clock pin slew %.1f ps over %.0f ps at %s in %s (%s)" [lindex $sink_slew 0] \
+    $clock_slew_limit $corner $mode [lindex $sink_slew 1]]
+  set failed 1
+}
 if {$insertion > $insertion_limit} {
   lappend lines [format "FAIL insertion %.1f ps over %.0f ps at %s" $insertion $insertion_limit $corner]
   set failed 1
@@ -137,7 +197,7 @@ if {$skew > $skew_limit} {
   set failed 1
 }
 if {!$failed} {
-  lappend lines "PASS at $corner"
+  lappend lines "PASS at $corner in $mode"
 }
 
 set text [join $lines "\n"]

@@ -1,0 +1,148 @@
+# Release 2.0: a new base layout, all layers, of release 1.5's function with each memory's clock gated
+# Release 2.0 is built in its own folder. Where a stage is release 1.2's, its script is used as it stands
+# (floorplan, scan, placement, global and detailed route, final); where a stage differs, its script is
+# under flow/r2/. Release 1.2's scripts stay byte-identical, so releases 1.2 to 1.5 still rebuild exactly.
+
+R2_DIR = $(BUILD)/mce_r2
+R2_SRC = $(R2_DIR)/src
+R2_DESIGN_JSON = $(R2_SRC)/design.json
+R2_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(R2_DIR) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
+  $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+# Patched copy: ECO 1's patches, ECO 2's, then the memory clock gates
+$(eval $(call content_stamp,r2_source,flow/r2/source.sh eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch design.json $(RTL_FILES) $(ECO_BENCH_FILES)))
+
+$(R2_DESIGN_JSON): $(STAMPS)/r2_source.sha256
+	PYTHON=$(PYTHON) flow/r2/source.sh $(R2_SRC)
+
+# Synthesis of the patched RTL, with release 1.2's script and settings
+R2_SYNTH_RTL = $(addprefix $(R2_SRC)/,$(SYNTH_RTL))
+
+$(eval $(call content_stamp,r2_synth,flow/synth.tcl flow/synth.mk $(STAMPS)/r2_source.sha256 $(STAMPS)/tech.sha256,$(SYNTH_ARGS) $(ABC_SCRIPT) $(ABC_DELAY_PS) $(UNIT_STAT)))
+
+$(R2_DIR)/1_synth.v: $(STAMPS)/r2_synth.sha256 $(TECH)/tech.tcl | $(R2_DESIGN_JSON)
+	mkdir -p $(R2_DIR)/logs $(R2_DIR)/reports
+	TECH_TCL=$(TECH)/tech.tcl SYNTH_DIR=$(R2_DIR) ABC_DELAY_PS=$(ABC_DELAY_PS) THREADS=$(THREADS) \
+	  SYNTH_FILES="$(R2_SYNTH_RTL)" SYNTH_INCLUDES="$(addprefix -I ,$(RTL_INCLUDES))" \
+	  SYNTH_ARGS="$(SYNTH_ARGS)" ABC_SCRIPT="$(ABC_SCRIPT)" UNIT_STAT=$(UNIT_STAT) \
+	  yosys -c flow/synth.tcl -q -l $(R2_DIR)/logs/1_synth.log
+
+# Floorplan, scan swap and placement with the chains stitched: release 1.2's scripts. The floorplan's
+# core is set by the frame memories' length, so it, the macro places and the pins come out as release
+# 1.5's; the [frozen] table of signoff/mce_r2.toml compares them.
+$(eval $(call content_stamp,r2_floorplan,flow/floorplan.tcl flow/pdn.tcl $(STAMPS)/r2_synth.sha256 $(STAMPS)/tech.sha256))
+$(eval $(call content_stamp,r2_scan,flow/scan.tcl $(STAMPS)/r2_floorplan.sha256))
+$(eval $(call content_stamp,r2_place,flow/place.tcl scripts/layout_image.py $(FUNC_SDC) $(STAMPS)/r2_scan.sha256))
+
+$(R2_DIR)/2_floorplan.odb: $(STAMPS)/r2_floorplan.sha256 | $(R2_DIR)/1_synth.v $(TECH)/tech.tcl
+	mkdir -p $(R2_DIR)/logs $(R2_DIR)/reports
+	$(R2_RUN) -log $(R2_DIR)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(R2_DIR)/3_scan.odb: $(STAMPS)/r2_scan.sha256 | $(R2_DIR)/2_floorplan.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/3_scan.log flow/scan.tcl
+
+$(R2_DIR)/4_place.odb: $(STAMPS)/r2_place.sha256 | $(R2_DIR)/3_scan.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/4_place.log flow/place.tcl
+	$(PYTHON) scripts/layout_image.py $(R2_DIR)/4_place.def $(R2_DIR)/reports/4_place.png --tech-dir $(TECH)
+
+# Clock tree with the memory gates, the chain reorder by clock tap, then repair (flow/r2/cts.tcl)
+$(eval $(call content_stamp,r2_cts,flow/r2/cts.tcl flow/r2/clock_tree.tcl flow/r2/clock_balance.tcl flow/r2/scan_reorder.tcl $(FUNC_SDC) $(STAMPS)/r2_place.sha256))
+# A buffer at every signal port, the leaf slew pass with the macro clock pins and the balancing pass last,
+# then global route with repair (release 1.2's script)
+$(eval $(call content_stamp,r2_groute,flow/r2/ports.tcl scripts/port_query.tcl flow/r2/clock_leaves.tcl flow/r2/clock_balance.tcl flow/route_common.tcl flow/groute.tcl $(STAMPS)/r2_cts.sha256))
+$(eval $(call content_stamp,r2_route,flow/route.tcl $(STAMPS)/r2_groute.sha256))
+# Repair of the last violations on the routed database, without Vt swaps or downsizing
+$(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl $(STAMPS)/r2_route.sha256))
+# Spare clusters on the routed database, then fill, extraction and GDS (release 1.2's final script)
+$(eval $(call content_stamp,r2_spares,flow/r2/spares.tcl flow/spares_mix.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_fix.sha256))
+$(eval $(call content_stamp,r2_final,flow/final.tcl flow/stream_gds.py $(STAMPS)/r2_spares.sha256))
+
+$(R2_DIR)/5_cts.odb: $(STAMPS)/r2_cts.sha256 | $(R2_DIR)/4_place.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/5_cts.log flow/r2/cts.tcl
+
+$(R2_DIR)/5_groute.odb: $(STAMPS)/r2_groute.sha256 | $(R2_DIR)/5_cts.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/5_ports.log flow/r2/ports.tcl
+	$(R2_RUN) -log $(R2_DIR)/logs/5_leaves.log flow/r2/clock_leaves.tcl
+	$(R2_RUN) -log $(R2_DIR)/logs/5_groute.log flow/groute.tcl
+
+$(R2_DIR)/5_route.odb: $(STAMPS)/r2_route.sha256 | $(R2_DIR)/5_groute.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/5_route.log flow/route.tcl
+
+$(R2_DIR)/5_fix.odb: $(STAMPS)/r2_fix.sha256 | $(R2_DIR)/5_route.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/5_fix.log flow/r2/fix.tcl
+
+$(R2_DIR)/5_eco.odb: $(STAMPS)/r2_spares.sha256 | $(R2_DIR)/5_fix.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/5_spares.log flow/r2/spares.tcl
+
+$(R2_DIR)/6_final.odb: $(STAMPS)/r2_final.sha256 | $(R2_DIR)/5_eco.odb
+	$(R2_RUN) -log $(R2_DIR)/logs/6_final.log flow/final.tcl
+	$(KLAYOUT) -zz -rd tech_file=$(TECH)/asap7.lyt -rd def_file=$(R2_DIR)/6_final.def \
+	  -rd cell_gds="$(wildcard $(TECH)/asap7sc7p5t_28_*_220121a.gds)" -rd top=$(DESIGN) \
+	  -rd out_file=$(R2_DIR)/6_final.gds -r flow/stream_gds.py \
+	  > $(R2_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(R2_DIR)/logs/6_gds.log; exit 1; }
+
+$(R2_DIR)/6_final.gds: $(R2_DIR)/6_final.odb
+
+.PHONY: r2-source r2-synth r2-floorplan r2-scan r2-place r2-cts r2-groute r2-route r2-fix r2-spares r2-final
+r2-source: $(R2_DESIGN_JSON)
+r2-synth: $(R2_DIR)/1_synth.v
+r2-floorplan: $(R2_DIR)/2_floorplan.odb
+r2-scan: $(R2_DIR)/3_scan.odb
+r2-place: r2-source $(R2_DIR)/4_place.odb
+r2-cts: $(R2_DIR)/5_cts.odb
+r2-groute: $(R2_DIR)/5_groute.odb
+r2-route: $(R2_DIR)/5_route.odb
+r2-fix: $(R2_DIR)/5_fix.odb
+r2-spares: $(R2_DIR)/5_eco.odb
+r2-final: r2-source $(R2_DIR)/6_final.odb $(R2_DIR)/6_final.gds
+
+# Sign-off of release 2.0
+SIGNOFF_R2 = signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(BUILD)
+
+# The project's own checks on release 2.0
+R2_CHECKS_DIR = $(CHECKS_DIR)/r2
+R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock-report r2-clock-activity \
+  r2-check-floorplan r2-utilization r2-check-ports r2-check-spares
+R2_LAYOUT_REPORTS = r2-picture r2-cell-report
+
+.PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS)
+
+r2-vt:
+	$(PYTHON) scripts/vt_report.py $(wildcard $(R2_DIR)/1_synth.v $(R2_DIR)/[2-9]_*.odb $(R2_DIR)/6_final.v $(R2_DIR)/6_final.gds)
+
+# Every chain shifts on the final netlist, after the reorder
+r2-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim SCAN_STAGE_DIR=$(R2_DIR) SCAN_DIR=$(R2_CHECKS_DIR)/scan
+
+r2-fourstate-rtl: $(R2_DESIGN_JSON)
+	DESIGN_JSON=$(R2_DESIGN_JSON) $(FOURSTATE_SIM) $(R2_CHECKS_DIR)/fourstate/run
+
+r2-fourstate-netlist: $(R2_DESIGN_JSON)
+	DESIGN_JSON=$(R2_DESIGN_JSON) $(FOURSTATE_SIM) $(R2_CHECKS_DIR)/fourstate/netlist --netlist $(R2_DIR)/6_final.v
+
+# Insertion, skew and slew with the memory clock pins among the sinks, at every corner, in func and shift
+r2-clock-report:
+	@$(MAKE) --no-print-directory clock-report LAYOUT_DIR=$(R2_DIR) CLOCK_REPORT_MODES="func shift"
+
+r2-clock-activity: $(R2_DESIGN_JSON)
+	DESIGN_JSON=$(R2_DESIGN_JSON) $(CLOCK_ACTIVITY) $(R2_CHECKS_DIR)/clock_activity/run
+
+r2-check-floorplan:
+	DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+r2-utilization:
+	DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash scripts/check_utilization.tcl
+
+r2-check-ports:
+	DATABASE=$(R2_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
+
+r2-check-spares:
+	DATABASE=$(R2_DIR)/6_final.odb SPARES_LIST=$(R2_DIR)/reports/5_spares_cells.rpt SPARES_REACH_UM=$(SPARES_REACH_UM) \
+	  $(OPENROAD) -exit -no_splash scripts/check_spares.tcl
+
+r2-picture: r2-final
+	$(PYTHON) scripts/routed_image.py $(R2_DIR)/6_final.def $(R2_DIR)/reports/6_final.png --tech-dir $(TECH)
+
+r2-cell-report: r2-final
+	@DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash scripts/cell_report.tcl > $(R2_DIR)/reports/cell_report.txt; \
+	  status=$$?; sed -n '/^origin /,$$p' $(R2_DIR)/reports/cell_report.txt; exit $$status

@@ -1,0 +1,150 @@
+# Clock leaf drive of release 2.0 on global route wires, ahead of the global route stage: the leaf slew pass
+# with the memory clock pins, then the balancing pass, last
+# This runs in a session of its own: once a cell is resized on global route parasitics, the next
+# estimate or repair in the same session stops with EST-0104 (inconsistent parasitics state).
+
+source $::env(TECH_TCL)
+set design_dir $::env(DESIGN_DIR)
+set reports_dir $design_dir/reports
+file mkdir $reports_dir
+
+read_db $design_dir/5_ports.odb
+
+# Corners
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach lib $libs($process) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $set_rc
+
+set_dont_use {*x1p*_ASAP7_75t_* *xp33_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFL* DFFHQN* SDF* ICG* DHL* DLL*}
+
+set block [ord::get_db_block]
+
+# Clock wire rules
+# The width tables allow 0.024, then 0.12 um on M5 and 0.032, then 0.16 um on M6 and M7, so the
+# trunk and the upper H levels take the second width there, five times less resistance. Taps and
+# leaves keep the minimum width and double the spacing on M5 to M7. A double width of 0.064 um is
+# not in the table and left markers in a trial. The wide rule keeps the default spacing, which the
+# width-based spacing table widens for these wires anyway. With an extra 0.072 um of spacing, the
+# global router stops with GRT-0228 (edge usage 65445 against 3300).
+create_ndr -name clock_wide -width {M1:M4 *1 M5 0.12 M6:M7 0.16} -spacing {M1:M9 *1}
+create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+set wide_nets 0
+set spaced_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set name [$net getName]
+  if {$name eq "pix_clk_trunk" || [regexp {^clkbuf_h[0-2](_\d+)?_net$} $name]} {
+    assign_ndr -ndr clock_wide -net $name
+    incr wide_nets
+  } else {
+    assign_ndr -ndr clock_spacing -net $name
+    incr spaced_nets
+  }
+}
+puts "clock_leaves: $wide_nets clock nets at 0.16 um on M6 and M7, $spaced_nets at double spacing"
+
+source flow/route_common.tcl
+
+# Global route
+# Its routes serve only this estimate: the global route stage routes again from the written database.
+set groute_start [clock seconds]
+global_route -congestion_iterations 100
+puts "clock_leaves: global route took [expr {[clock seconds] - $groute_start}] s"
+
+estimate_parasitics -global_routing
+
+# Clock leaf slew
+# The same bound as release 1.2's pass (68 ps at SS on global route wires keeps the pins under 56 ps at
+# TT once extracted), now on the memory clock pins too, which each hang alone on their own gate.
+proc leaf_worst_slew_all {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+set clock_leaf_slew_limit 68.0
+set leaf_ladder(ICG) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set leaf_ladder(BUF) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set leaf_count 0
+set leaf_steps 0
+set leaf_worst_before 0.0
+set leaf_worst_after 0.0
+set macro_worst_after 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_leaf_* $name]} {
+    set kind BUF
+  } elseif {[string match *_tap*_* $name] && [string match ICG* $master]} {
+    set kind ICG
+  } else {
+    continue
+  }
+  incr leaf_count
+  set slew [leaf_worst_slew_all $inst]
+  set leaf_worst_before [expr {max($leaf_worst_before, $slew)}]
+  set step [lsearch -exact $leaf_ladder($kind) $master]
+  while {$slew > $clock_leaf_slew_limit && $step >= 0 && $step < [llength $leaf_ladder($kind)] - 1} {
+    incr step
+    replace_cell $name [lindex $leaf_ladder($kind) $step]
+    incr leaf_steps
+    set slew [leaf_worst_slew_all $inst]
+  }
+  set leaf_worst_after [expr {max($leaf_worst_after, $slew)}]
+}
+puts "clock_leaves: leaf slew at SS on global route wires, worst [format %.1f $leaf_worst_before] ps before and\
+  [format %.1f $leaf_worst_after] ps after $leaf_steps steps up over $leaf_count leaf drivers\
+  (bound [format %.1f $clock_leaf_slew_limit] ps, memory clock pins included)"
+
+# Balancing, last
+# Sizes are chosen again on these wires, within the same slew bound, and no clock cell changes after
+# this pass: the balance is what holds the fast corner's clone spread.
+set balance_slew_limit $clock_leaf_slew_limit
+source flow/r2/clock_balance.tcl
+
+proc macro_clock_report {} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk"]
+    puts [format "clock_leaves: %s clk slew %.1f ps, arrival %.1f ps at SS" [$inst getName] \
+      [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+      [get_property $pin arrival_max_rise]]
+  }
+}
+macro_clock_report
+set worst 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name] ||
+      ([string match *_tap*_* $name] && [string match ICG* [[$inst getMaster] getName]])} {
+    set worst [expr {max($worst, [leaf_worst_slew_all $inst])}]
+  }
+}
+puts "clock_leaves: after balancing, worst clock pin slew at SS on global route wires [format %.1f $worst] ps"
+
+write_db $design_dir/5_leaves.odb

@@ -1,0 +1,80 @@
+# Port buffers and output drivers of release 2.0, ahead of the global route
+# These run in a session of their own: after insert_buffer the global route's parasitics estimate stops
+# with EST-0104 (inconsistent parasitics state) in the same session.
+
+source $::env(TECH_TCL)
+set design_dir $::env(DESIGN_DIR)
+
+read_db $design_dir/5_cts.odb
+
+# Corners
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach lib $libs($process) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $set_rc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Port buffers
+# Every signal port gets a buffer of its own at its pin, as ECO 1 gave release 1.3, and its net is set
+# dont_touch so that repair never shares it or moves its load away from the pin.
+source flow/eco1_ports.tcl
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
+detailed_placement -max_displacement {80 20}
+check_placement -verbose
+
+estimate_parasitics -placement
+# Output drivers
+# The output pins lie east of the frame memories, so each out_* driver reaches its pin over about
+# 60 um of wire with no row for a repeater. Drivers over three quarters of the slew limit on the
+# placement estimate step up in size. On the first full pass the extraction read 15% above the
+# global route estimate on these nets.
+set ladder(INV) {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+set ladder(BUF) {x2 x3 x4 x5 x6f x8 x10 x12 x16f x24}
+set slew_limit 320.0
+set upsized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    while {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.75 * $slew_limit} {
+      if {![regexp {^(INV|BUF)(x\d+f?)(_.*)$} [[$inst getMaster] getName] -> kind size rest]} {
+        break
+      }
+      set step [lsearch -exact $ladder($kind) $size]
+      if {$step < 0 || $step == [llength $ladder($kind)] - 1} {
+        break
+      }
+      set next $kind[lindex $ladder($kind) [expr {$step + 1}]]$rest
+      if {[$db findMaster $next] eq "NULL"} {
+        break
+      }
+      replace_cell [$inst getName] $next
+      incr upsized
+    }
+  }
+}
+puts "ports: $upsized size steps on output drivers"
+detailed_placement -max_displacement {80 20}
+check_placement -verbose
+
+write_db $design_dir/5_ports.odb
