@@ -77,8 +77,12 @@ CHECK_SPARES = SPARES_LIST=$(SPARE_DIR)/reports/5_spares_cells.rpt SPARES_REACH_
 check-spares:
 	DATABASE=$(SPARE_DIR)/6_final.odb $(CHECK_SPARES)
 
+# Summary line that the check prints before its verdict, pass or fail
+SPARES_SUMMARY = ^check-spares: [0-9]+ registers, [0-9]+ of [0-9]+ listed cells found, [0-9]+ misses$$
+
 # The check must reject a copy with one spare of each fault (scripts/check_spares_mutate.tcl), and
-# release 1.3's layout, which has none.
+# release 1.3's layout, which has none. Each run must end in the summary and FAIL, so that a Tcl error
+# part way through is never taken for a rejection.
 check-spares-selftest:
 	@mkdir -p $(SPARE_CHECKS_DIR)
 	DATABASE=$(SPARE_DIR)/6_final.odb BAD_DATABASE=$(SPARE_CHECKS_DIR)/spares_bad.odb \
@@ -91,13 +95,25 @@ check-spares-selftest:
 	    'MISS spares_c004_flop_0 is on a scan chain' 'um from the nearest flop spare, over 18 um'; do \
 	  grep -qF -- "$$expected" $$log || { cat $$log; echo "check-spares-selftest: '$$expected' not reported"; exit 1; }; \
 	done; \
+	grep -qE '$(SPARES_SUMMARY)' $$log && tail -n 1 $$log | grep -qx 'check-spares: FAIL' \
+	  || { cat $$log; echo "check-spares-selftest: no summary and FAIL for the bad copy"; exit 1; }; \
 	grep -E '^(MISS|check-spares)' $$log; echo "check-spares-selftest: bad copy rejected"
-	@log=$(SPARE_CHECKS_DIR)/check_spares_release13.log; \
+	@log=$(SPARE_CHECKS_DIR)/check_spares_release13.log; listed=$(SPARE_DIR)/reports/5_spares_cells.rpt; \
 	if DATABASE=$(ECO_DIR)/6_final.odb $(CHECK_SPARES) > $$log 2>&1; then \
 	  echo "check-spares-selftest: release 1.3's layout passed"; exit 1; fi; \
-	grep -q '^MISS spares_c000_tie (TIELOx1_ASAP7_75t_R) is not in the layout' $$log \
-	  || { cat $$log; echo "check-spares-selftest: release 1.3's missing spares not reported"; exit 1; }; \
-	grep -E '^check-spares' $$log; echo "check-spares-selftest: release 1.3's layout rejected"
+	count=$$(grep -c '^spares_c' $$listed); \
+	missing=$$(grep -cE '^MISS spares_c[0-9]+_[a-z0-9_]+ \([A-Za-z0-9_]+\) is not in the layout$$' $$log); \
+	[ "$$count" -gt 0 ] && [ "$$missing" -eq "$$count" ] \
+	  || { tail -n 20 $$log; echo "check-spares-selftest: $$missing of $$count missing spares reported on release 1.3"; exit 1; }; \
+	for expected in 'MISS spares_c000_tie (TIELOx1_ASAP7_75t_R) is not in the layout' \
+	    'MISS no placed spare of kind tie' 'MISS no placed spare of kind flop'; do \
+	  grep -qxF -- "$$expected" $$log || { tail -n 20 $$log; echo "check-spares-selftest: '$$expected' not reported"; exit 1; }; \
+	done; \
+	grep -qE '$(SPARES_SUMMARY)' $$log && grep -qF " 0 of $$count listed cells found" $$log \
+	  && tail -n 1 $$log | grep -qx 'check-spares: FAIL' \
+	  || { tail -n 20 $$log; echo "check-spares-selftest: no summary and FAIL for release 1.3's layout"; exit 1; }; \
+	grep -E '^(MISS no placed|check-spares)' $$log; \
+	echo "check-spares-selftest: release 1.3's layout rejected, $$missing missing spares reported"
 
 spares-picture: spares-final
 	$(PYTHON) scripts/routed_image.py $(SPARE_DIR)/6_final.def $(SPARE_DIR)/reports/6_final.png --tech-dir $(TECH)

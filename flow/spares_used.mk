@@ -28,6 +28,8 @@ check-spares-used-selftest:
 	if ! DATABASE=$(SPARES_USED_CHECKS_DIR)/spares_used_good.odb SPARES_USED=$(SPARES_USED_CHECKS_DIR)/spares_used_good.rpt \
 	    $(CHECK_SPARES) > $$log 2>&1; then \
 	  cat $$log; echo "check-spares-used-selftest: the good copy failed"; exit 1; fi; \
+	grep -qE '$(SPARES_SUMMARY)' $$log && tail -n 1 $$log | grep -qx 'check-spares: PASS' \
+	  || { cat $$log; echo "check-spares-used-selftest: no summary and PASS for the good copy"; exit 1; }; \
 	cat $$log; echo "check-spares-used-selftest: good copy passed"
 	@log=$(SPARES_USED_CHECKS_DIR)/check_spares_used_bad.log; \
 	if DATABASE=$(SPARES_USED_CHECKS_DIR)/spares_used_bad.odb SPARES_USED=$(SPARES_USED_CHECKS_DIR)/spares_used_bad.rpt \
@@ -38,6 +40,8 @@ check-spares-used-selftest:
 	    'um from the nearest free nand2 spare, over 18 um'; do \
 	  grep -qF -- "$$expected" $$log || { cat $$log; echo "check-spares-used-selftest: '$$expected' not reported"; exit 1; }; \
 	done; \
+	grep -qE '$(SPARES_SUMMARY)' $$log && tail -n 1 $$log | grep -qx 'check-spares: FAIL' \
+	  || { cat $$log; echo "check-spares-used-selftest: no summary and FAIL for the bad copy"; exit 1; }; \
 	grep -E '^(MISS|check-spares)' $$log; echo "check-spares-used-selftest: bad copy rejected"
 	@for case in 'empty:lists no used spare' 'unparsed:unparsed line' 'unknown_spare:lists spares_c999_inv_0, which' \
 	    'unknown_master:gives spares_c041_inv_1 as INVx2_ASAP7_75t_R'; do \

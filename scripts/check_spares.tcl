@@ -11,9 +11,7 @@ set block [ord::get_db_block]
 set misses 0
 proc miss {text} {
   incr ::misses
-  if {$::misses <= 50} {
-    puts "MISS $text"
-  }
+  puts "MISS $text"
 }
 
 # Expected cells, from the stage's report
@@ -259,6 +257,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set registers {}
+set spares_of {}
 foreach inst [$block getInsts] {
   if {[regexp {^spares_c[0-9]+_} [$inst getName]] && ![dict exists $used [$inst getName]]} {
     if {[$inst isPlaced]} {
