@@ -102,8 +102,8 @@ SIGNOFF_R2 = signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(BUILD)
 # The project's own checks on release 2.0
 R2_CHECKS_DIR = $(CHECKS_DIR)/r2
 R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock-report r2-clock-activity \
-  r2-check-floorplan r2-utilization r2-check-ports r2-check-spares
-R2_LAYOUT_REPORTS = r2-picture r2-cell-report
+  r2-check-floorplan r2-utilization r2-check-ports r2-check-spares check-spares-selftest power-table-selftest
+R2_LAYOUT_REPORTS = r2-picture r2-cell-report r2-power-table
 
 .PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS)
 
@@ -146,3 +146,24 @@ r2-picture: r2-final
 r2-cell-report: r2-final
 	@DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash scripts/cell_report.tcl > $(R2_DIR)/reports/cell_report.txt; \
 	  status=$$?; sed -n '/^origin /,$$p' $(R2_DIR)/reports/cell_report.txt; exit $$status
+
+# Power table of the sign-off run (memories with their chip enable duty, clock network, registers, logic,
+# hold buffers on scan inputs and the read data's loads), and against release 1.5's, whose table
+# (runs/power_r15.json) comes from make power-table-r15 on release 1.5's sign-off run
+POWER_TABLE = $(PYTHON) scripts/power_table.py --limits signoff/mce.limits.toml
+
+.PHONY: power-table-r15 power-table-selftest
+r2-power-table:
+	$(POWER_TABLE) --run $(SIGNOFF_DIR)/$(DESIGN)_r2 --netlist $(R2_DIR)/6_final.v --label "Release 2.0" \
+	  --json $(R2_DIR)/reports/power_r2.json --rst $(R2_DIR)/reports/power_r2.rst
+	$(POWER_TABLE) --compare runs/power_r15.json $(R2_DIR)/reports/power_r2.json --rst $(R2_DIR)/reports/power_compare.rst
+	@sed -n '1,/^Memories/p' $(R2_DIR)/reports/power_compare.rst
+
+power-table-r15:
+	$(POWER_TABLE) --run $(SIGNOFF_DIR)/$(DESIGN)_eco2 --netlist $(ECO2_DIR)/6_final.v --label "Release 1.5" \
+	  --json $(ECO2_DIR)/reports/power_r15.json --rst $(ECO2_DIR)/reports/power_r15.rst
+
+# Broken copies of a small run (a cut row, a missing row, a broken activity line, sums off the command's
+# figures, an unknown cell or memory) must each stop the table.
+power-table-selftest:
+	$(PYTHON) scripts/power_table.py --selftest
