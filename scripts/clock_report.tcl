@@ -117,7 +117,7 @@ foreach net [[ord::get_db_block] getNets] {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
       if {$slew > [lindex $macro_slew 0]} {
         set macro_slew [list $slew $name]
       }

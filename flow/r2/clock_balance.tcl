@@ -88,7 +88,11 @@ proc balance_level {groups ladders label} {
   set changed 0
   dict for {group pins} $sinks {
     set original [[[$block findInst [lindex $group 0]] getMaster] getName]
-    set ladder [dict get $ladders [expr {[string match ICG* $original] ? "gate" : "buffer"}]]
+    set kind buffer
+    if {[string match ICG* $original]} {
+      set kind [expr {[llength $pins] == 1 && [string match */clk [lindex $pins 0]] ? "memory_gate" : "gate"}]
+    }
+    set ladder [dict get $ladders $kind]
     # The strongest master stands in when none meets the slew limit.
     set best [lindex $ladder end]
     set best_error Inf
@@ -110,10 +114,18 @@ proc balance_level {groups ladders label} {
     }
   }
   set middles {}
+  set offsets {}
   dict for {group pins} $sinks {
-    lappend middles [balance_middle $pins]
+    set middle [balance_middle $pins]
+    lappend middles $middle
+    lappend offsets [list [expr {abs($middle - $target)}] [expr {$middle - $target}] [lindex $group 0] \
+      [[[$block findInst [lindex $group 0]] getMaster] getName] [llength $pins]]
   }
   set middles [lsort -real $middles]
+  foreach item [lrange [lsort -real -decreasing -index 0 $offsets] 0 4] {
+    lassign $item distance offset name master count
+    puts [format "clock_balance: %s %s %+.1f ps from the target, %s with %d sinks" $label $name $offset $master $count]
+  }
   puts "clock_balance: $label [dict size $sinks] groups, $changed resized, spread of their sink middles\
     [format %.1f $before] ps before and [format %.1f [expr {[lindex $middles end] - [lindex $middles 0]}]] ps after,\
     target [format %.1f $target] ps"
@@ -135,13 +147,14 @@ foreach inst [$block getInsts] {
 
 set tap_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# A memory clock pin is 25 fF, where ICGx5 leaves 67 to 80 ps of slew at SS, so the two strongest gates
-# of the kit close the ladder.
-set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# A memory clock pin is 25 fF, where ICGx5 leaves 67 to 80 ps of slew at SS, so the two strongest gates of
+# the kit close the memory gates' ladder. Their clock pin is 5.75 fF, against 2.13 fF for ICGx5, and on
+# register groups a trial had them load the tap nets until the leaves' spread grew from 68 to 78 ps.
+set memory_gate_ladder [concat $gate_ladder {ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}]
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 balance_level [dict values $tap_groups] [dict create buffer $tap_ladder] taps
 balance_level [lmap name [concat $gate_names $buffer_names] {list $name}] \
-  [dict create gate $gate_ladder buffer $buffer_ladder] leaves
+  [dict create gate $gate_ladder memory_gate $memory_gate_ladder buffer $buffer_ladder] leaves

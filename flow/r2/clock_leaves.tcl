@@ -83,8 +83,8 @@ proc leaf_worst_slew_all {inst} {
 }
 
 set clock_leaf_slew_limit 68.0
-set leaf_ladder(ICG) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set leaf_ladder(ICG) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set leaf_ladder(MEMORY) [concat $leaf_ladder(ICG) {ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}]
 set leaf_ladder(BUF) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set leaf_count 0
@@ -99,6 +99,10 @@ foreach inst [$block getInsts] {
     set kind BUF
   } elseif {[string match *_tap*_* $name] && [string match ICG* $master]} {
     set kind ICG
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    if {[llength $loads] == 2 && [lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} {
+      set kind MEMORY
+    }
   } else {
     continue
   }

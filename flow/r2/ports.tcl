@@ -25,6 +25,9 @@ set db [ord::get_db]
 # Port buffers
 # Every signal port gets a buffer of its own at its pin, as ECO 1 gave release 1.3, and its net is set
 # dont_touch so that repair never shares it or moves its load away from the pin.
+# The clock ports feed the roots of the designed trees. The tool's tree marks hclk's port net as a
+# clock, but pix_clk's is still a plain signal here and would get a buffer ahead of its root.
+[[$block findBTerm pix_clk] getNet] setSigType CLOCK
 source flow/eco1_ports.tcl
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
