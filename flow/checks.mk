@@ -35,6 +35,32 @@ scan-sim-selftest: $(SCAN_NETLIST)
 	@grep -E '^(selftest|MISS)' $(SCAN_DIR)/scan_sim_selftest.log
 	@echo "scan-sim-selftest: broken copy rejected"
 
+# Scan reorder of the clock tree stage (flow/r2/scan_reorder.tcl) on a database with both trees
+# The pass must go through on the real chains, then stop on a plan that drops a flop, on a plan
+# whose last flop moves and on a netlist in which an SI of chain 3 is taken from chain 5.
+SCAN_REORDER_DIR = $(CHECKS_DIR)/scan_reorder
+SCAN_REORDER_DB ?= $(LAYOUT_DIR)/5_cts.odb
+SCAN_REORDER_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS) $(SCAN_REORDER_DIR)/run.tcl
+SCAN_REORDER_CASES = "drop_flop:chain 3 plan has 1" "swap_end:chain 3 plan ends on" \
+  "cross_si:chain 3 traces back to port scan_in[5]"
+
+.PHONY: scan-reorder-selftest
+scan-reorder-selftest: $(SCAN_REORDER_DB)
+	@mkdir -p $(SCAN_REORDER_DIR)
+	@printf 'read_db %s\nset block [ord::get_db_block]\nset db [ord::get_db]\nsource flow/r2/scan_reorder.tcl\n' \
+	  $(SCAN_REORDER_DB) > $(SCAN_REORDER_DIR)/run.tcl
+	@$(SCAN_REORDER_RUN) > $(SCAN_REORDER_DIR)/good.log 2>&1 \
+	  && grep '^scan_reorder: .* flops on 8 chains' $(SCAN_REORDER_DIR)/good.log \
+	  || { tail -5 $(SCAN_REORDER_DIR)/good.log; echo "scan-reorder-selftest: the pass fails on the real chains"; exit 1; }
+	@for case in $(SCAN_REORDER_CASES); do \
+	  mutation=$${case%%:*}; expected=$${case#*:}; log=$(SCAN_REORDER_DIR)/$$mutation.log; \
+	  if SCAN_REORDER_MUTATE=$$mutation $(SCAN_REORDER_RUN) > $$log 2>&1; then \
+	    echo "scan-reorder-selftest: $$mutation passed"; exit 1; fi; \
+	  grep -F "scan_reorder: $$expected" $$log \
+	    || { tail -5 $$log; echo "scan-reorder-selftest: $$mutation stopped without the expected error"; exit 1; }; \
+	done
+	@echo "scan-reorder-selftest: bad chains rejected"
+
 # Four-state simulation of the RTL and of the final layout netlist
 FOURSTATE_DIR = $(CHECKS_DIR)/fourstate
 FOURSTATE_NETLIST ?= $(BUILD)/$(DESIGN)/6_final.v
