@@ -167,3 +167,23 @@ power-table-r15:
 # figures, an unknown cell or memory) must each stop the table.
 power-table-selftest:
 	$(PYTHON) scripts/power_table.py --selftest
+
+# The stall bench of signoff/mce_r2.toml must fail on a copy whose lanes take the live table word for a
+# held beat in place of the kept one. The sign-off command's coverage check is the one that runs the
+# extra bench, so it judges the copy.
+STALL_SELFTEST_DIR = $(R2_CHECKS_DIR)/stall_selftest
+STALL_SELFTEST_LANE = $(STALL_SELFTEST_DIR)/mce_r2/src/rtl/mce_lane.sv
+
+.PHONY: r2-stall-bench-selftest
+r2-stall-bench-selftest:
+	PYTHON=$(PYTHON) flow/r2/source.sh $(STALL_SELFTEST_DIR)/mce_r2/src
+	@grep -q 's4_word <= read_done_q ? table_word : kept_word;' $(STALL_SELFTEST_LANE) \
+	  || { echo "r2-stall-bench-selftest: the kept word select is not in $(STALL_SELFTEST_LANE)"; exit 1; }
+	sed -i 's/s4_word <= read_done_q ? table_word : kept_word;/s4_word <= table_word;/' $(STALL_SELFTEST_LANE)
+	@if signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(STALL_SELFTEST_DIR) --only coverage \
+	    --out $(SIGNOFF_DIR)/r2-stall-selftest > $(STALL_SELFTEST_DIR)/selftest.log 2>&1; then \
+	  cat $(STALL_SELFTEST_DIR)/selftest.log; echo "r2-stall-bench-selftest: the copy without the kept words passed"; exit 1; fi
+	@grep -q 'run seed=[0-9]* of mce_stall_table_tb does not pass: BENCH FAIL.*MISMATCH' $(STALL_SELFTEST_DIR)/selftest.log \
+	  || { cat $(STALL_SELFTEST_DIR)/selftest.log; echo "r2-stall-bench-selftest: no mismatch reported by the stall bench"; exit 1; }
+	@grep 'mce_stall_table_tb' $(STALL_SELFTEST_DIR)/selftest.log
+	@echo "r2-stall-bench-selftest: copy without the kept words rejected"

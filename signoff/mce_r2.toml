@@ -1,6 +1,6 @@
 # Release 2.0: a new base layout of release 1.5's function with each memory's clock gated by its chip
 # enable. The same limits; the RTL with ECO 1's, ECO 2's and the memory gate patches, and the bench with
-# ECO 1's and ECO 2's (the bench files are locked).
+# ECO 1's and ECO 2's (the bench files are locked). An extra bench holds the output across table accesses.
 include = "signoff/mce.limits.toml"
 name = "mce-r2"
 design = "$build/mce_r2/src/design.json"
@@ -83,6 +83,12 @@ reason = "read data and error held in pix_clk until the synchronized acknowledge
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides a transfer"
+
+# Table accesses between frames while the last output beats are held, on the gated memories
+[[extra_bench]]
+top = "mce_stall_table_tb"
+files = ["$build/mce_r2/src/tb/mce_ref_pkg.sv", "tb/mce_stall_table_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +hclk_phase_ps=1183", "+seed=3 +hclk_phase_ps=907", "+seed=4"]
 
 [power]
 workload = "test=workload"

@@ -219,6 +219,7 @@ link to a cache folder.
 | `make views` | hand-off views of the release 1.5 layout (GDS, netlists, SPEF, LEF abstract, early and late Liberty models per mode and corner, stand-alone SDC per mode and corner, the list of spare cells, Vt report) with their checks, the model check also at 92.16 fF and behind BUFx2 and BUFx12f drivers; `make views-selftest` shows each check rejecting a broken copy; `make views-spares`, `make views-eco1` and `make views-frozen` build the same views of the layouts of releases 1.4, 1.3 and 1.2 |
 | `make eco1-check-ports` | the port query on the ECO layout: every signal output driven by a buffer of its own and every signal input meeting one buffer, at the pin; `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout |
 | `make scan-reorder-selftest` | the scan reorder of the next release's clock tree stage (`flow/r2/scan_reorder.tcl`) on the clock tree database (`SCAN_REORDER_DB=`, by default `5_cts.odb`): it must pass on the real chains and stop on a plan that drops a flop, on one whose last flop moves and on an SI taken from another chain |
+| `make r2-stall-bench-selftest` | the release 2.0 stall bench (`tb/mce_stall_table_tb.sv`, an extra bench of signoff/mce_r2.toml with table writes and reads between frames while the last output beats are held) run by the sign-off command's coverage check on a copy whose lanes take the live table word for a held beat, which it must reject |
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
 | `make clock-activity` | the testbench's quiet windows with a monitor on every clock gate, which fails on a gated clock that runs there; `make clock-activity-selftest` shows it rejecting a stuck enable |
 | `make picture cell-report` | the layout picture of the final DEF, and the final layout's placed cells by origin |
