@@ -102,7 +102,8 @@ SIGNOFF_R2 = signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(BUILD)
 # The project's own checks on release 2.0
 R2_CHECKS_DIR = $(CHECKS_DIR)/r2
 R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock-report r2-clock-activity \
-  r2-check-floorplan r2-utilization r2-check-ports r2-check-spares check-spares-selftest power-table-selftest
+  r2-check-floorplan r2-utilization r2-check-ports r2-check-spares check-spares-selftest power-table-selftest \
+  r2-scan-reorder-selftest r2-stall-bench-selftest
 R2_LAYOUT_REPORTS = r2-picture r2-cell-report r2-power-table
 
 .PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS)
@@ -139,6 +140,11 @@ r2-check-ports:
 r2-check-spares:
 	DATABASE=$(R2_DIR)/6_final.odb SPARES_LIST=$(R2_DIR)/reports/5_spares_cells.rpt SPARES_REACH_UM=$(SPARES_REACH_UM) \
 	  $(OPENROAD) -exit -no_splash scripts/check_spares.tcl
+
+# The reorder pass on release 2.0's clock tree database, and its broken plans
+r2-scan-reorder-selftest:
+	@$(MAKE) --no-print-directory scan-reorder-selftest SCAN_REORDER_DB=$(R2_DIR)/5_cts.odb \
+	  SCAN_REORDER_DIR=$(R2_CHECKS_DIR)/scan_reorder
 
 r2-picture: r2-final
 	$(PYTHON) scripts/routed_image.py $(R2_DIR)/6_final.def $(R2_DIR)/reports/6_final.png --tech-dir $(TECH)
