@@ -387,3 +387,60 @@ first ECO 2 layout.
      - The first mapping took both NAND2 of the three clusters nearest the bus slave, which left ``bridge_addr[0]_reg`` 31.9 um from a free NAND2, over the 18 um reach, so the next fix near the bus slave could not be made in metal alone.
      - A cluster gives up its last spare of a kind only where no cluster has two left, so the 13 spares come from six clusters.
      - ``make check-spares-used`` on the ECO 2 layout (reach of the free spares of each kind)
+
+Power recovery
+--------------
+
+Release 2.0 is a new layout of release 1.5's function with each memory's
+clock gated by its chip enable (specification, Release 2.0: memory clock
+gates). The plan of the release was reviewed against the requirements before
+the work started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - P-1
+     - serious
+     - About 66 of release 1.5's 79.21 mW are in the memories, 43.4 mW of it their clock pins at every edge, so the clock tree, registers and logic have only about 13 mW to give, and buffer removal or Vt swaps cannot reach the power goal.
+     - Gate each memory's clock by its chip enable, measure each memory's duty in the workload first, and set no leakage goal.
+     - The power table of release 1.5 and of release 2.0 (``make r2-power-table``, Power recovery in runs/); ``signoff run signoff/mce_r2.toml``: power and goal power_mw
+   * - P-2
+     - serious
+     - A guard of +20 ps on the tree's or global route's slack estimate cannot start (release 1.2 read +2.0 ps and -44.1 ps there, and +32.7 ps at sign-off), and global route's repair undoes any downsizing.
+     - No downsizing and no Vt swap in any stage. The slack goals are read by the sign-off command on the extracted layout only.
+     - ``signoff run signoff/mce_r2.toml``: goals setup_slack_ns and hold_slack_ns; the routed-database stage (flow/r2/fix.tcl), which swaps nothing and stops on a miss; ``make r2-vt``
+   * - P-3
+     - serious
+     - Smaller clock leaves after the balancing pass undo it: the fast corner's clone spread rose from 7.9 ps to 21.8 ps and hold fell from +14.55 ps to +1.96 ps in a trial.
+     - The balancing pass runs last, after the leaf slew pass on global route wires, and no clock cell is downsized after it.
+     - The clock leaf stage's report (flow/r2/clock_leaves.tcl); ``make r2-clock-report`` (gate clone spread at a tap, every corner); ``signoff run signoff/mce_r2.toml``: slack and clocks
+   * - P-4
+     - serious
+     - Stitching the chains after the tree leaves the placed database that CI checks without chains.
+     - The chains are stitched at placement, as before, and a reorder pass after the tree changes only the order inside each chain. The chain check runs on the final database too.
+     - CI's placed-database checks; the reorder pass's own chain check and self-test; ``make r2-scan-sim`` on the final netlist
+   * - P-5
+     - serious
+     - Changing the shared stage scripts rebuilds release 1.2 differently, so ECO 1, the spares and ECO 2 no longer reproduce, and a second flow to placement in CI costs about 8 minutes.
+     - Release 2.0 has its own build folder and its own scripts where a stage differs, releases 1.2 to 1.5 are compared against committed DEF checksums, and CI runs release 2.0's flow through placement in place of release 1.2's.
+     - ``make signoff-r15`` (and its self-test, which rejects release 1.3's DEF as release 1.2's); ``make ci``
+   * - P-6
+     - serious
+     - Cell and area goals that need the repair buffers to fall from 8,099 to about 3,600 cannot hold, because the same repair limits give the buffers back.
+     - The goals are no-regression ceilings (release 1.5's 71,119 placed cells and 8,807 um2), and the hold buffers on scan inputs are counted before and after.
+     - ``signoff run signoff/mce_r2.toml``: goals placed_cells and cell_area_um2; the hold buffer count of the power table
+   * - P-7
+     - serious
+     - The memory model makes read data unknown after an idle edge, so "an idle memory keeps its read data" is false for release 1.5, a mutant on ``kept_word``'s select can survive the locked bench once the memories are gated, and release 1.5's simulated power includes the toggles that the unknown data cause.
+     - The argument rests on every read being used only in the cycle after its own read, ``kept_word`` stays, an extra testbench lands a table access while the frame's last beats are held, and the read-data toggles get a line of their own in the power table.
+     - The extra testbench of mce-r2 (``signoff run signoff/mce_r2.toml --only bench,mutants``); the power table's read-data line
+   * - P-8
+     - serious
+     - A 25 fF memory clock pin behind an ICGx4 or ICGx5 sees 67 to 80 ps of slew at SS (76 ps for frame memory A's gate 27 um away), and the leaf slew pass skipped memory pins.
+     - The memory gates stand in front of their pins, ICGx6p67DC and ICGx8DC join the gate ladder, and the leaf slew pass and the clock report include the memory clock pins.
+     - The clock leaf stage's report (slew of each memory clock pin); ``make r2-clock-report`` (memory clock pin slew at every corner and mode); ``signoff run signoff/mce_r2.toml``: clocks

@@ -812,6 +812,80 @@ cones of the changed registers taken from a synthesis of the patched RTL,
 built as for ECO 1. A whole new synthesis as reference left five registers
 of ``u_lane1.s6_a`` undecided in ECO 1.
 
+Release 2.0: memory clock gates
+-------------------------------
+
+Release 2.0 is a new layout, all layers, of release 1.5's function. It is a
+drop-in replacement for release 1.5: the same ports, pin positions and pin
+order, the same outline and the same 19 macros in the same places, and ID
+still reads 0x4D43_0303. What changes is that every memory's clock runs only
+in the cycles in which the memory is accessed.
+
+Each fakeram7 view charges 1.345 pJ at every edge of its clock pin, with or
+without an access. With 19 memories at 850 MHz that is 19 x 2 x 1.345 pJ x
+850 MHz = 43.4 mW, over half of release 1.5's 79.2 mW in the workload. The
+stated memory power (20.1 mW, added per instance) and the memories' leakage
+(2.45 mW) do not depend on the clock, and the clock tree, registers and logic
+share about 13 mW. Most memories are idle most of the time: a histogram bank
+is enabled in about 9% of the cycles of the workload, a line buffer about 8%
+and a frame memory about 3%, while the lane tables are read on every beat. The
+clock pin power of the memories then falls from 43.4 mW to about 16 mW, and
+the block to about 52 mW, against the release's goal of 55.0 mW. The measured
+duties and the power before and after are in the run record (Power recovery,
+in runs/).
+
+Each memory wrapper (``mce_sram_256x32``, ``mce_sram_2048x39``,
+``mce_sram_64x28``) clocks its macro through its own ``mce_clock_gate``, on
+the kit's ICG, enabled by the macro's chip enable ``ce & ~test_mode`` and with
+its test enable on ``scan_en``, as every other gate. The macro's clock pin is
+the gate's only load. The change is the third RTL patch (eco/rtl3.patch),
+applied after ECO 2's to a copy of ``rtl/``. It also takes ``scan_en`` into
+``mce_filter``, which had none.
+
+The function does not change, because every read of every memory is used only
+in the cycle after its own read, and a cycle without an access has no use for
+the read data. Note that the memory model makes the read data unknown after an
+idle edge, while a gated memory keeps it, so "an idle memory keeps its read
+data" holds only with the gate and nothing relies on it. The lanes keep their
+own copy of the table words for a stall (``kept_word``), because a table
+access between frames can change the read data while the frame's last beats
+are held at ``out_ready`` low. The extra testbench of release 2.0 lands such
+an access during a held beat.
+
+In scan shift ``scan_en`` opens every memory gate while ``test_mode`` holds
+every chip enable low, so the memories take no access, as before. In capture
+(``test_mode`` high, ``scan_en`` low) the gates stay closed. The enable of each
+gate comes from flops through a few gates and must meet the ICG's setup at SS,
+like the enables of the register banks.
+
+A memory clock pin is 25 fF, where an ICGx4 or ICGx5 gives 67 to 80 ps of slew
+at SS. The clock tree therefore gives each memory gate a clone of its own at
+the leaf level of its tap, the same depth as every other gated group, and
+places it in front of the memory's clock pin, as it placed the memory buffers
+before. Frame memory A has no row beside its pin, so its gate stands west of
+frame memory B, where the first row is. The gate ladder reaches the kit's
+strongest gates (ICGx6p67DC and ICGx8DC). The leaf slew pass includes the
+memory clock pins, the balancing pass runs after it, and no clock cell is
+downsized after the balancing, because the balancing is what keeps the clone
+spread at the fast corner small.
+
+The rest of release 2.0's flow is release 1.5's, with these changes, each in
+a stage script of its own under flow/r2/ (release 1.2's scripts stay as they
+are, and make signoff-r15 rebuilds releases 1.2 to 1.5 against committed DEF
+checksums):
+
+* every signal port gets a buffer of its own at its pin in the flow, as ECO 1
+  did on release 1.2's layout, and its port net is set dont_touch;
+* the chains are stitched at placement, as before, and after the clock tree a
+  reorder pass changes the order of the flops inside each chain by clock leaf
+  and placement, so that a shift step's two flops hang on the same leaf or
+  gate clone wherever the chain allows. Each chain keeps its flops, its ports,
+  its ends and its length;
+* no step swaps Vt or downsizes a cell. The routed database is judged on its
+  extraction, and any miss stops the flow;
+* the spare clusters (same mix, tiles of 52 rows, 18 um reach) are a stage of
+  the base flow on the routed database.
+
 Implementation
 --------------
 

@@ -46,7 +46,7 @@ $(R2_DIR)/4_place.odb: $(STAMPS)/r2_place.sha256 | $(R2_DIR)/3_scan.odb
 	$(PYTHON) scripts/layout_image.py $(R2_DIR)/4_place.def $(R2_DIR)/reports/4_place.png --tech-dir $(TECH)
 
 # Clock tree with the memory gates, the chain reorder by clock tap, then repair (flow/r2/cts.tcl)
-$(eval $(call content_stamp,r2_cts,flow/r2/cts.tcl flow/r2/clock_tree.tcl flow/r2/clock_balance.tcl flow/r2/scan_reorder.tcl $(FUNC_SDC) $(STAMPS)/r2_place.sha256))
+$(eval $(call content_stamp,r2_cts,flow/r2/cts.tcl flow/clock_tree.tcl flow/r2/clock_balance.tcl flow/r2/scan_reorder.tcl $(FUNC_SDC) $(STAMPS)/r2_place.sha256))
 # A buffer at every signal port, the leaf slew pass with the macro clock pins and the balancing pass last,
 # then global route with repair (release 1.2's script)
 $(eval $(call content_stamp,r2_groute,flow/r2/ports.tcl scripts/port_query.tcl flow/r2/clock_leaves.tcl flow/r2/clock_balance.tcl flow/route_common.tcl flow/groute.tcl $(STAMPS)/r2_cts.sha256))
