@@ -35,6 +35,27 @@ set block [ord::get_db_block]
 # global router stops with GRT-0228 (edge usage 65445 against 3300).
 create_ndr -name clock_wide -width {M1:M4 *1 M5 0.12 M6:M7 0.16} -spacing {M1:M9 *1}
 create_ndr -name clock_spacing -width {M1:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+# Frame memory A's gate stands west of frame memory B, about 30 um from A's clock pin, and that wire
+# alone gave A's pin 94 ps of slew at SS on global route wires in a trial. A memory clock net longer
+# than 20 um therefore takes the wide rule too.
+proc long_memory_net {net} {
+  set driver ""
+  set pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$driver eq "" || $pin eq ""} {
+    return 0
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$driver getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+  expr {$distance > 20 * [$::block getDefUnits]}
+}
 set wide_nets 0
 set spaced_nets 0
 foreach net [$block getNets] {
@@ -42,7 +63,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {$name eq "pix_clk_trunk" || [regexp {^clkbuf_h[0-2](_\d+)?_net$} $name]} {
+  if {$name eq "pix_clk_trunk" || [regexp {^clkbuf_h[0-2](_\d+)?_net$} $name] || [long_memory_net $net]} {
     assign_ndr -ndr clock_wide -net $name
     incr wide_nets
   } else {
@@ -50,7 +71,7 @@ foreach net [$block getNets] {
     incr spaced_nets
   }
 }
-puts "clock_leaves: $wide_nets clock nets at 0.16 um on M6 and M7, $spaced_nets at double spacing"
+puts "clock_leaves: $wide_nets clock nets at 0.16 um on M6 and M7 (memory nets over 20 um among them), $spaced_nets at double spacing"
 
 source flow/route_common.tcl
 
