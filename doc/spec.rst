@@ -17,22 +17,25 @@ function, the arithmetic that the reference model and the RTL share bit for
 bit, the behaviour at frame boundaries, errors and resets, and the floorplan
 and clocking.
 
-This is version 1.5 of the block (release 1.5): release 1.4's layout with
-ECO 2 made in metal alone (ECO 2: unmapped offsets, below), which answers an
-aligned word transfer to an unmapped offset with OKAY and 0 in place of
-ERROR and moves the ID revision to 3, so that ID reads 0x4D43_0303. Release
-1.4 is release 1.3's layout with spare cells (Spare cells, below), which
-change no function, so its ID read 0x4D43_0203. Release 1.3 is release 1.2's
-layout (RTL of commit db148af, flow of commit acf15a2) with ECO 1, which adds
-STATUS.TABLE_REJECT and moves the ID revision to 2, so that ID reads
-0x4D43_0203 where release 1.2 read 0x4D43_0103, and gives every signal port
-its own buffer at the pin. The block is not signed off: it misses the die
-area goal (see Floorplan). Versions 1.4, 1.3, 1.2, 1.1 (flow of commit
-452e9bf) and 1.0 (flow of commit 980d5cd) are superseded. The README lists
-the open items.
-The RTL is frozen at commit db148af (three classes), and ECO 1 and ECO 2
-are patches on it (eco/rtl.patch, then eco/rtl2.patch) that make applies to
-a copy. The 53% outline that
+This is version 2.0 of the block (release 2.0): a new layout, all layers, of
+release 1.5's function with every memory's clock gated by its chip enable
+(Release 2.0: memory clock gates, below), a drop-in replacement for release
+1.5 with the same ports, pins, outline and macro places, in which ID still
+reads 0x4D43_0303. Release 1.5 is release 1.4's layout with ECO 2 made in
+metal alone (ECO 2: unmapped offsets, below), which answers an aligned word
+transfer to an unmapped offset with OKAY and 0 in place of ERROR and moves
+the ID revision to 3. Release 1.4 is release 1.3's layout with spare cells
+(Spare cells, below), which change no function, so its ID read 0x4D43_0203.
+Release 1.3 is release 1.2's layout (RTL of commit db148af, flow of commit
+acf15a2) with ECO 1, which adds STATUS.TABLE_REJECT and moves the ID revision
+to 2, so that ID reads 0x4D43_0203 where release 1.2 read 0x4D43_0103, and
+gives every signal port its own buffer at the pin. The block is not signed
+off: it misses the die area goal (see Floorplan). Versions 1.5, 1.4, 1.3,
+1.2, 1.1 (flow of commit 452e9bf) and 1.0 (flow of commit 980d5cd) are
+superseded. The README lists the open items.
+The RTL is frozen at commit db148af (three classes), and ECO 1, ECO 2 and
+the memory clock gates are patches on it (eco/rtl.patch, eco/rtl2.patch,
+then eco/rtl3.patch) that make applies to a copy. The 53% outline that
 the floorplan script derives from the frozen netlist has a die area of
 38,323.2 um2. The block is built on the larger outline that one upright frame
 memory needs (46,200.4 um2, see Floorplan). After the freeze an RTL change
@@ -397,7 +400,8 @@ pixel-domain flops until the acknowledge is seen. The pixel side acts only on a
 request level that it has seen low since its own reset.
 
 Every register bank with an enable is clocked through a clock gate (the
-kit's ICG, with its test enable on ``scan_en``). The flow swaps every flop for
+kit's ICG, with its test enable on ``scan_en``), and from release 2.0 so is
+every memory, enabled by its chip enable. The flow swaps every flop for
 an SDFH scan flop after the floorplan and stitches eight chains by placement:
 chain 0 holds the ``hclk`` domain, chains 1 to 7 the pixel domain, balanced
 within one flop. No chain ends on a synchronizer's first stage. ``test_mode``
