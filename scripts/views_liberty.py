@@ -28,6 +28,7 @@ class Figures:
         self.constants = []
         self.unused = []
         self.capacitance = {}
+        self.load_axes = {}
         self.drivers = collections.defaultdict(dict)
         self.output_loads = collections.defaultdict(dict)
         self.inputs = {}
@@ -58,6 +59,8 @@ class Figures:
             self.constants.append(words[1])
         elif kind == "unused":
             self.unused.append(words[1])
+        elif kind == "loads":
+            self.load_axes[words[1]] = [float(value) for value in words[2:]]
         elif kind == "capacitance":
             self.capacitance[words[1]] = (float(words[2]), float(words[3]))
         elif kind == "driver":
@@ -140,6 +143,11 @@ class Model:
         self.tables = {}
         self.swept_load = {}
         self.errors = collections.defaultdict(list)
+        for name, axis in figures.load_axes.items():
+            if (len(axis) != len(self.loads) or axis[0] != self.loads[0] or axis[-1] != self.loads[-1]
+                    or any(high <= low for low, high in zip(axis, axis[1:]))):
+                raise ValueError(f"{name}: its own load axis is not {len(self.loads)} rising points from "
+                                 f"{self.loads[0]:g} to {self.loads[-1]:g} fF")
         for key, samples in sorted(figures.samples.items()):
             name, table, edge = key
             if all(value == INF for value in samples.values()):
@@ -151,9 +159,12 @@ class Model:
                 columns = self.data_slews
             else:
                 values = self.added(key)
-                columns = self.loads
+                columns = self.load_axis(name)
             self.tables[key] = values
             self.judge(key, columns, values)
+
+    def load_axis(self, name):
+        return self.figures.load_axes.get(name, self.loads)
 
     def measured(self, key, rows, columns):
         samples = self.figures.samples[key]
@@ -172,7 +183,8 @@ class Model:
         self.swept_load[key[0]] = base_load = swept.pop()
         try:
             base = samples[(first_slew, base_load)]
-            return [[samples[(first_slew, load)] + samples[(slew, base_load)] - base for load in self.loads]
+            return [[samples[(first_slew, load)] + samples[(slew, base_load)] - base
+                     for load in self.load_axis(key[0])]
                     for slew in self.clock_slews]
         except KeyError as missing:
             raise ValueError(f"{' '.join(key)}: no figure at {missing}") from None
@@ -233,7 +245,8 @@ def values_text(rows, indent):
 
 
 def index_text(values):
-    return ", ".join(f"{value:g}" for value in values)
+    # Four decimals keep the two points around a step of the load axis, 0.0001 fF apart, distinct.
+    return ", ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in values)
 
 
 def templates(model):
@@ -286,7 +299,7 @@ def timing_groups(model, pin, side, capacitance):
     if pin in figures.outputs:
         # The timer adds the pin's own capacitance, the block's wire behind it, to the SoC's load.
         related = figures.clocks[figures.outputs[pin]][0]
-        loads = [capacitance + load for load in model.loads]
+        loads = [capacitance + load for load in model.load_axis(pin)]
         body = ""
         for edge in ("rise", "fall"):
             for table, kind in ((f"cell_{edge}", f"{side} delay"), (f"{edge}_transition", f"{side} transition")):
@@ -411,6 +424,7 @@ def report(model, path, title):
         change = max(changes)
         lines.append(f"outputs at {change[2]:g} fF move {' '.join(change[3])} by {change[1]:+.3f}, "
                      "the most of any input against the sign-off loads")
+    lines.extend(f"load axis {name} {index_text(axis)}" for name, axis in sorted(model.figures.load_axes.items()))
     optimism, pessimism = model.limits()
     lines.append(f"interpolation optimism {optimism[0]:.3f} pessimism {pessimism[0]:.3f}")
     with open(path, "w") as handle:

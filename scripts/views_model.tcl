@@ -11,13 +11,12 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 # Each axis gets the midpoints between its index points as well, where the tables are judged.
 set clock_slews {5 20 40 80}
 set data_slews {5 20 40 80 160 320}
-# Above 46 fF the axis takes steps of 5.76 fF. Finer steps don't help 21 outputs (mostly hrdata bits)
-# whose clock-to-output jumps by 4 to 9 ps at one load between 53 and 92 fF, which differs from port
-# to port. Their port buffers drive under 1 fF of wire, and once the near capacitance of the port
-# net's pi model drops below a thousandth of the far one, the sign-off delay calculator
-# (dmp_ceff_elmore) moves from its pi algorithm to its C2=0 algorithm and takes the whole load as
-# effective instead of about 90 % of it. The step of the axis that holds the jump reads about half of
-# it off at its midpoint, so the models' midpoint check fails there.
+# Above 46 fF the load axis takes steps of 5.76 fF. On release 1.5, 21 outputs (mostly hrdata bits)
+# have port buffers that drive under 1 fF of wire. Once the near capacitance of such a port net's pi
+# model drops below a thousandth of the far one, the sign-off delay calculator (dmp_ceff_elmore) moves
+# from its pi algorithm to its C2=0 algorithm and takes the whole load as effective instead of about
+# 90 % of it, so the clock-to-output jumps by 4 to 9 ps at one load of each port between 53 and 92 fF.
+# Those outputs get load axes of their own that bracket the jump (Jumps in the clock-to-output, below).
 set loads {1.44 2.88 5.76 11.52 23.04 34.56 46.08 51.84 57.6 63.36 69.12 74.88 80.64 86.4 92.16}
 
 read_db $::env(DATABASE)
@@ -186,15 +185,24 @@ proc record_constraints {kind args} {
   }
 }
 
-proc record_delays {clock_slew load} {
-  global figures data_outputs budgets clock_periods signoff_loads
-  foreach name $data_outputs {
+# Late and early clock-to-output, rise and fall
+proc delays {name} {
+  global budgets clock_periods
+  set port [get_ports $name]
+  set period [dict get $clock_periods [dict get $budgets $name]]
+  return [list [figure $port slack_max_rise $period -1] [figure $port slack_max_fall $period -1] \
+    [figure $port slack_min_rise] [figure $port slack_min_fall]]
+}
+
+proc record_delays {clock_slew load {names {}}} {
+  global figures data_outputs signoff_loads
+  if {![llength $names]} {
+    set names $data_outputs
+  }
+  foreach name $names {
     set port [get_ports $name]
-    set period [dict get $clock_periods [dict get $budgets $name]]
     set value [expr {$load eq "signoff" ? [dict get $signoff_loads $name] : $load}]
-    puts $figures [join [list delay $name $clock_slew $value \
-      [figure $port slack_max_rise $period -1] [figure $port slack_max_fall $period -1] \
-      [figure $port slack_min_rise] [figure $port slack_min_fall] \
+    puts $figures [join [list delay $name $clock_slew $value {*}[delays $name] \
       [figure $port slew_max_rise] [figure $port slew_max_fall] \
       [figure $port slew_min_rise] [figure $port slew_min_fall]]]
   }
@@ -271,9 +279,115 @@ set clock_sources [dict values $clock_ports]
 set first_slew [lindex $clock_slews 0]
 set_input_transition $first_slew [get_ports $clock_sources]
 set_input_transition [lindex $data_slews 0] [get_ports $data_inputs]
+set swept [dict create]
 foreach load [lsort -real -unique [concat [midpoints $loads] [dict values $signoff_loads]]] {
   load_outputs $load
   record_delays $first_slew $load
+  foreach name $data_outputs {
+    dict set swept $name $load [delays $name]
+  }
+}
+
+# Jumps in the clock-to-output
+# A jump shows as a midpoint more than 1 ps off the line between its two index points. It is narrowed
+# by halving, in units of 0.0001 fF, to the half whose ends differ more, and the output's own load
+# axis takes both ends in place of the two points nearest to them, so the table keeps its size. The
+# table is then off only within that 0.0001 fF, but there by up to the whole jump, and by half of it
+# at the midpoint, so the models' midpoint check still fails at each bracket.
+set jump_ps 1.0
+set brackets [dict create]
+foreach name $data_outputs {
+  set worst $jump_ps
+  foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+    set ends [list [dict get $swept $name $low] [dict get $swept $name $high]]
+    foreach a [lindex $ends 0] m [dict get $swept $name [expr {($low + $high) / 2.0}]] b [lindex $ends 1] {
+      if {"INF" ni [list $a $m $b] && abs($m - ($a + $b) / 2.0) > $worst} {
+        set worst [expr {abs($m - ($a + $b) / 2.0)}]
+        dict set brackets $name [list [expr {round($low * 10000)}] [expr {round($high * 10000)}] {*}$ends]
+      }
+    }
+  }
+}
+
+proc difference {first second} {
+  set largest 0.0
+  foreach a $first b $second {
+    if {"INF" ni [list $a $b]} {
+      set largest [expr {max($largest, abs($b - $a))}]
+    }
+  }
+  return $largest
+}
+
+set narrowing [dict keys $brackets]
+while {[llength $narrowing]} {
+  foreach name $narrowing {
+    lassign [dict get $brackets $name] low high
+    set_load -pin_load [format %.4f [expr {($low + $high) / 2 / 10000.0}]] [get_ports $name]
+  }
+  reload_ports
+  set wide {}
+  foreach name $narrowing {
+    lassign [dict get $brackets $name] low high low_delays high_delays
+    set middle [expr {($low + $high) / 2}]
+    set middle_delays [delays $name]
+    if {[difference $low_delays $middle_delays] > [difference $middle_delays $high_delays]} {
+      dict set brackets $name [list $low $middle $low_delays $middle_delays]
+    } else {
+      dict set brackets $name [list $middle $high $middle_delays $high_delays]
+    }
+    if {[lindex [dict get $brackets $name] 1] - [lindex [dict get $brackets $name] 0] > 1} {
+      lappend wide $name
+    }
+  }
+  set narrowing $wide
+}
+
+set axes [dict create]
+dict for {name bracket} $brackets {
+  lassign $bracket low high low_delays high_delays
+  set jump [difference $low_delays $high_delays]
+  if {$jump <= $jump_ps} continue
+  set low [format %.4f [expr {$low / 10000.0}]]
+  set high [format %.4f [expr {$high / 10000.0}]]
+  set axis [lsort -real -unique [concat $loads $low $high]]
+  while {[llength $axis] > [llength $loads]} {
+    set nearest ""
+    foreach point [lrange $axis 1 end-1] {
+      if {$point != $low && $point != $high && ($nearest eq "" || abs($point - $low) < abs($nearest - $low))} {
+        set nearest $point
+      }
+    }
+    set axis [lsearch -all -inline -not -exact $axis $nearest]
+  }
+  dict set axes $name $axis
+  puts $figures "loads $name $axis"
+  puts "views: $name jumps by [format %.2f $jump] ps between $low and $high fF"
+}
+
+# Points of the outputs' own axes that the sweep above missed
+set missed [dict create]
+dict for {name axis} $axes {
+  dict set missed $name {}
+  foreach load [midpoints $axis] {
+    if {![dict exists $swept $name $load]} {
+      dict lappend missed $name $load
+    }
+  }
+}
+for {set position 0} {1} {incr position} {
+  set names {}
+  dict for {name points} $missed {
+    if {$position < [llength $points]} {
+      set_load -pin_load [lindex $points $position] [get_ports $name]
+      lappend names $name
+    }
+  }
+  if {![llength $names]} break
+  reload_ports
+  foreach name $names {
+    record_delays $first_slew [lindex [dict get $missed $name] $position] [list $name]
+  }
 }
 
 # Sign-off loads from here on
