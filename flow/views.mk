@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, which is release 1.5's (ECO 2 in metal alone on release 1.4)
+# Hand-off views of the final layout, which is release 2.0's
 
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
@@ -12,13 +12,12 @@ VIEW_SPEF = $(SPEF)
 VIEW_GDS = $(GDS)
 VIEW_DEF = $(DEF)
 else
-VIEW_DATABASE = $(ECO2_DIR)/6_final.odb
-VIEW_SPEF = $(ECO2_DIR)/6_final.spef
-VIEW_GDS = $(ECO2_DIR)/6_final.gds
-VIEW_DEF = $(ECO2_DIR)/6_final.def
-VIEW_SPARES_USED = $(ECO2_DIR)/reports/5_spares_used.rpt
+VIEW_DATABASE = $(R2_DIR)/6_final.odb
+VIEW_SPEF = $(R2_DIR)/6_final.spef
+VIEW_GDS = $(R2_DIR)/6_final.gds
+VIEW_DEF = $(R2_DIR)/6_final.def
 endif
-VIEWS_HOME ?= $(ECO2_DIR)
+VIEWS_HOME ?= $(R2_DIR)
 VIEWS_DIR = $(VIEWS_HOME)/views
 VIEWS_LOGS = $(VIEWS_HOME)/logs
 VIEWS_REPORTS = $(VIEWS_HOME)/reports
@@ -48,7 +47,7 @@ check_views_lib = TECH_TCL=$(VIEWS_TECH)/tech.tcl MODE=$(call model_mode,$(1)) C
   FIGURES=$(VIEWS_REPORTS)/views_ports_$(1)$(if $(2),_$(2)).txt MODEL_FIGURES=$(VIEWS_REPORTS)/views_model_$(1).txt \
   INTERPOLATION=$(VIEWS_REPORTS)/views_model_$(1).rpt $(STA) -no_splash -exit -threads $(THREADS) scripts/check_views_lib.tcl
 
-.PHONY: views views-spares views-eco1 views-frozen view-models check-views check-views-lef check-views-sdc check-views-lib
+.PHONY: views views-eco2 views-spares views-eco1 views-frozen view-models check-views check-views-lef check-views-sdc check-views-lib
 .PHONY: views-selftest check-views-lef-selftest check-views-sdc-selftest check-views-lib-selftest
 
 # Each timing view is written in a session of its own, with one corner and one mode loaded.
@@ -77,7 +76,12 @@ views: $(VIEW_DATABASE) $(VIEW_GDS) $(VIEW_DEF) $(VIEW_SPEF)
 	  status=$$?; cat $(VIEWS_DIR)/$(DESIGN)_vt.txt; exit $$status
 	$(MAKE) --no-print-directory check-views
 
-# The same views of release 1.4's, release 1.3's and release 1.2's layouts, on request
+# The same views of release 1.5's, 1.4's, 1.3's and 1.2's layouts, on request
+views-eco2: eco2-final
+	$(MAKE) --no-print-directory views DATABASE=$(ECO2_DIR)/6_final.odb SPEF=$(ECO2_DIR)/6_final.spef \
+	  GDS=$(ECO2_DIR)/6_final.gds DEF=$(ECO2_DIR)/6_final.def VIEWS_HOME=$(ECO2_DIR) \
+	  VIEW_SPARES_USED=$(ECO2_DIR)/reports/5_spares_used.rpt
+
 views-spares: spares-final
 	$(MAKE) --no-print-directory views DATABASE=$(SPARE_DIR)/6_final.odb SPEF=$(SPARE_DIR)/6_final.spef \
 	  GDS=$(SPARE_DIR)/6_final.gds DEF=$(SPARE_DIR)/6_final.def VIEWS_HOME=$(SPARE_DIR)
