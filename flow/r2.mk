@@ -51,8 +51,9 @@ $(eval $(call content_stamp,r2_cts,flow/r2/cts.tcl flow/clock_tree.tcl flow/r2/c
 # then global route with repair (release 1.2's script)
 $(eval $(call content_stamp,r2_groute,flow/r2/ports.tcl scripts/port_query.tcl flow/r2/clock_leaves.tcl flow/r2/clock_balance.tcl flow/route_common.tcl flow/groute.tcl $(STAMPS)/r2_cts.sha256))
 $(eval $(call content_stamp,r2_route,flow/route.tcl $(STAMPS)/r2_groute.sha256))
-# Repair of the last violations on the routed database, without Vt swaps or downsizing
-$(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl $(STAMPS)/r2_route.sha256))
+# Hold buffers for the last endpoints under the hold target on the routed database, without Vt swaps or
+# downsizing
+$(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl flow/r2/fix_apply.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_route.sha256))
 # Spare clusters on the routed database, then fill, extraction and GDS (release 1.2's final script)
 $(eval $(call content_stamp,r2_spares,flow/r2/spares.tcl flow/spares_mix.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_fix.sha256))
 $(eval $(call content_stamp,r2_final,flow/final.tcl flow/stream_gds.py $(STAMPS)/r2_spares.sha256))
@@ -70,9 +71,13 @@ $(R2_DIR)/5_route.odb: $(STAMPS)/r2_route.sha256 | $(R2_DIR)/5_groute.odb
 
 $(R2_DIR)/5_fix.odb: $(STAMPS)/r2_fix.sha256 | $(R2_DIR)/5_route.odb
 	$(R2_RUN) -log $(R2_DIR)/logs/5_fix.log flow/r2/fix.tcl
+	$(R2_RUN) -log $(R2_DIR)/logs/5_fix_apply.log flow/r2/fix_apply.tcl
 
 $(R2_DIR)/5_eco.odb: $(STAMPS)/r2_spares.sha256 | $(R2_DIR)/5_fix.odb
-	$(R2_RUN) -log $(R2_DIR)/logs/5_spares.log flow/r2/spares.tcl
+	rm -f $(R2_DIR)/reports/5_spares_access.txt
+	$(R2_RUN) -log $(R2_DIR)/logs/5_spares.log flow/r2/spares.tcl \
+	  || { grep -q 'no access point at .* written to' $(R2_DIR)/logs/5_spares.log \
+	       && $(R2_RUN) -log $(R2_DIR)/logs/5_spares_again.log flow/r2/spares.tcl; }
 
 $(R2_DIR)/6_final.odb: $(STAMPS)/r2_final.sha256 | $(R2_DIR)/5_eco.odb
 	$(R2_RUN) -log $(R2_DIR)/logs/6_final.log flow/final.tcl

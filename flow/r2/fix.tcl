@@ -1,7 +1,8 @@
 # Timing on the routed database of release 2.0, ahead of the spare stage
-# Release 1.2's timing ECO swapped Vt, which no step of this release may do. Extraction drops the
-# router's patches from the database in memory, so the routed database is copied on as it stands, and
-# this session only judges it on the extraction. Any miss left here is reported and stops the stage.
+# Release 1.2's timing ECO swapped Vt, which no step of this release may do. Here the routed database
+# is judged on its extraction, and every endpoint under the hold target gets a hold buffer at its pin
+# (flow/r2/fix_apply.tcl, in a session of its own, since extraction drops the router's patches from the
+# database in memory). Any setup or electrical miss stops the stage.
 
 source $::env(TECH_TCL)
 set design_dir $::env(DESIGN_DIR)
@@ -9,7 +10,6 @@ set reports_dir $design_dir/reports
 file mkdir $reports_dir
 
 read_db $design_dir/5_route.odb
-file copy -force $design_dir/5_route.odb $design_dir/5_fix.odb.new
 
 # Corners
 define_corners slow fast
@@ -50,7 +50,36 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 puts "fix: setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, $slews slew and $caps capacitance violations"
-if {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0} {
-  error "fix: the routed database misses timing or an electrical limit, see $summary"
+if {$setup < 0 || $slews > 0 || $caps > 0} {
+  error "fix: the routed database misses setup or an electrical limit, see $summary"
 }
-file rename -force $design_dir/5_fix.odb.new $design_dir/5_fix.odb
+
+# Hold endpoints
+# The goal is +10 ps at FF on the sign-off extraction, and the spare stage's rerouting moved hold by
+# 0.6 ps on release 1.4, so every endpoint under 15 ps gets one HB1xp67 in front of its pin. An
+# endpoint whose setup slack could not take the buffer's delay stops the stage instead.
+set hold_target 15.0
+set setup_reserve 100.0
+# The path list is read whole first, since the next path query frees it.
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_target -sort_by_slack] {
+  lappend hold_paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set endpoints {}
+foreach hold_path $hold_paths {
+  lassign $hold_path name slack
+  set setup_slack [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0] slack]
+  if {$setup_slack < $setup_reserve} {
+    error "fix: $name has [format %.2f $slack] ps of hold but only [format %.2f $setup_slack] ps of setup"
+  }
+  lappend endpoints [list $name $slack $setup_slack]
+  puts [format "fix: hold %.2f ps, setup %.2f ps at %s" $slack $setup_slack $name]
+}
+set file [open $design_dir/5_fix_hold.tcl w]
+puts $file "# Hold endpoints under [format %.1f $hold_target] ps on the routed database, written by flow/r2/fix.tcl"
+foreach endpoint $endpoints {
+  puts $file [list fix_hold {*}$endpoint]
+}
+close $file
+puts "fix: [llength $endpoints] endpoints under [format %.1f $hold_target] ps of hold"

@@ -198,13 +198,24 @@ close $file
 puts "spares: largest distance from a cluster's anchor [format %.3f [ord::dbu_to_microns $worst_move]] um"
 
 # Routing of the tie nets
-# After the spares are placed, the router finds no access point on the pins below, whose nets the stage
-# does not touch, and stops with DRT-1231. A second detailed route in the same session after that
-# error started from a broken state (9,954 markers after its first pass), so these nets lose their
-# wires ahead of the one route instead, and are routed with the tie nets.
-set access_pins [list \
-  [list {u_classify.templates\[17\]_reg} SE] \
-]
+# After the spares are placed, the router can find no access point on some pins whose nets the stage
+# does not touch, and it stops with DRT-1231. A second detailed route in the same session after that
+# error starts from a broken state, so the stage writes every pin that the router named to
+# 5_spares_access.txt and stops, and make runs it once more: those pins' nets then lose their wires
+# ahead of the one route and are routed with the tie nets.
+set access_file $reports_dir/5_spares_access.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)/(\w+)$} $line -> inst_name term_name]} {
+      lappend access_pins [list $inst_name $term_name]
+    } elseif {[string trim $line] ne ""} {
+      error "spares: unparsed line in $access_file: $line"
+    }
+  }
+  close $handle
+}
 set names {}
 foreach net $tie_nets {
   lappend names [$net getName]
@@ -230,8 +241,14 @@ set_thread_count $::env(THREADS)
 set droute_start [clock seconds]
 set route [list detailed_route -output_drc $reports_dir/5_spares_drc.rpt -droute_end_iter 40 -verbose 1]
 if {[catch {tee -variable route_output $route} message]} {
-  if {[regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-    error "spares: detailed route stopped, no access point at $pin_name, whose net must join access_pins"
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+  if {[llength $pins] > 0} {
+    set handle [open $access_file a]
+    foreach {match pin_name} $pins {
+      puts $handle $pin_name
+    }
+    close $handle
+    error "spares: detailed route stopped, no access point at [llength $pins] pins, written to $access_file"
   }
   error "spares: detailed route failed: $message"
 }

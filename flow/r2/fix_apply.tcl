@@ -1,0 +1,96 @@
+# Hold buffers of release 2.0 on its routed database, for the endpoints that flow/r2/fix.tcl listed
+
+source $::env(TECH_TCL)
+set design_dir $::env(DESIGN_DIR)
+set reports_dir $design_dir/reports
+
+read_db $design_dir/5_route.odb
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach lib $libs($process) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set endpoints {}
+proc fix_hold {pin hold setup} {
+  lappend ::endpoints $pin
+}
+source $design_dir/5_fix_hold.tcl
+
+if {[llength $endpoints] == 0} {
+  puts "fix_apply: no hold endpoint, the routed database goes on as it is"
+  write_db $design_dir/5_fix.odb
+  exit
+}
+
+# Buffers
+# Each buffer stands on its endpoint's cell and is legalized with every other cell locked. The net
+# that fed the pin and the new one lose their wires and are routed again.
+source flow/route_common.tcl
+global_route -start_incremental
+
+set touched {}
+set new_names {}
+set index 0
+foreach name $endpoints {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer_name hold_fix_$index
+  set net_name hold_fix_${index}_net
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $buffer_name -net_name $net_name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lappend touched [$old_net getName] $net_name
+  dict set new_names $buffer_name 1
+  puts "fix_apply: $buffer_name (HB1xp67_ASAP7_75t_R) in front of $name"
+  incr index
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $new_names $name] && [$inst isPlaced]} {
+    set status($name) [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists status($name)]} {
+    $inst setPlacementStatus $status($name)
+  }
+}
+check_placement -verbose
+global_connect
+
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set_thread_count $::env(THREADS)
+set droute_start [clock seconds]
+detailed_route -output_drc $reports_dir/5_fix_drc.rpt -droute_end_iter 40 -verbose 1
+puts "fix_apply: detailed route took [expr {[clock seconds] - $droute_start}] s"
+set violations [detailed_route_num_drvs]
+puts "fix_apply: [llength $endpoints] hold buffers, $violations router violations"
+
+# Wide clock wires, as in the spare stage
+source scripts/wide_wires.tcl
+set conflicts [wide_wire_conflicts $block [lsort -unique $touched]]
+if {$violations > 0 || [llength $conflicts] > 0} {
+  error "fix_apply: $violations router violations, rerouted nets meet wide clock wires: $conflicts"
+}
+
+write_db $design_dir/5_fix.odb
