@@ -76,7 +76,7 @@ $(R2_DIR)/5_fix.odb: $(STAMPS)/r2_fix.sha256 | $(R2_DIR)/5_route.odb
 $(R2_DIR)/5_eco.odb: $(STAMPS)/r2_spares.sha256 | $(R2_DIR)/5_fix.odb
 	rm -f $(R2_DIR)/reports/5_spares_access.txt
 	$(R2_RUN) -log $(R2_DIR)/logs/5_spares.log flow/r2/spares.tcl \
-	  || { grep -q 'no access point at .* written to' $(R2_DIR)/logs/5_spares.log \
+	  || { test -s $(R2_DIR)/reports/5_spares_access.txt \
 	       && $(R2_RUN) -log $(R2_DIR)/logs/5_spares_again.log flow/r2/spares.tcl; }
 
 $(R2_DIR)/6_final.odb: $(STAMPS)/r2_final.sha256 | $(R2_DIR)/5_eco.odb

@@ -45,11 +45,23 @@ foreach name $endpoints {
   lassign [$iterm getAvgXY] found x y
   set buffer_name hold_fix_$index
   set net_name hold_fix_${index}_net
+  # insert_buffer appends a number to the names it is given, so the new cell and net are read back
+  # from the pin.
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $buffer_name -net_name $net_name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  lappend touched [$old_net getName] $net_name
-  dict set new_names $buffer_name 1
-  puts "fix_apply: $buffer_name (HB1xp67_ASAP7_75t_R) in front of $name"
+  set new_net [$iterm getNet]
+  set buffer ""
+  foreach driver [$new_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$new_net eq $old_net || $buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+    error "fix_apply: no new buffer in front of $name"
+  }
+  lappend touched [$old_net getName] [$new_net getName]
+  dict set new_names [$buffer getName] 1
+  puts "fix_apply: [$buffer getName] (HB1xp67_ASAP7_75t_R) in front of $name"
   incr index
 }
 
