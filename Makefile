@@ -37,8 +37,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) fourstate
-	$(MAKE) r2-place r2-vt r2-check-floorplan
-	$(MAKE) check-floorplan-selftest LAYOUT_DIR=$(R2_DIR)
+	$(MAKE) r2-place r2-vt r2-check-floorplan r2-check-floorplan-selftest
 	$(MAKE) r2-utilization || grep -q '^r2-utilization ' signoff/pending
 	$(SIGNOFF_R2) --early $(R2_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF_R2) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout

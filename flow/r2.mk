@@ -54,7 +54,9 @@ $(eval $(call content_stamp,r2_route,flow/route.tcl $(STAMPS)/r2_groute.sha256))
 # Hold buffers for the last endpoints under the hold target on the routed database, without Vt swaps or
 # downsizing
 $(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl flow/r2/fix_apply.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_route.sha256))
-# Spare clusters on the routed database, then fill, extraction and GDS (release 1.2's final script)
+# Spare clusters on the routed database, then fill, extraction and GDS (release 1.2's final script). The
+# router names pins without an access point one iteration at a time, and the spare stage adds each to
+# its pin file (reports/5_spares_access.txt), so it runs up to four times.
 $(eval $(call content_stamp,r2_spares,flow/r2/spares.tcl flow/spares_mix.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_fix.sha256))
 $(eval $(call content_stamp,r2_final,flow/final.tcl flow/stream_gds.py $(STAMPS)/r2_spares.sha256))
 
@@ -75,9 +77,12 @@ $(R2_DIR)/5_fix.odb: $(STAMPS)/r2_fix.sha256 | $(R2_DIR)/5_route.odb
 
 $(R2_DIR)/5_eco.odb: $(STAMPS)/r2_spares.sha256 | $(R2_DIR)/5_fix.odb
 	rm -f $(R2_DIR)/reports/5_spares_access.txt
-	$(R2_RUN) -log $(R2_DIR)/logs/5_spares.log flow/r2/spares.tcl \
-	  || { test -s $(R2_DIR)/reports/5_spares_access.txt \
-	       && $(R2_RUN) -log $(R2_DIR)/logs/5_spares_again.log flow/r2/spares.tcl; }
+	@for attempt in 1 2 3 4; do \
+	  echo "spare stage, attempt $$attempt"; \
+	  $(R2_RUN) -log $(R2_DIR)/logs/5_spares_$$attempt.log flow/r2/spares.tcl && exit 0; \
+	  test -s $(R2_DIR)/reports/5_spares_access.txt || exit 1; \
+	done; \
+	echo "spare stage: pins without access after four attempts"; exit 1
 
 $(R2_DIR)/6_final.odb: $(STAMPS)/r2_final.sha256 | $(R2_DIR)/5_eco.odb
 	$(R2_RUN) -log $(R2_DIR)/logs/6_final.log flow/final.tcl
@@ -111,7 +116,7 @@ R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock
   r2-scan-reorder-selftest r2-stall-bench-selftest
 R2_LAYOUT_REPORTS = r2-picture r2-cell-report r2-power-table
 
-.PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS)
+.PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS) r2-check-floorplan-selftest
 
 r2-vt:
 	$(PYTHON) scripts/vt_report.py $(wildcard $(R2_DIR)/1_synth.v $(R2_DIR)/[2-9]_*.odb $(R2_DIR)/6_final.v $(R2_DIR)/6_final.gds)
@@ -128,13 +133,27 @@ r2-fourstate-netlist: $(R2_DESIGN_JSON)
 
 # Insertion, skew and slew with the memory clock pins among the sinks, at every corner, in func and shift
 r2-clock-report:
-	@$(MAKE) --no-print-directory clock-report LAYOUT_DIR=$(R2_DIR) CLOCK_REPORT_MODES="func shift"
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DIR=$(R2_DIR) CLOCK_REPORT_MODES="func shift"
 
 r2-clock-activity: $(R2_DESIGN_JSON)
 	DESIGN_JSON=$(R2_DESIGN_JSON) $(CLOCK_ACTIVITY) $(R2_CHECKS_DIR)/clock_activity/run
 
 r2-check-floorplan:
 	DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The floorplan check must reject a copy of release 2.0's placed database with frame memory A mirrored and
+# in_valid moved to the north edge, as release 1.2's self-test does.
+r2-check-floorplan-selftest: $(R2_DIR)/4_place.odb
+	mkdir -p $(R2_CHECKS_DIR)
+	@if CHECK_MUTATE="mirror_macro move_pin" DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > $(R2_CHECKS_DIR)/check_floorplan_selftest.log 2>&1; then \
+	  echo "r2-check-floorplan-selftest: the bad copy passed"; exit 1; fi
+	@grep -q '^MISS u_filter.u_frame_a.u_ram is MX' $(R2_CHECKS_DIR)/check_floorplan_selftest.log \
+	  && grep -q '^MISS u_filter.u_frame_a.u_ram has .* pins off the M4 tracks' $(R2_CHECKS_DIR)/check_floorplan_selftest.log \
+	  && grep -q '^MISS in_valid (pixel_in) is on the north edge' $(R2_CHECKS_DIR)/check_floorplan_selftest.log \
+	  || { echo "r2-check-floorplan-selftest: expected misses not reported"; exit 1; }
+	@grep '^MISS' $(R2_CHECKS_DIR)/check_floorplan_selftest.log
+	@echo "r2-check-floorplan-selftest: bad copy rejected"
 
 r2-utilization:
 	DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash scripts/check_utilization.tcl

@@ -62,24 +62,26 @@ CLOCK_REPORT_MODES ?= func
 CLOCK_REPORT_SDC_func = $(FUNC_SDC)
 CLOCK_REPORT_SDC_shift = constraints/mce_shift.sdc
 
+CLOCK_REPORT_DIR ?= $(LAYOUT_DIR)
+
 .PHONY: clock-report clock-report-selftest
 clock-report:
-	@database=$$(ls -t $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_cts.odb 2>/dev/null | head -1); \
+	@database=$$(ls -t $(CLOCK_REPORT_DIR)/6_final.odb $(CLOCK_REPORT_DIR)/5_cts.odb 2>/dev/null | head -1); \
 	test -n "$$database" || { echo "clock-report: neither 6_final.odb nor 5_cts.odb exists"; exit 1; }; \
 	spef=""; \
-	if [ "$$database" = "$(LAYOUT_DIR)/6_final.odb" ]; then \
-	  spef=$(LAYOUT_DIR)/6_final.spef; test -f $$spef || { echo "clock-report: $$spef is missing"; exit 1; }; \
+	if [ "$$database" = "$(CLOCK_REPORT_DIR)/6_final.odb" ]; then \
+	  spef=$(CLOCK_REPORT_DIR)/6_final.spef; test -f $$spef || { echo "clock-report: $$spef is missing"; exit 1; }; \
 	fi; \
-	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; status=0; \
+	mkdir -p $(CLOCK_REPORT_DIR)/logs $(CLOCK_REPORT_DIR)/reports; status=0; \
 	for mode in $(CLOCK_REPORT_MODES); do \
 	  tech=$(TECH)/tech.tcl; sdc=$(FUNC_SDC); suffix=; \
 	  if [ $$mode = shift ]; then \
-	    tech=$(LAYOUT_DIR)/clock_report_liberty/tech.tcl; sdc=$(CLOCK_REPORT_SDC_shift); suffix=_shift; \
-	    $(PYTHON) scripts/views_tech.py $(TECH)/tech.tcl $(LAYOUT_DIR)/clock_report_liberty > /dev/null || exit 1; \
+	    tech=$(CLOCK_REPORT_DIR)/clock_report_liberty/tech.tcl; sdc=$(CLOCK_REPORT_SDC_shift); suffix=_shift; \
+	    $(PYTHON) scripts/views_tech.py $(TECH)/tech.tcl $(CLOCK_REPORT_DIR)/clock_report_liberty > /dev/null || exit 1; \
 	  elif [ $$mode != func ]; then echo "clock-report: unknown mode $$mode"; exit 1; fi; \
 	  for corner in SS TT FF; do \
-	    log=$(LAYOUT_DIR)/logs/clock_report$${suffix}_$$corner.log; \
-	    DATABASE=$$database SPEF=$$spef CORNER=$$corner MODE=$$mode REPORT=$(LAYOUT_DIR)/reports/clock_report$${suffix}_$$corner.rpt \
+	    log=$(CLOCK_REPORT_DIR)/logs/clock_report$${suffix}_$$corner.log; \
+	    DATABASE=$$database SPEF=$$spef CORNER=$$corner MODE=$$mode REPORT=$(CLOCK_REPORT_DIR)/reports/clock_report$${suffix}_$$corner.rpt \
 	      TECH_TCL=$$tech SDC_FILE=$$sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
 	      > $$log 2>&1 || status=1; \
 	    grep -q '^pix_clk at' $$log || { tail -5 $$log; status=1; }; \

@@ -38,6 +38,7 @@ proc arrival {pin} {
 }
 
 set clock [get_clocks pix_clk]
+set untimed {}
 set clones [dict create]
 set flops {}
 set gates {}
@@ -66,6 +67,13 @@ foreach cell [get_cells -hierarchical *] {
   # A spare flop's clock pin is tied and carries no clock.
   set pin_clocks [get_property $pin clocks]
   if {[llength $pin_clocks] == 0 || [lsearch -exact [get_full_name $pin_clocks] pix_clk] < 0} {
+    continue
+  }
+  # A sink that the mode leaves without an arrival is listed and fails the report.
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+    lappend untimed [get_full_name $pin]
     continue
   }
   lappend $kind [list [arrival $pin] [get_full_name $pin]]
@@ -183,6 +191,10 @@ lappend lines [format "clock pin slew: worst %.1f ps at %s, memories %.1f ps at 
   [lindex $sink_slew 0] [lindex $sink_slew 1] [lindex $macro_slew 0] [lindex $macro_slew 1]]
 
 set failed 0
+if {[llength $untimed] > 0} {
+  lappend lines "FAIL [llength $untimed] clock sinks without an arrival in $mode, first [lrange $untimed 0 4]"
+  set failed 1
+}
 if {$corner eq "TT" && [lindex $sink_slew 0] > $clock_slew_limit} {
   lappend lines [format "FAIL clock pin slew %.1f ps over %.0f ps at %s in %s (%s)" [lindex $sink_slew 0] \
     $clock_slew_limit $corner $mode [lindex $sink_slew 1]]
