@@ -68,7 +68,8 @@ def read_instances(path):
             except ValueError:
                 raise TableError(f"{path}:{number}: unparsed line {line.strip()!r}") from None
             parts = (internal, switching, leakage)
-            if not all(map(math.isfinite, (*parts, total))) or min(parts) < 0:
+            # Liberty internal power may be negative for a cell, so only switching and leakage are bound.
+            if not all(map(math.isfinite, (*parts, total))) or min(switching, leakage) < 0:
                 raise TableError(f"{path}:{number}: power out of range")
             if not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-18):
                 raise TableError(f"{path}:{number}: total_w is not the sum of its parts")

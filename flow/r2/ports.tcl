@@ -22,12 +22,41 @@ source $set_rc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Port buffers
-# Every signal port gets a buffer of its own at its pin, as ECO 1 gave release 1.3, and its net is set
-# dont_touch so that repair never shares it or moves its load away from the pin.
 # The clock ports feed the roots of the designed trees. The tool's tree marks hclk's port net as a
 # clock, but pix_clk's is still a plain signal here and would get a buffer ahead of its root.
 [[$block findBTerm pix_clk] getNet] setSigType CLOCK
+
+# Input port buffers
+# As in release 1.2, an input that meets logic straight from its pin gets a buffer at the pin. The pass
+# below judges only sharing and distance, and on the first layout it left five bus inputs on a single
+# gate near their pins, which the sign-off command's port buffer check fails.
+proc port_logic_load {iterm} {
+  expr {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]}
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    incr logic [port_logic_load $iterm]
+  }
+  if {$logic == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set name [$bterm getName]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "port_buf_[regsub -all {\W} $name _]"
+  incr port_buffers
+}
+puts "ports: $port_buffers input ports buffered"
+
+# Port isolation
+# Every signal port then gets a buffer of its own at its pin, as ECO 1 gave release 1.3, and its net is
+# set dont_touch so that repair never shares it or moves its load away from the pin.
 source flow/eco1_ports.tcl
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -248,7 +248,7 @@ if {[catch {tee -variable route_output $route} message]} {
       puts $handle $pin_name
     }
     close $handle
-    error "spares: detailed route stopped, no access point at [llength $pins] pins, written to $access_file"
+    error "spares: detailed route stopped, no access point at [expr {[llength $pins] / 2}] pins, written to $access_file"
   }
   error "spares: detailed route failed: $message"
 }
