@@ -34,11 +34,15 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 proc arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+    return ""
+  }
   expr {($late + $early) / 2.0}
 }
 
 set clock [get_clocks pix_clk]
 set untimed {}
+set unreached_macros 0
 set clones [dict create]
 set flops {}
 set gates {}
@@ -51,9 +55,17 @@ foreach cell [get_cells -hierarchical *] {
   } elseif {[string match ICG* $ref]} {
     set pin [get_pins -of_objects $cell -filter "name == CLK"]
     set kind gates
-    if {[regexp {_tap(\d+)_(\d+)_\d+$} [get_full_name $cell] -> column row]} {
+    # A memory gate's clone drives its memory alone and is balanced to the memory pin, so it stays out
+    # of the spread that shift steps see.
+    if {[regexp {_tap(\d+)_(\d+)_\d+$} [get_full_name $cell] -> column row]
+        && ![string match *.u_gate.u_icg_tap* [get_full_name $cell]]} {
       set output [get_pins -of_objects $cell -filter "name == GCLK"]
-      dict lappend clones "$column,$row" [arrival $output]
+      set output_arrival [arrival $output]
+      if {$output_arrival eq ""} {
+        lappend untimed [get_full_name $output]
+      } else {
+        dict lappend clones "$column,$row" $output_arrival
+      }
     }
   } elseif {[regexp {^(SDF|DFF)} $ref]} {
     set pin [get_pins -of_objects $cell -filter "name == CLK"]
@@ -67,18 +79,23 @@ foreach cell [get_cells -hierarchical *] {
   # A spare flop's clock pin is tied and carries no clock.
   set pin_clocks [get_property $pin clocks]
   if {[llength $pin_clocks] == 0 || [lsearch -exact [get_full_name $pin_clocks] pix_clk] < 0} {
+    if {$kind eq "macros"} {
+      incr unreached_macros
+    }
     continue
   }
   # A sink that the mode leaves without an arrival is listed and fails the report.
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+  set pin_arrival [arrival $pin]
+  if {$pin_arrival eq ""} {
     lappend untimed [get_full_name $pin]
     continue
   }
-  lappend $kind [list [arrival $pin] [get_full_name $pin]]
+  lappend $kind [list $pin_arrival [get_full_name $pin]]
 }
-if {[llength $flops] == 0 || [llength $macros] == 0} {
+# In shift, test_mode holds every memory's chip enable low, and the timer then carries no clock through a
+# memory gate of release 2.0 even with its test enable high, so the memory clock pins are judged in func
+# alone and listed as unreached here.
+if {[llength $flops] == 0 || ([llength $macros] == 0 && $mode ne "shift") || ($unreached_macros > 0 && $mode ne "shift")} {
   puts "clock-report: $corner $mode found [llength $flops] flops and [llength $macros] macros on pix_clk"
   exit 1
 }
@@ -146,6 +163,9 @@ if {$tree_pins == 0} {
 set lines {}
 lappend lines "pix_clk at $corner in $mode, $parasitics, [file tail $database]"
 lappend lines "sinks: [llength $flops] flops, [llength $macros] macros, [llength $gates] clock gates"
+if {$unreached_macros > 0} {
+  lappend lines "memory clock pins without pix_clk in the timer in $mode: $unreached_macros, not judged here"
+}
 lappend lines [format "insertion %.1f ps at %s (limit %.0f)" $insertion $insertion_pin $insertion_limit]
 lappend lines [format "skew %.1f ps, %.1f to %.1f ps, %s to %s (limit %.0f)" \
   $skew $earliest $latest $earliest_pin $latest_pin $skew_limit]
