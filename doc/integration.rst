@@ -8,25 +8,30 @@ what the SoC must provide and what it gets. Ports and registers are in the
 Getxo-MCE interface description, and the floorplan and power grid are in the
 Getxo-MCE block specification (Floorplan, Power grid).
 
-Release 1.5 is release 1.4's layout with ECO 2, made in metal alone, release
-1.4 is release 1.3's layout with spare cells, and release 1.3 is release
-1.2's layout with ECO 1 (the Getxo-MCE block specification gives each
-change). From release 1.5 an aligned word transfer to an unmapped offset
-completes with OKAY and reads 0, where earlier releases gave ERROR, so a
-register dump of the whole 4 KB window raises no bus fault. Software that
-probes for the block by an ERROR at an unmapped offset must read ID instead,
-which reads 0x4D43_0303 in release 1.5, 0x4D43_0203 in releases 1.4 and 1.3,
-and 0x4D43_0103 in release 1.2. Pins, outline, every cell and its place, the
-fill and the clock trees are those of release 1.4, so the abstract and the
-clock figures do not change. The figures below come from the release 1.4
-layout that the clean run of commit 6e7ea00 built (``make signoff`` from an
-empty build folder): the hand-off views (``make views`` of commit 5e3b57a),
-the clock report (``make spares-clock-report``) and the sign-off run
-(``signoff run signoff/mce_spares.toml``) on that layout. The clean run of
-commit 4ac21ec built release 1.5, and its clock report, sign-off run and
-views (``make views`` of commit f57b4ec) give the same clock and port
-figures, and model figures within 0.001 ps. The hand-off list of spare cells (``mce_spares.txt``) of release
-1.5 marks the 13 spares that ECO 2 uses.
+Release 2.0 is a new layout of release 1.5's function in which every
+memory's clock runs only in the cycles in which the memory is accessed (the
+Getxo-MCE block specification, Release 2.0: memory clock gates). It is a
+drop-in replacement for release 1.5: the same ports, pin positions and pin
+order, the same outline and the same macro places, so the abstract's pins
+and outline do not change, and ID still reads 0x4D43_0303. Every cell and
+wire inside the block is new, so the clock insertion, the port timing and
+the Liberty models are release 2.0's own and must be taken again. Software sees no
+difference: an aligned word transfer to an unmapped offset completes with
+OKAY and reads 0 (since release 1.5), and software that probes for the block
+must read ID, which reads 0x4D43_0303 in releases 2.0 and 1.5, 0x4D43_0203 in
+releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. The hand-off list of
+spare cells (``mce_spares.txt``) of release 2.0 has every spare free.
+
+Release 2.0 is not yet released. Its first layout (stage scripts of commit
+7d19634, development build) draws 49.26 mW in the workload where release 1.5
+drew 79.21 mW, and its sign-off run fails on five bus inputs without a port
+buffer, which the port stage of commit 06bd0ca mends (Not signed off, below).
+Its clock figures and power are given below where marked; the port timing,
+hold margin and timing model figures are still those of releases 1.4 and
+1.5, from the clean run of commit 6e7ea00 (release 1.4's layout, ``make
+views`` of commit 5e3b57a, ``make spares-clock-report`` and ``signoff run
+signoff/mce_spares.toml``) and of commit 4ac21ec (release 1.5, ``make
+views`` of commit f57b4ec), until release 2.0's clean run and views are made.
 
 Outline and placement
 ---------------------
@@ -71,6 +76,9 @@ Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 pix_clk SS       246.3 to 298.5                          52.1
 pix_clk TT       190.0 to 228.9                          38.9
 pix_clk FF       157.8 to 189.5                          31.7
+pix_clk SS, 2.0  243.0 to 290.6                          47.6
+pix_clk TT, 2.0  188.1 to 222.1                          34.0
+pix_clk FF, 2.0  156.6 to 183.4                          26.8
 hclk    SS       mean 142 at the port registers          not measured by the clock report
 hclk    TT       mean 103 at the port registers          not measured by the clock report
 hclk    FF       mean 81 at the port registers           not measured by the clock report
@@ -180,7 +188,8 @@ running north-south from y = 4.311 to 171.189 um:
 ====== ======== ===================================== =============================
 Pin    Straps   Left edges (um)                       Power in the workload (mW)
 ====== ======== ===================================== =============================
-VDD    12       12.88 + 21.6 k, k = 0 to 11           79.2 (66.1 of it in the memories)
+VDD    12       12.88 + 21.6 k, k = 0 to 11           79.2 (66.1 of it in the memories);
+                                                      release 2.0: 49.3 (36.3)
 VSS    12       9.68 + 21.6 k, k = 0 to 11            returns the VDD current
 ====== ======== ===================================== =============================
 
@@ -200,7 +209,12 @@ fakeram7_64x28     9      0.5         4.5
 ================== ====== =========== ==========
 
 That is 20.1 mW of memory power per copy and 40.2 mW for both, on top of
-the logic power in the workload.
+the logic power in the workload. With every memory's clock gated, release 2.0
+draws 49.3 mW per copy in the workload (98.5 mW for both copies) where
+release 1.5 drew 79.2 mW (158.4 mW), and its static drop is 1.59% (11.1 mV),
+by the sign-off run of its first layout. The memories' clock pins take
+13.7 mW of it, 11.5 mW of that in the lane tables, which are read on most
+cycles.
 
 Test
 ----
@@ -446,10 +460,15 @@ database, and a hold or timing repair at the top must keep them.
 Not signed off
 --------------
 
-The block is not signed off. The sign-off command passes every check but
-two goals, the die area and the count of added cells, which it reads short
-of the spares placed (a tool item, listed). These items are open or weak,
-with their figures on the layout of release 1.4:
+The block is not signed off. On the first layout of release 2.0 the sign-off
+command fails the port buffer item (five bus inputs meet one gate each with
+no buffer, mended in the port stage since commit 06bd0ca and not yet run
+again), the project's clock report reads 60.8 ps of slew at TT at frame
+memory A's clock pin against 60 ps, and the die area goal stays open. On
+release 1.4's layout the command passed every check but two goals, the die
+area and the count of added cells, which it reads short of the spares placed
+(a tool item, listed). These items are open or weak, with their figures on
+the layout of release 1.4:
 
 * The starting utilization is 43.4% against the 53% target, and the die is
   46,200 um2 against the goal of 38,700 um2, because the core must hold one

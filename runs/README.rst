@@ -566,6 +566,69 @@ stage, macros included.
      - n/a
      - 0
      - 19,361
+   * - Release 2.0 trial 1, tree without the chain reorder (scratch)
+     - 93de0ba
+     - clock tree; clock leaves
+     - -33.5
+     - -93.9
+     - +14.7
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.0 trial 2, memory gates alone on ICGx6p67DC and ICGx8DC (scratch)
+     - fb0ebeb
+     - clock tree; clock leaves
+     - -25.2
+     - -73.2
+     - +13.8
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.0, first layout
+     - cbf2c68
+     - place
+     - +0.7
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 18,829
+   * - Release 2.0, first layout
+     - cbf2c68
+     - clock tree
+     - -14.9
+     - -42.3
+     - +13.8
+     - n/a
+     - n/a
+     - 19,042
+   * - Release 2.0, first layout
+     - cbf2c68
+     - global route
+     - -9.8
+     - -9.8
+     - +19.5
+     - 0
+     - n/a
+     - 19,109
+   * - Release 2.0, first layout
+     - cbf2c68
+     - detailed route (extracted)
+     - +27.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 19,101
+   * - Release 2.0, first layout (hold buffers and spares of 7d19634)
+     - 7d19634
+     - final (signoff --record)
+     - +27.4
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 19,291
 
 Records:
 
@@ -590,3 +653,4 @@ Records:
 - ECO 1 on release 1.2 (``eco1.rst``)
 - Spare cells on release 1.3 (``spares.rst``)
 - ECO 2 in metal alone on release 1.4 (``eco2.rst``)
+- Power recovery, release 2.0 (``power_recovery.rst``)
