@@ -243,13 +243,13 @@ register figures):
 
 ======== ========================= ========================= ==================
 Corner   Insertion, skew           Gate clone spread at a    Frame memory A
-         (release 1.5)             tap (release 1.5)         clock pin slew
+         (release 1.5)             tap, worst (release 1.5)  clock pin slew
 ======== ========================= ========================= ==================
-SS       290.6, 47.6 ps            see below                 68.8 ps (68.3)
+SS       290.6, 47.6 ps            14.9 ps (15.7)            68.8 ps (68.3)
          (298.5, 52.1)
-TT       222.1, 34.0 ps            see below                 60.8 ps (59.7)
+TT       222.1, 34.0 ps            10.6 ps (10.7)            60.8 ps (59.7)
          (228.9, 38.9)
-FF       183.4, 26.8 ps            see below                 56.8 ps (55.5)
+FF       183.4, 26.8 ps            8.4 ps (7.9)              56.8 ps (55.5)
          (189.6, 31.7)
 ======== ========================= ========================= ==================
 
@@ -263,6 +263,21 @@ enable at 0, so the memory pins are judged in func and only listed in shift.
 The first clock report of this layout put the memory gates' clones in each
 tap's clone spread (16.2 ps at FF at tap 7_7, where the frame memories'
 gates stand); they drive no register, so the report now leaves them out.
+
+Hand-off views
+--------------
+
+``make views`` on the first layout (release 2.0 is now the default) wrote
+the GDS, LEF, netlists, SPEF, SDC, Liberty models and the spare list, with
+every spare free. The LEF check, the stand-alone SDC check (6 of 6, within
+0.001 ps), the Vt report (0 SLVT, 93.9% RVT) and every model comparison with
+the block (at the sign-off conditions, at 92.16 fF and behind BUFx2 and
+BUFx12f drivers) pass. The models' own midpoint check fails at 4.05 to
+4.70 ps, as on releases 1.3 to 1.5. The models now give each of the 21
+outputs whose clock-to-output steps at one load (the delay calculator
+changes algorithm on their short port nets) two index points 0.0001 fF apart
+around the step, so every other table point reads within 1 ps, but a
+straight line across a step still reads half the step at its midpoint.
 
 Runs that failed on the way
 ---------------------------

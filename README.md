@@ -70,8 +70,9 @@ recovery, in runs/). Three items stand against it:
 
 Still to run for the release: one `make signoff` from a clean checkout with
 an empty build folder, `make views` on its layout, and `signoff run
-signoff/mce_r2.toml --release`. `make views` on the first layout ran
-alongside the sign-off (Hand-off views, below). `.ci/run` on commit aaeaaa3
+signoff/mce_r2.toml --release`. `make views` on the first layout passed
+the LEF, SDC (6 of 6) and Vt checks and every model comparison with the block,
+and failed only the models' own midpoint check (4.05 to 4.70 ps, listed). `.ci/run` on commit aaeaaa3
 passed in 1,754 s with a detailed route running beside it, and that CI
 placed release 2.0 twice, which commit fd0cfd3 removed; it has not been
 timed since.
