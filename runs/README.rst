@@ -629,6 +629,15 @@ stage, macros included.
      - 0
      - 0
      - 19,291
+   * - Release 2.0, port stage of 06bd0ca from the first layout's tree (scratch)
+     - 06bd0ca
+     - global route
+     - -9.8
+     - -9.8
+     - +19.5
+     - 0
+     - n/a
+     - 19,110
 
 Records:
 

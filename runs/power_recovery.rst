@@ -310,7 +310,11 @@ Open
 
 * The clean run of release 2.0 (``make signoff`` from an empty build folder),
   ``make views`` on its layout and ``signoff run --release`` on mce-r2 are
-  still to be run, with the port stage of commit 06bd0ca.
+  still to be run, with the port stage of commit 06bd0ca. That port stage,
+  the leaf stage and the global route were run in a scratch folder from the
+  first layout's tree database: 18 inputs buffered, none left meeting logic,
+  and at global route -9.82 ps of setup at SS, +19.45 ps of hold at FF,
+  0 overflow and 19,110 um2, the same as the first layout's global route.
 * The port buffer miss and frame memory A's clock pin slew, above, stand in
   signoff/pending with their figures.
 * The die area goal and the starting utilization stay open, as for every
