@@ -32,12 +32,16 @@ SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_DIR = $(BUILD)/signoff
 
 # Landing checks: bench and mutants on the RTL, release 2.0's flow through placement, then constraints,
-# taps, macros and the grid judged on its placed database, and the patched copies' benches
+# taps, macros and the grid judged on its placed database, and the patched copies' benches. The function
+# checks run beside the flow to placement, to keep CI under 20 minutes.
 .PHONY: ci
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
-	$(MAKE) fourstate
-	$(MAKE) r2-place r2-vt r2-check-floorplan r2-check-floorplan-selftest
+	@mkdir -p $(SIGNOFF_DIR); \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function \
+	  > $(SIGNOFF_DIR)/ci-function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) fourstate || status=1; \
+	$(MAKE) r2-place r2-vt r2-check-floorplan r2-check-floorplan-selftest || status=1; \
+	wait $$function || status=1; cat $(SIGNOFF_DIR)/ci-function.log; exit $$status
 	$(MAKE) r2-utilization || grep -q '^r2-utilization ' signoff/pending
 	$(SIGNOFF_R2) --early $(R2_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF_R2) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
