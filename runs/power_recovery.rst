@@ -303,7 +303,11 @@ Runs that failed on the way
   first retry had emptied it.
 * The first CI run of the new flow (``.ci/run`` at commit aaeaaa3, empty
   build folder, with the detailed route of release 2.0 running beside it)
-  passed in 1,754 s, over the 20-minute aim.
+  passed in 1,754 s, over the 20-minute aim: its floorplan self-test, called
+  with release 2.0's folder as release 1.2's, placed release 2.0 a second
+  time. Without that, CI took 1,206 s at commit 4348558, and 1,055 s at
+  commit 92998f5, which runs the function checks beside the flow to
+  placement.
 
 Open
 ----

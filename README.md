@@ -72,10 +72,10 @@ Still to run for the release: one `make signoff` from a clean checkout with
 an empty build folder, `make views` on its layout, and `signoff run
 signoff/mce_r2.toml --release`. `make views` on the first layout passed
 the LEF, SDC (6 of 6) and Vt checks and every model comparison with the block,
-and failed only the models' own midpoint check (4.05 to 4.70 ps, listed). `.ci/run` on commit aaeaaa3
-passed in 1,754 s with a detailed route running beside it, and that CI
-placed release 2.0 twice, which commit fd0cfd3 removed; it has not been
-timed since.
+and failed only the models' own midpoint check (4.05 to 4.70 ps, listed). `.ci/run` from an empty build folder
+passed in 1,055 s on commit 92998f5, which runs the function checks beside
+the flow to placement (1,206 s on commit 4348558 without that, and 1,754 s
+on commit aaeaaa3, whose floorplan self-test placed release 2.0 twice).
 
 | Target (specification) | Limit | Release 2.0, first layout | Run |
 |---|---|---|---|
