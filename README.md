@@ -50,8 +50,8 @@ signoff-eco2`.
 
 Release 2.0 is **not signed off**, and it is not yet released. Its first
 layout was built in the development build folder (stage scripts of commit
-7d19634) and judged by `signoff run signoff/mce_r2.toml --record`, which
-gave `SIGNOFF FAIL mce-r2 (not signed off): 27 passed; failed: electrical;
+7d19634) and judged by `signoff run signoff/mce_r2.toml --record`, whose
+figures runs/signoff.csv holds since commit a86d82f; it gave `SIGNOFF FAIL mce-r2 (not signed off): 27 passed; failed: electrical;
 open: goals`. The power, setup, hold, cell and area goals are met (Power
 recovery, in runs/). Three items stand against it:
 
