@@ -64,6 +64,13 @@ hclk         2.5 ns     north edge, M5, x = 130.1 um     the tool's tree over th
 Both clocks run at 10 ns in scan shift. Each copy takes the ``pix_clk`` of
 its own pipe, and both copies take the same ``hclk``.
 
+Only these periods are supported (``pix_clk`` 1.176 ns and ``hclk`` 2.5 ns
+in function, both 10 ns in scan shift), because the timing of the bus
+crossing and the minimum reset lengths are derived for them. With a
+``pix_clk`` slower than ``hclk``, a bus request could already be high when the
+block's pixel side leaves a pixel reset, and the pixel side would never take
+it. A pipe whose pixel clock is slower needs those derivations redone.
+
 The SoC balances its trees to the block's clock pins. The insertion to be
 balanced is the block's own, from the clock pin to the registers, and it is
 the same in both copies. The Liberty models carry it, derated like all their

@@ -68,10 +68,10 @@ while the pixel domain is in reset. A read of an unmapped offset returns 0
 and a write to one changes nothing; neither sets STATUS.TABLE_REJECT. So
 software can read or write the whole 4 KB window, for a register dump or a
 sweep, without a bus fault. A transfer to any other mapped address crosses
-into the pixel domain, so ``hreadyout`` stays low for roughly 7 to 11 ``hclk``
-cycles (about 15 to 24 ``pix_clk`` cycles). A new transfer issued while the
-handshake of the previous one is still returning waits with ``hreadyout``
-low.
+into the pixel domain. At the rated clocks (``pix_clk`` 1.176 ns, ``hclk``
+2.5 ns) it has 6 to 9 wait states, with ``hreadyout`` low, or up to 10 when
+it is issued while the handshake of the previous one is still returning,
+because it waits for that return first.
 
 Release 1.5 made this change. Up to release 1.4, a word transfer to an
 unmapped offset got the two-cycle ERROR response, as a bad size does.
@@ -142,13 +142,21 @@ Update group
 ------------
 
 Writes to LINE_BEATS through TEMPLATE change only the programming registers.
-Writing 1 to CTRL.UPDATE sets the pending bit. The next start of frame that
-the block accepts copies every programming register into the committed copy
-and clears the bit, and the units use the committed copy from that frame on.
-A write to any programming register clears a pending bit, so only a later
-write of CTRL.UPDATE commits the group, and until then the settings in use
-stay as they were. A read of a programming register returns the written
-value, not the committed one.
+Writing 1 to CTRL.UPDATE sets the pending bit. The next start of frame copies
+every programming register into the committed copy and clears the bit when it
+leaves the block's two-entry input buffer for the units, and the units use the
+committed copy from that frame on. That can be long after the port accepted
+the start of frame, because the beat can wait at the head of the input
+buffer, for example during the hold after a bad frame (Getxo-MCE block
+specification, Starts of frame and the hold) or while ``out_ready`` holds the
+pipeline. The previous frame is judged when the start of frame reaches the
+head of the input buffer, and a frame with too few lines therefore sets
+BAD_FRAME before the commit. A start of frame that a pixel reset drops before
+it leaves the buffer commits nothing and leaves CTRL.UPDATE set. A write to
+any programming register clears a pending bit, so only a later write of
+CTRL.UPDATE commits the group, and until then the settings in use stay as
+they were. A read of a programming register returns the written value, not
+the committed one.
 
 Tables
 ------
@@ -157,10 +165,10 @@ A write to a table entry writes the same word into both lanes' tables. A read
 returns lane 0's word. A frame is active in the lanes from the table read of
 its start of frame beat to the table read of its last beat, the ``in_eol`` beat
 that ends line FRAME_LINES - 1 by the lanes' own count. The window stays open
-after a frame that is cut short, until the next frame ends. STATUS.FRAME_ACTIVE
-shows it. An access outside the window holds the pixel pipeline for one cycle
-to use the table port, or two when it meets the table read of a start of
-frame beat.
+after a frame that is cut short, until the next frame ends. A pixel reset
+closes it. STATUS.FRAME_ACTIVE shows it. An access outside the window holds
+the pixel pipeline for one cycle to use the table port, or two when it meets
+the table read of a start of frame beat.
 
 Where requests meet
 -------------------
@@ -168,10 +176,12 @@ Where requests meet
 ================================== ===================================================================
 Requests                           Outcome
 ================================== ===================================================================
-Programming write and an accepted  The commit copies the values from before the write and clears the
-start of frame in one cycle        pending bit. The write then lands in the programming registers.
-CTRL.UPDATE write and an accepted  The commit happens only if the bit was already set before that
-start of frame in one cycle        cycle. The write sets the bit again, for the next frame.
+Programming write and a start of   The commit copies the values from before the write and clears the
+frame leaving the input buffer in  pending bit. The write then lands in the programming registers.
+one cycle                          The cycle of the start of frame's port handshake plays no part.
+CTRL.UPDATE write and a start of   The commit happens only if the bit was already set before that
+frame leaving the input buffer in  cycle. The write sets the bit again, for the next frame.
+one cycle
 Table access and a start of frame  The access is performed first, in a cycle in which the pipeline
 beat at the table stage            holds, so it lands before that frame and completes with OKAY.
 Table access during a frame        ERROR, and STATUS.TABLE_REJECT is set. The table does not change
@@ -210,8 +220,9 @@ Resets
 ------
 
 Both resets must be held low for at least 4 ``hclk`` cycles. A pixel reset
-takes effect at the third rising edge of ``pix_clk`` after ``pix_rst_n`` is
-first sampled low. From then until the histogram sweep after the reset ends
-(256 cycles plus a few), ``in_ready`` is low. Beats accepted before that edge
-are dropped, and ``out_valid`` is low from the same edge. The first transfer
-in the first ``hclk`` cycle after ``hresetn`` rises is served.
+takes effect at the third rising edge of ``pix_clk``, counting the edge that
+first samples ``pix_rst_n`` low (two edges after that one). From then until
+the histogram sweep after the reset ends (256 cycles plus a few), ``in_ready``
+is low. Beats accepted before that edge are dropped, and ``out_valid`` is low
+from the same edge. The first transfer in the first ``hclk`` cycle after
+``hresetn`` rises is served.

@@ -245,7 +245,8 @@ when ``r >= ROWS - 1`` row ROWS-1 alone (fv 0). The column ``c`` and fraction
 where an index past the last row or column is clamped to it. The weights of a
 pixel therefore never add up to more than 1.0. Positions count from the start
 of frame beat and from each line's first beat, so a bad frame is weighted by
-where its pixels fall.
+where its pixels fall. A line ends at its ``in_eol`` beat, and in a bad frame
+the position counts on past beat LINE_BEATS - 1 until that beat.
 
 The weights are zero (every pixel unchanged) while the upsampler holds no
 valid states: after a pixel reset, and for the first frame after a change of
@@ -297,18 +298,22 @@ Programming and the update bit
 
 The programming registers (controls and templates) are clocked by ``pix_clk``
 and reset by the bus reset. Software writes a group of them and then writes 1
-to CTRL.UPDATE. The next start of frame that the block accepts copies the
-whole programming into a committed copy and clears the bit, so the settings
-apply from that frame on. A write to any programming register while the bit is
-set clears it, so that a group is never committed half written: the settings
-in use stay until the next write of CTRL.UPDATE. Writing 0 to CTRL.UPDATE
-has no effect. The committed copy has no reset and changes only at a commit.
-A bus reset sets the pending bit, so the defaults are committed at the next
-start of frame, unless software writes a programming register first. After
-power-up, software that writes any programming register must therefore write
-CTRL.UPDATE before the first start of frame. A pixel reset alone leaves the
-committed copy as it was, so the block resumes with the settings that
-software last committed.
+to CTRL.UPDATE. The next start of frame copies the whole programming into a
+committed copy and clears the bit when it leaves the input buffer for the units
+(``sof_take``), so the settings apply from that frame on. That can be long
+after the port took the beat, because a start of frame can wait at the head of
+the input buffer, for example during the hold after a bad frame (Starts of
+frame and the hold, below) or while ``out_ready`` holds the pipeline. A start
+of frame that a pixel reset drops before it leaves the buffer commits nothing
+and leaves CTRL.UPDATE set. A write to any programming register while the bit
+is set clears it, so that a group is never committed half written: the settings
+in use stay until the next write of CTRL.UPDATE. Writing 0 to CTRL.UPDATE has
+no effect. The committed copy has no reset and changes only at a commit. A bus
+reset sets the pending bit, so the defaults are committed at the next start of
+frame, unless software writes a programming register first. After power-up,
+software that writes any programming register must therefore write CTRL.UPDATE
+before the first start of frame. A pixel reset alone leaves the committed copy
+as it was, so the block resumes with the settings that software last committed.
 
 The front end and the upsampler take their own copy of the settings when
 they accept a start of frame, and the lanes when that beat reaches their
@@ -321,7 +326,10 @@ the previous frame's last row under the new frame.
 A frame is checked against the settings committed at its own start of frame.
 It is bad from the first beat that breaks a rule (an ``in_eol`` at the wrong
 beat, a missing ``in_eol`` at beat LINE_BEATS - 1, or any beat after the last
-line), or at the next start of frame when it has too few lines. Beats that
+line), or, when it has too few lines, once the next start of frame reaches
+the head of the input buffer. BAD_FRAME is set once for each bad frame, at its
+first break. A frame with a wrong ``in_eol`` that also ends short, for
+example, is not flagged again at the next start of frame. Beats that
 arrive after a pixel reset and before the first start of frame belong to no
 frame: they pass unchanged and give no statistics. A frame cut off by a pixel
 reset is never judged. BAD_FRAME is cleared by a bus reset, not by a pixel
@@ -349,18 +357,19 @@ synchronizers. Every flop has a synchronous reset or none, and every clock
 gate is enabled during its bank's reset.
 
 Pixel reset alone
-    It takes effect at the third rising edge of ``pix_clk`` after
-    ``pix_rst_n`` is first sampled low. From that edge ``in_ready`` and
-    ``out_valid`` are low. Beats accepted before it are dropped. The pipeline,
-    the skid buffers, the frame position, the history and the upsampler's
-    valid states are cleared, and a sweep clears both histogram sets after the
-    reset ends, with ``in_ready`` low (about 260 cycles). The programming, the
-    committed copy, the tables and the frame memories keep their contents. The
-    bus side sees the pixel reset through a synchronizer in ``hclk``: while it
-    sees it, an access in flight to the pixel domain and every new one to it
-    ends with ERROR, while ID and the unmapped offsets are answered as usual.
-    A write in flight when the pixel reset asserts may or may not have
-    landed.
+    It takes effect at the third rising edge of ``pix_clk``, counting the
+    edge that first samples ``pix_rst_n`` low (two edges after that one).
+    From that edge ``in_ready`` and ``out_valid`` are low. Beats accepted
+    before it are dropped. The pipeline, the skid buffers, the frame
+    position, the history and the upsampler's valid states are cleared, and
+    a sweep clears both histogram sets after the reset ends, with
+    ``in_ready`` low (about 260 cycles). The programming, CTRL.UPDATE, the
+    committed copy, the tables and the frame memories keep their contents.
+    The bus side sees the pixel reset through a synchronizer in ``hclk``:
+    while it sees it, an access in flight to the pixel domain and every new
+    one to it ends with ERROR, while ID and the unmapped offsets are answered
+    as usual. A write in flight when the pixel reset asserts may or may not
+    have landed.
 Bus reset alone
     The bus side is reset at the first ``hclk`` edge with ``hresetn`` low, and
     the first transfer after ``hresetn`` rises is served. Held address, data
@@ -398,6 +407,13 @@ request level crosses through a two-flop synchronizer, the pixel side performs
 the access and returns an acknowledge level, and the read data is held in
 pixel-domain flops until the acknowledge is seen. The pixel side acts only on a
 request level that it has seen low since its own reset.
+
+Only the rated periods are supported: ``pix_clk`` at 1.176 ns and ``hclk``
+at 2.5 ns in function, and both at 10 ns in scan shift. The crossing timing
+and the minimum reset lengths are derived for these periods, and with
+``pix_clk`` slower than ``hclk`` a new request could already be high when the
+pixel side leaves its reset, which would then never take it. A pipe whose
+pixel clock is slower needs those derivations redone.
 
 Every register bank with an enable is clocked through a clock gate (the
 kit's ICG, with its test enable on ``scan_en``), and from release 2.0 so is
