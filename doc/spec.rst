@@ -56,7 +56,9 @@ at a rising edge of ``pix_clk``. ``in_ready``, ``out_valid`` and ``out_data``
 come straight from flops, and ``in_valid``, ``in_data`` and ``out_ready`` go
 straight into flops, through a two-entry skid buffer at each edge. With the
 source offering a beat every cycle and the sink always ready, the block passes
-one beat per cycle (two pixels per cycle, 1.7 Gpixel/s) within a frame.
+one beat per cycle (two pixels per cycle, 1.7 Gpixel/s) within a frame, with
+the steps that the block size gives (see Weight upsampler for the cases in
+which it holds the stream).
 
 Frame geometry
 --------------
@@ -205,7 +207,8 @@ state memory, and the filter reads the history of each block from it and
 writes the new state to the other memory. The classifier finishes the last
 block row of frame N while frame N+1 already streams, so for a while the
 filter still writes the memory that the upsampler of frame N+1 reads, but
-only rows that the upsampler does not need until late in that frame.
+only that last row, which the upsampler does not fetch until the filter has
+written it (see Weight upsampler).
 
 The filter uses history for frame N exactly when the states of frame N are
 valid, as defined under Weight upsampler: the states in the frame's state
@@ -257,9 +260,34 @@ frame that reaches it.
 
 The upsampler fetches rows ahead. While it uses rows r and r+1 it fetches r+2
 into the third buffer, and once it is on the last row alone it fetches rows 0
-and 1 of the next frame from the memory that the filter is writing. With at
-least 4 block rows the filter has written both of them by then. A start of
-frame waits (``in_ready`` low) until rows 0 and 1 are in place.
+and 1 of the next frame from the memory that the filter is writing. It fetches
+a row only once the filter has written it for the frame that the row serves.
+The filter reports each block row that it finishes, and the upsampler counts
+them for the memory that the filter writes during the frame, from row 0 at
+each start of frame. The memory that a frame reads may still take the previous
+frame's last row, and counts as complete once that row is written or the
+statistics path is idle. A start of frame waits (``in_ready`` low) until rows
+0 and 1 are in place. The upsampler matches the rows and the start window of a
+start of frame by that frame's own ROWS and COLS, and each line buffer
+remembers the column count that it was fetched with, so no setting of an
+earlier frame or of the reset state decides a fetch or a buffer's use.
+
+In normal operation (V_STEP at most 65536 / BLOCK_H, lines of LINE_BEATS
+beats and at least 4 block rows) the rows are written long before they are
+needed, so these waits never hold the stream within a frame. A larger V_STEP,
+or a bad frame with short lines right after a good frame, can bring a line to a
+row before the filter has written it. The line's first beat then waits
+(``upsample_ready`` low, and ``in_ready`` low once the input buffer is full)
+until the row is written, which takes at most the classifier's time for the
+previous frame's last block row (8 COLS cycles and about 70 more).
+
+A beat takes up to three block columns from a window that normally moves by
+one column at a beat. With H_STEP above 10922 the window's refill (three
+cycles a column) cannot follow every beat, and with H_STEP above 32768 a beat
+can land two block columns past the one before it. The window then moves an
+extra column before that beat, and the beat waits a few cycles. Both happen
+only on the first COLS - 1 block columns of a line, because positions stop at
+the last column.
 
 Pixel lanes
 -----------
@@ -907,6 +935,28 @@ checksums):
 * the spare clusters (same mix, tiles of 52 rows, 18 um reach) are a stage of
   the base flow on the routed database.
 
+Release 2.0 also carries a fourth RTL patch (eco/rtl4.patch), applied after
+the memory clock gates, that makes the weight upsampler follow the Weight
+upsampler section over the whole range of the steps and for bad frames. It
+changes three things, all inside the pixel domain:
+
+* the filter reports each block row that it finishes (``row_written`` with the
+  memory and the row, from the classifier's last-block flag), the statistics
+  front end reports when its whole path is idle (``path_idle``), and the
+  upsampler fetches a row only once it is written;
+* a start of frame is matched by its own ROWS and COLS, and each line buffer's
+  tag and the start window carry the column count they were loaded with, so a
+  start of frame keeps only rows 0 and 1 of its own memory with its own column
+  count;
+* the column window makes an extra move without a beat when a beat lands two
+  block columns past the one before it (H_STEP above 32768), and the second
+  beat of a line takes the column that its position gives.
+
+The patch adds no port, programming register or setting. The extra testbench of release
+2.0 for the upsampler drives the cases that the mend covers (the second frame
+after a pixel reset, a large V_STEP, a short-line bad frame after a good one,
+and H_STEP above 32768), checked against the reference model.
+
 Implementation
 --------------
 
@@ -965,6 +1015,10 @@ frame_valid        u_stats           the streaming frame's states are valid (STA
 bad_frame          u_stats           one-cycle pulse when a frame is found bad (sets BAD_FRAME)
 up_read_*          u_upsample to     read request (``req``, ``bank``, ``addr[10:0]``), combinational
                    u_filter          ``grant``, and ``valid`` with ``data[38:0]`` one cycle after it
+row_written_*      u_filter to       a block row is written: pulse, ``bank``, ``row[4:0]`` (release 2.0)
+                   u_upsample
+path_idle          u_stats to        statistics path idle: no handover, classification or filter write
+                   u_upsample        in flight (release 2.0)
 up_valid, up_beat  u_upsample to     the beat and, for its two pixels, the weights
 up_weights0/1      lanes             ``[NUM_CLASSES x WEIGHT_BITS]`` (class c in bits ``[c WL +: WL]``)
 table_*            u_regs to lanes   table request pulse with ``write``, ``class``, ``entry``,

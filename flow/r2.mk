@@ -10,7 +10,7 @@ R2_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(R2_DIR) SDC_FILE=$(FUNC_SDC) THR
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 # Patched copy: ECO 1's patches, ECO 2's, then the memory clock gates
-$(eval $(call content_stamp,r2_source,flow/r2/source.sh eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch design.json $(RTL_FILES) $(ECO_BENCH_FILES)))
+$(eval $(call content_stamp,r2_source,flow/r2/source.sh eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/rtl4.patch design.json $(RTL_FILES) $(ECO_BENCH_FILES)))
 
 $(R2_DESIGN_JSON): $(STAMPS)/r2_source.sha256
 	PYTHON=$(PYTHON) flow/r2/source.sh $(R2_SRC)

@@ -56,6 +56,40 @@ proc long_memory_net {net} {
   set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
   expr {$distance > 20 * [$::block getDefUnits]}
 }
+# Long memory clock nets
+# The gate alone left frame memory A's pin at 68.8 ps at SS and 60.8 ps at TT on the first layout's
+# extraction, over the 60 ps limit, because the wire is long and the strongest ICG's own edge is slow.
+# A memory gate whose pin is over 20 um away therefore drives a BUFx12f beside it, which drives the
+# wire. The buffer adds about 19 ps to that memory's clock at SS, which the hold repair below sees.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [long_memory_net $net]} {
+    lappend long_nets $net
+  }
+}
+foreach net $long_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set box [$gate getBBox]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] -buffer_name memory_clock_buf
+}
+foreach inst [$block getInsts] {
+  if {[string match memory_clock_buf* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "clock_leaves: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  }
+}
+detailed_placement -max_displacement {80 20}
+check_placement -verbose
+
 set wide_nets 0
 set spaced_nets 0
 foreach net [$block getNets] {

@@ -27,11 +27,11 @@ set db [ord::get_db]
 [[$block findBTerm pix_clk] getNet] setSigType CLOCK
 
 # Input port buffers
-# As in release 1.2, an input that meets logic straight from its pin gets a buffer at the pin. The pass
-# below judges only sharing and distance, and on the first layout it left five bus inputs on a single
-# gate near their pins, which the sign-off command's port buffer check fails.
+# An input that meets anything but a buffer straight from its pin gets a buffer at the pin, an inverter
+# counting as logic. The pass below judges only sharing and distance, and on the first layout it left
+# five bus inputs on a single gate near their pins, which the sign-off command's port buffer check fails.
 proc port_logic_load {iterm} {
-  expr {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]}
+  expr {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]}
 }
 set port_buffers 0
 foreach bterm [$block getBTerms] {
