@@ -113,7 +113,7 @@ SIGNOFF_R2 = signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(BUILD)
 R2_CHECKS_DIR = $(CHECKS_DIR)/r2
 R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock-report r2-clock-activity \
   r2-check-floorplan r2-utilization r2-check-ports r2-check-spares check-spares-selftest power-table-selftest \
-  r2-scan-reorder-selftest r2-stall-bench-selftest
+  r2-scan-reorder-selftest r2-stall-bench-selftest r2-upsample-bench-selftest
 R2_LAYOUT_REPORTS = r2-picture r2-cell-report r2-power-table
 
 .PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS) r2-check-floorplan-selftest
@@ -217,3 +217,29 @@ r2-stall-bench-selftest:
 	  || { cat $(STALL_SELFTEST_DIR)/selftest.log; echo "r2-stall-bench-selftest: no mismatch reported by the stall bench"; exit 1; }
 	@grep 'mce_stall_table_tb' $(STALL_SELFTEST_DIR)/selftest.log
 	@echo "r2-stall-bench-selftest: copy without the kept words rejected"
+
+# Each case of the upsampler bench must fail on the copy without the upsampler mend (eco/rtl4.patch taken
+# back out) and pass on the delivered copy. The bench runs on its own Verilator build here, one case a run,
+# so that every case is seen to fail, where the sign-off command's coverage check names the first only.
+UPSAMPLE_SELFTEST_DIR = $(R2_CHECKS_DIR)/upsample_selftest
+UPSAMPLE_CASES = reset vstep shortlines hstep
+
+.PHONY: r2-upsample-bench-selftest
+r2-upsample-bench-selftest: $(R2_DESIGN_JSON)
+	PYTHON=$(PYTHON) flow/r2/source.sh $(UPSAMPLE_SELFTEST_DIR)/unmended
+	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/unmended -p1 < eco/rtl4.patch
+	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(UPSAMPLE_SELFTEST_DIR)/unmended \
+	  $(UPSAMPLE_SELFTEST_DIR)/unmended_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv
+	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(R2_SRC) \
+	  $(UPSAMPLE_SELFTEST_DIR)/mended_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv
+	@status=0; for case in $(UPSAMPLE_CASES); do \
+	  $(UPSAMPLE_SELFTEST_DIR)/unmended_bench/bench +case=$$case +seed=1 > $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log 2>&1; \
+	  if grep -q "^CASE $$case FAIL" $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log \
+	      && grep -q "MISMATCH case $$case" $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log; then \
+	    echo "r2-upsample-bench-selftest: $$case fails without the mend: $$(grep -m1 'MISMATCH' $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log)"; \
+	  else echo "r2-upsample-bench-selftest: $$case does not fail without the mend: $$(grep -m1 '^CASE' $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log)"; status=1; fi; \
+	  $(UPSAMPLE_SELFTEST_DIR)/mended_bench/bench +case=$$case +seed=1 > $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log 2>&1; \
+	  if grep -q "^CASE $$case PASS" $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log && grep -q '^BENCH PASS' $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log; then \
+	    echo "r2-upsample-bench-selftest: $$case passes with the mend"; \
+	  else echo "r2-upsample-bench-selftest: $$case does not pass with the mend"; status=1; fi; \
+	done; exit $$status

@@ -1,6 +1,7 @@
 # Release 2.0: a new base layout of release 1.5's function with each memory's clock gated by its chip
 # enable. The same limits; the RTL with ECO 1's, ECO 2's and the memory gate patches, and the bench with
-# ECO 1's and ECO 2's (the bench files are locked). An extra bench holds the output across table accesses.
+# ECO 1's and ECO 2's (the bench files are locked). One extra bench holds the output across table accesses,
+# another checks the weight upsampler's cases.
 include = "signoff/mce.limits.toml"
 name = "mce-r2"
 design = "$build/mce_r2/src/design.json"
@@ -89,6 +90,15 @@ reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] dec
 top = "mce_stall_table_tb"
 files = ["$build/mce_r2/src/tb/mce_ref_pkg.sv", "tb/mce_stall_table_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +hclk_phase_ps=1183", "+seed=3 +hclk_phase_ps=907", "+seed=4"]
+
+# Weight upsampler cases at the ports against the model: the second frame after a pixel reset, V_STEP of half a
+# block and more, a bad frame of short lines after a good frame, and H_STEP above 32768; one run per case, and
+# all four with the output held in a quarter of the cycles
+[[extra_bench]]
+top = "mce_upsample_cases_tb"
+files = ["$build/mce_r2/src/tb/mce_ref_pkg.sv", "tb/mce_upsample_cases_tb.sv"]
+plusargs = ["+case=reset +seed=1", "+case=vstep +seed=2", "+case=shortlines +seed=3 +hclk_phase_ps=1183",
+            "+case=hstep +seed=4", "+seed=5 +out_gap_pct=25 +hclk_phase_ps=907"]
 
 [power]
 workload = "test=workload"
