@@ -1,8 +1,9 @@
 # Timing on the routed database of release 2.0, ahead of the spare stage
 # Release 1.2's timing ECO swapped Vt, which no step of this release may do. Here the routed database
-# is judged on its extraction, and every endpoint under the hold target gets a hold buffer at its pin
-# (flow/r2/fix_apply.tcl, in a session of its own, since extraction drops the router's patches from the
-# database in memory). Any setup or electrical miss stops the stage.
+# is judged on its extraction, cells on paths under the setup target step up in drive, and every endpoint
+# under the hold target gets a hold buffer at its pin (flow/r2/fix_apply.tcl applies both, in a session
+# of its own, since extraction drops the router's patches from the database in memory). Any setup or
+# electrical miss left stops the stage.
 
 source $::env(TECH_TCL)
 set design_dir $::env(DESIGN_DIR)
@@ -44,6 +45,107 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
   -format full_clock_expanded > $reports_dir/5_fix_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
   > $reports_dir/5_fix_hold_fast.rpt
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "fix: setup [format %.2f $setup] ps, hold [format %.2f $hold] ps on the routed database"
+
+# Setup sizing
+# The goal is +20 ps at SS on the sign-off extraction. On the paths under 25 ps, each logic cell in turn
+# takes the next drive of its own function and Vt, and keeps it only where its endpoint gains and the
+# worst slack does not drop. Nothing is downsized or swapped in Vt. The wires stay as routed here, so
+# the extraction that judges each step is the routed one, and fix_apply.tcl reroutes the cells' nets.
+set setup_target 25.0
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc drive_value {size} {
+  regsub {f$} $size {} size
+  regsub {^p} $size {0.} size
+  regsub {p} $size {.} size
+  return $size
+}
+proc larger_masters {master_name} {
+  global db
+  if {![regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[LR])$} $master_name -> function size vt]} {
+    return {}
+  }
+  set candidates {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[LR])$} $name -> other_function other_size other_vt]
+          && $other_function eq $function && $other_vt eq $vt
+          && [drive_value $other_size] > [drive_value $size]
+          && ![string match *x1p* $name] && ![string match *xp33* $name]} {
+        lappend candidates [list [drive_value $other_size] $name]
+      }
+    }
+  }
+  return [lmap candidate [lsort -real -index 0 $candidates] {lindex $candidate 1}]
+}
+proc endpoint_slack {endpoint} {
+  get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack
+}
+
+set sizes {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  # The path list is read whole first, since the next path query frees it.
+  set setup_paths {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 300 -endpoint_path_count 1 \
+      -slack_max $setup_target -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend setup_paths [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  if {[llength $setup_paths] == 0} {
+    break
+  }
+  set steps 0
+  foreach setup_path $setup_paths {
+    lassign $setup_path endpoint cells
+    foreach cell_name $cells {
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || [$inst isFixed] || [$inst getMaster] eq "NULL"} {
+        continue
+      }
+      set original [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|BUF|HB|TIE|fakeram)} $original]} {
+        continue
+      }
+      set before [endpoint_slack $endpoint]
+      set worst_before [sta::worst_slack_cmd max]
+      foreach master [larger_masters $original] {
+        if {[catch {replace_cell $cell_name $master}]} {
+          break
+        }
+        if {[endpoint_slack $endpoint] > $before + 0.5 && [sta::worst_slack_cmd max] >= $worst_before - 0.1e-12} {
+          dict set sizes $cell_name $master
+          incr steps
+          break
+        }
+        replace_cell $cell_name $original
+      }
+    }
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "fix: sizing pass $pass, $steps cells stepped up over [llength $setup_paths] paths under\
+    [format %.1f $setup_target] ps, worst setup now [format %.2f $setup] ps"
+  if {$steps == 0} {
+    break
+  }
+}
+set file [open $design_dir/5_fix_sizes.tcl w]
+puts $file "# Cells stepped up in drive for setup on the routed database, written by flow/r2/fix.tcl"
+dict for {cell_name master} $sizes {
+  puts $file [list fix_size $cell_name $master]
+}
+close $file
+puts "fix: [dict size $sizes] cells stepped up in drive"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

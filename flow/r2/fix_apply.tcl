@@ -1,4 +1,4 @@
-# Hold buffers of release 2.0 on its routed database, for the endpoints that flow/r2/fix.tcl listed
+# Setup sizes and hold buffers of release 2.0 on its routed database, as flow/r2/fix.tcl listed them
 
 source $::env(TECH_TCL)
 set design_dir $::env(DESIGN_DIR)
@@ -17,14 +17,19 @@ read_sdc $::env(SDC_FILE)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+set sizes {}
+proc fix_size {cell master} {
+  lappend ::sizes $cell $master
+}
+source $design_dir/5_fix_sizes.tcl
 set endpoints {}
 proc fix_hold {pin hold setup} {
   lappend ::endpoints $pin
 }
 source $design_dir/5_fix_hold.tcl
 
-if {[llength $endpoints] == 0} {
-  puts "fix_apply: no hold endpoint, the routed database goes on as it is"
+if {[llength $endpoints] == 0 && [llength $sizes] == 0} {
+  puts "fix_apply: no sizing and no hold endpoint, the routed database goes on as it is"
   write_db $design_dir/5_fix.odb
   exit
 }
@@ -37,6 +42,21 @@ global_route -start_incremental
 
 set touched {}
 set new_names {}
+
+# Sizes
+# A cell that steps up is legalized like a new one, and every net on it is routed again.
+foreach {cell_name master} $sizes {
+  replace_cell $cell_name $master
+  set inst [$block findInst $cell_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  dict set new_names $cell_name 1
+}
+puts "fix_apply: [expr {[llength $sizes] / 2}] cells stepped up in drive"
+
 set index 0
 foreach name $endpoints {
   set pin [get_pins $name]
@@ -96,7 +116,7 @@ set droute_start [clock seconds]
 detailed_route -output_drc $reports_dir/5_fix_drc.rpt -droute_end_iter 40 -verbose 1
 puts "fix_apply: detailed route took [expr {[clock seconds] - $droute_start}] s"
 set violations [detailed_route_num_drvs]
-puts "fix_apply: [llength $endpoints] hold buffers, $violations router violations"
+puts "fix_apply: [expr {[llength $sizes] / 2}] cells stepped up, [llength $endpoints] hold buffers, $violations router violations"
 
 # Wide clock wires, as in the spare stage
 source scripts/wide_wires.tcl
