@@ -1,6 +1,7 @@
 // Getxo-MCE testbench: weight upsampler cases at the block's ports, checked pixel by pixel against the
 // reference model. Cases (+case=NAME, all by default):
-//   reset       the second frame after a pixel reset in mid-frame, for start delays D of 0 to 12 cycles
+//   reset       the second frame after a pixel reset in mid-frame, for start delays D of 0 to 12 cycles,
+//               with one beat of the cut frame left over before the first frame
 //   vstep       V_STEP of half a block and more
 //   shortlines  a bad frame of short lines after a good frame, and the good frames after it
 //   hstep       H_STEP above 32768
@@ -185,6 +186,14 @@ module mce_upsample_cases_tb;
   bit rise_seen_low = 1'b0;
   int rise_delay = 0;
 
+  // Idle cycles between the next beat accepted and the beat after it
+  int idle_after_beat = 0;
+
+  // First beat that the pixel reset kept from the input
+  bit cut_kept = 1'b0;
+  beat_t cut_beat = '0;
+  tag_t cut_tag = '0;
+
   // Counts of the case
   longint unsigned accepted_beats = 0;
   longint unsigned delivered_beats = 0;
@@ -292,6 +301,10 @@ module mce_upsample_cases_tb;
         accept_beat(source.pop_front(), source_tag.pop_front());
         next_valid = 1'b0;
         moved = 1'b1;
+        if (idle_after_beat > 0) begin
+          offer_after = cycle + idle_after_beat;
+          idle_after_beat = 0;
+        end
       end
 
       // Output handshake and stability
@@ -588,6 +601,7 @@ module mce_upsample_cases_tb;
     next_valid = 1'b0;
     rise_armed = 1'b0;
     offer_after = 0;
+    idle_after_beat = 0;
     hsel = 1'b0;
     htrans = IDLE;
     pix_rst_n = 1'b0;
@@ -608,10 +622,16 @@ module mce_upsample_cases_tb;
   endtask
 
   // Pixel reset of 10 ns in mid-frame. The input stops at the same time, the beats that leave before
-  // the reset takes effect are checked, and the rest of the frame is dropped from the model.
+  // the reset takes effect are checked, and the rest of the frame is dropped from the model. The first
+  // beat not taken is kept, so that it can be sent after the reset.
   task automatic pixel_reset_pulse();
     @(posedge pix_clk);
     #1ps;
+    cut_kept = source.size() > 0;
+    if (cut_kept) begin
+      cut_beat = source[0];
+      cut_tag = source_tag[0];
+    end
     source.delete();
     source_tag.delete();
     next_valid = 1'b0;
@@ -698,9 +718,12 @@ module mce_upsample_cases_tb;
   endfunction
 
   // Case reset: the first frame after a pixel reset has zero weights, and the second one is weighted by the
-  // states of the first. A 10 ns pixel reset cuts a frame in its middle half, the sweep runs, and frames A
-  // and B start D cycles after in_ready rises, back to back. Every other run puts one more good frame
-  // after B, so that the reset comes after an odd or an even number of good frames.
+  // states of the first. A 10 ns pixel reset cuts a frame in its middle half and the sweep runs. D cycles
+  // after in_ready rises the source sends the next beat of the cut frame, which belongs to no frame, then
+  // keeps in_valid low for 4 + D % 3 cycles and sends frames A and B back to back. Every other run puts
+  // one more good frame after B, so that the reset comes after an odd or an even number of good frames.
+  // The early fetch of frame B's row 0 shows only with the left-over beat and then 4 to 6 idle cycles
+  // before frame A (3 or 7 hide it), at any D.
   task automatic reset_run(int line_beats, int cols, int block_w, int h_step, int delays[$]);
     int frame;
     int beats_per_frame = line_beats * 10;
@@ -713,12 +736,16 @@ module mce_upsample_cases_tb;
     wait_frame_beats(frame, middle(beats_per_frame));
     if (case_abort) return;
     foreach (delays[index]) begin
-      note($sformatf("pixel reset in frame %0d, then frames A and B %0d cycles after in_ready rises", frame,
-                     delays[index]));
+      note($sformatf("pixel reset in frame %0d, its next beat %0d cycles after in_ready rises, then frames A and B after %0d idle cycles",
+                     frame, delays[index], 4 + delays[index] % 3));
       rise_delay = delays[index];
       rise_seen_low = 1'b0;
       rise_armed = 1'b1;
       pixel_reset_pulse();
+      if (!cut_kept) fatal("set-up: the pixel reset left no beat of the cut frame");
+      source.push_back(cut_beat);
+      source_tag.push_back(cut_tag);
+      idle_after_beat = 4 + delays[index] % 3;
       add_frame($sformatf("D=%0d frame A", delays[index]));
       add_frame($sformatf("D=%0d frame B", delays[index]));
       if (index % 2 == 1) add_frame($sformatf("D=%0d good frame after B", delays[index]));
