@@ -28,8 +28,25 @@ proc fix_hold {pin hold setup} {
 }
 source $design_dir/5_fix_hold.tcl
 
-if {[llength $endpoints] == 0 && [llength $sizes] == 0} {
-  puts "fix_apply: no sizing and no hold endpoint, the routed database goes on as it is"
+# Router markers that the route stage left
+# Their nets lose their wires with the ones changed here and are routed again.
+set marker_nets {}
+set marker_file $reports_dir/5_route_drc.rpt
+if {[file exists $marker_file]} {
+  set handle [open $marker_file]
+  foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend marker_nets $net_name
+    }
+  }
+  close $handle
+}
+set marker_nets [lsort -unique $marker_nets]
+puts "fix_apply: [llength $marker_nets] nets on the route stage's markers: $marker_nets"
+
+if {[llength $endpoints] == 0 && [llength $sizes] == 0 && [llength $marker_nets] == 0} {
+  puts "fix_apply: no sizing, no hold endpoint and no marker, the routed database goes on as it is"
   write_db $design_dir/5_fix.odb
   exit
 }
@@ -40,7 +57,7 @@ if {[llength $endpoints] == 0 && [llength $sizes] == 0} {
 source flow/route_common.tcl
 global_route -start_incremental
 
-set touched {}
+set touched $marker_nets
 set new_names {}
 
 # Sizes
