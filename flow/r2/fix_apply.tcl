@@ -60,6 +60,65 @@ global_route -start_incremental
 set touched $marker_nets
 set new_names {}
 
+# Cells at M1 markers
+# Two output pins that meet across a cell edge can leave an M1 spacing marker that the router does not
+# clear (the first route of this netlist: MAJIxp5 and NAND5xp2 at 96.0, 53.0 um, through 40 iterations
+# and again after a reroute). The east cell at each M1 marker moves two sites east where its row is free,
+# and every net on it is routed again.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved_cells 0
+if {[file exists $marker_file]} {
+  set handle [open $marker_file]
+  set marker_text [read $handle]
+  close $handle
+  foreach {match first_net second_net x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs: net:(\S+) net:(\S+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker_text] {
+    if {$layer ne "M1"} {
+      continue
+    }
+    set marker_x [expr {round(($x1 + $x2) / 2.0 * [$block getDefUnits])}]
+    set marker_y [expr {round(($y1 + $y2) / 2.0 * [$block getDefUnits])}]
+    set east ""
+    foreach net_name [list $first_net $second_net] {
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMin] <= $marker_x + $site_width && [$box xMax] >= $marker_x - $site_width
+            && [$box yMin] <= $marker_y && [$box yMax] >= $marker_y
+            && ($east eq "" || [$box xMin] > [[$east getBBox] xMin])} {
+          set east [$iterm getInst]
+        }
+      }
+    }
+    if {$east eq ""} {
+      continue
+    }
+    set box [$east getBBox]
+    set new_x [expr {[$box xMin] + 2 * $site_width}]
+    set free 1
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $east && [[$other getMaster] getType] ne "CORE_SPACER"
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+          && [$other_box xMin] < $new_x + [$box getDX] && [$other_box xMax] > $new_x} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      puts "fix_apply: no room east of [$east getName] at the M1 marker, it stays"
+      continue
+    }
+    $east setLocation $new_x [$box yMin]
+    foreach iterm [$east getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+    incr moved_cells
+    puts "fix_apply: [$east getName] ([[$east getMaster] getName]) moved two sites east, off the M1 marker"
+  }
+}
+
 # Sizes
 # A cell that steps up is legalized like a new one, and every net on it is routed again.
 foreach {cell_name master} $sizes {
