@@ -887,7 +887,8 @@ Each memory wrapper (``mce_sram_256x32``, ``mce_sram_2048x39``,
 ``mce_sram_64x28``) clocks its macro through its own ``mce_clock_gate``, on
 the kit's ICG, enabled by the macro's chip enable ``ce & ~test_mode`` and with
 its test enable on ``scan_en``, as every other gate. The macro's clock pin is
-the gate's only load. The change is the third RTL patch (eco/rtl3.patch),
+the gate's only load, except that frame memory A's gate drives its pin
+through one buffer (below). The change is the third RTL patch (eco/rtl3.patch),
 applied after ECO 2's to a copy of ``rtl/``. It also takes ``scan_en`` into
 ``mce_filter``, which had none.
 
@@ -912,7 +913,11 @@ at SS. The clock tree therefore gives each memory gate a clone of its own at
 the leaf level of its tap, the same depth as every other gated group, and
 places it in front of the memory's clock pin, as it placed the memory buffers
 before. Frame memory A has no row beside its pin, so its gate stands west of
-frame memory B, where the first row is. The gate ladder reaches the kit's
+frame memory B, where the first row is, about 30 um of wire from the pin. On
+the first layout that wire behind the kit's strongest gate gave the pin 60.8
+ps of slew at TT, so a memory gate whose pin is more than 20 um away drives a
+BUFx12f beside it, which drives the wire on the wide rule. The buffer adds
+about 19 ps to that memory's clock at SS. The gate ladder reaches the kit's
 strongest gates (ICGx6p67DC and ICGx8DC). The leaf slew pass includes the
 memory clock pins, the balancing pass runs after it, and no clock cell is
 downsized after the balancing, because the balancing is what keeps the clone
@@ -930,8 +935,15 @@ checksums):
   and placement, so that a shift step's two flops hang on the same leaf or
   gate clone wherever the chain allows. Each chain keeps its flops, its ports,
   its ends and its length;
+* an input that meets anything but a buffer at its pin, an inverter included,
+  gets a buffer there first;
 * no step swaps Vt or downsizes a cell. The routed database is judged on its
-  extraction, and any miss stops the flow;
+  extraction. On every path under 25 ps of setup there, each logic cell in
+  turn takes the next drive of its own function and Vt where that helps its
+  endpoint and not the worst slack, endpoints under 15 ps of hold get a hold
+  buffer, the nets on any marker that the route left are routed again (the
+  east cell at an M1 marker first moves two sites east), and any miss left
+  stops the flow;
 * the spare clusters (same mix, tiles of 52 rows, 18 um reach) are a stage of
   the base flow on the routed database.
 
