@@ -31,21 +31,22 @@ vt: $(BUILD)/$(DESIGN)/1_synth.v
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_DIR = $(BUILD)/signoff
 
-# Landing checks: bench and mutants on the RTL, release 2.0's flow through placement, then constraints,
-# taps, macros and the grid judged on its placed database, and the patched copies' benches. The function
-# checks run beside the flow to placement, to keep CI under 20 minutes.
+# Landing checks: bench, coverage and mutants on release 2.0's patched copy and its four-state simulation,
+# release 2.0's flow through placement, then constraints, taps, macros and the grid judged on its placed
+# database, and the other configurations' benches. The function checks run beside the flow to placement,
+# to keep CI under 20 minutes.
 .PHONY: ci
 ci:
-	@mkdir -p $(SIGNOFF_DIR); \
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function \
-	  > $(SIGNOFF_DIR)/ci-function.log 2>&1 & function=$$!; \
-	status=0; $(MAKE) fourstate || status=1; \
+	@mkdir -p $(SIGNOFF_DIR); $(MAKE) r2-source || exit 1; \
+	$(SIGNOFF_R2) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-r2-function \
+	  > $(SIGNOFF_DIR)/ci-r2-function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) r2-fourstate-rtl || status=1; \
 	$(MAKE) r2-place r2-vt r2-check-floorplan r2-check-floorplan-selftest || status=1; \
-	wait $$function || status=1; cat $(SIGNOFF_DIR)/ci-function.log; exit $$status
+	wait $$function || status=1; cat $(SIGNOFF_DIR)/ci-r2-function.log; exit $$status
 	$(MAKE) r2-utilization || grep -q '^r2-utilization ' signoff/pending
 	$(SIGNOFF_R2) --early $(R2_DIR)/4_place.odb --out $(SIGNOFF_DIR)/ci-early
 	$(SIGNOFF_R2) --only placement,macros,grid -D stage=4_place --out $(SIGNOFF_DIR)/ci-layout
-	$(SIGNOFF_R2) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-r2-function
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-function
 	$(MAKE) eco1-source
 	$(SIGNOFF_ECO) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-eco1-function
 	$(SIGNOFF_SPARES) --only lock,design --out $(SIGNOFF_DIR)/ci-spares-function

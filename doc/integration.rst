@@ -125,13 +125,19 @@ stream input goes straight into a flop and every stream output comes
 straight from one. Inputs are assumed driven by a BUFx4_ASAP7_75t_R and
 outputs loaded with 10 fF.
 
-Every signal output is driven by a buffer that drives only its port, and
-every signal input meets one buffer and nothing else, each placed at the
-row point nearest its pin (``make eco1-check-ports`` queries every port).
-The SoC's load and driver therefore reach only that buffer. On the east edge
-the rows end 55 um short of the pins, across the frame memories, so those
-port nets keep about 10 fF of wire. The two clock ports go straight to the
-root buffers of their trees.
+Every signal input meets one buffer and nothing else, and every signal
+output is driven by a cell that drives only its port, each placed at the row
+point nearest its pin. The SoC's load and driver therefore reach only that
+cell. On release 2.0, 44 outputs (43 bits of ``out_data`` and ``out_eol``)
+are driven by an INVx2 of their own rather than a buffer, because the port
+stage buffers only inputs, and the port query fails them (listed as open).
+The port query (``make r2-check-ports``) fails an output without
+a driver and any port whose net has a second cell pin, whose cell lies more
+than 10 um from that row point, or whose cell is not a buffer by its Liberty
+function (an inverter, a gate or a flop). On the east edge the rows end 55 um
+short of the pins, across the frame memories, so those port nets keep about
+10 fF of wire. The two clock ports go straight to the root buffers of their
+trees.
 
 The stand-alone SDC views give each budget as a plain number for one corner.
 The mean clock arrival is measured on the layout, so an input delay there is

@@ -101,13 +101,16 @@ eco1-utilization:
 	@$(MAKE) --no-print-directory utilization
 
 # Port isolation on the ECO layout, and on release 1.2's layout, where the check must fail and name
-# in_ready (shared with the logic behind in_valid) and scan_in[0] (112 um from its pin)
-eco1-check-ports:
-	DATABASE=$(ECO_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
+# in_ready (shared with the logic behind in_valid) and scan_in[0] (112 um from its pin). The check reads
+# the TT Liberty files to judge each port's cell by its function.
+CHECK_PORTS = TECH_TCL=$(TECH)/tech.tcl $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
 
-eco1-check-ports-frozen:
+eco1-check-ports: $(TECH)/tech.tcl
+	DATABASE=$(ECO_DIR)/6_final.odb $(CHECK_PORTS)
+
+eco1-check-ports-frozen: $(TECH)/tech.tcl
 	@mkdir -p $(ECO_CHECKS_DIR)
-	@if DATABASE=$(LAYOUT_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl \
+	@if DATABASE=$(LAYOUT_DIR)/6_final.odb $(CHECK_PORTS) \
 	    > $(ECO_CHECKS_DIR)/check_ports_frozen.log 2>&1; then \
 	  echo "eco1-check-ports-frozen: release 1.2's layout passed"; exit 1; fi
 	@grep -q '^MISS output in_ready (shared' $(ECO_CHECKS_DIR)/check_ports_frozen.log \

@@ -103,8 +103,8 @@ eco2-check-floorplan:
 eco2-utilization:
 	@$(MAKE) --no-print-directory utilization
 
-eco2-check-ports:
-	DATABASE=$(ECO2_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
+eco2-check-ports: $(TECH)/tech.tcl
+	DATABASE=$(ECO2_DIR)/6_final.odb $(CHECK_PORTS)
 
 eco2-picture: eco2-final
 	$(PYTHON) scripts/routed_image.py $(ECO2_DIR)/6_final.def $(ECO2_DIR)/reports/6_final.png --tech-dir $(TECH)

@@ -113,7 +113,7 @@ SIGNOFF_R2 = signoff run signoff/mce_r2.toml -j $(THREADS) -D build=$(BUILD)
 R2_CHECKS_DIR = $(CHECKS_DIR)/r2
 R2_OWN_CHECKS = r2-vt r2-scan-sim r2-fourstate-rtl r2-fourstate-netlist r2-clock-report r2-clock-activity \
   r2-check-floorplan r2-utilization r2-check-ports r2-check-spares check-spares-selftest power-table-selftest \
-  r2-scan-reorder-selftest r2-stall-bench-selftest r2-upsample-bench-selftest
+  r2-scan-reorder-selftest r2-stall-bench-selftest r2-upsample-bench-selftest r2-check-ports-selftest
 R2_LAYOUT_REPORTS = r2-picture r2-cell-report r2-power-table
 
 .PHONY: $(R2_OWN_CHECKS) $(R2_LAYOUT_REPORTS) r2-check-floorplan-selftest
@@ -158,8 +158,39 @@ r2-check-floorplan-selftest: $(R2_DIR)/4_place.odb
 r2-utilization:
 	DESIGN_DIR=$(R2_DIR) $(OPENROAD) -exit -no_splash scripts/check_utilization.tcl
 
-r2-check-ports:
-	DATABASE=$(R2_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
+r2-check-ports: $(TECH)/tech.tcl
+	DATABASE=$(R2_DIR)/6_final.odb $(CHECK_PORTS)
+
+# The port check must reject a copy of release 2.0's global route database in which one input meets a
+# logic gate with no buffer between, and must not name that input on the database itself. The copy
+# takes the first input, by name, whose port buffer feeds one gate within the check's 10 um reach,
+# so that the copy misses on the gate alone.
+PORTS_SELFTEST_DB ?= $(R2_DIR)/5_groute.odb
+PORTS_SELFTEST_DIR = $(R2_CHECKS_DIR)/ports_selftest
+
+r2-check-ports-selftest: $(PORTS_SELFTEST_DB) $(TECH)/tech.tcl
+	@mkdir -p $(PORTS_SELFTEST_DIR); mutate=$(PORTS_SELFTEST_DIR)/mutate.log; \
+	TECH_TCL=$(TECH)/tech.tcl DATABASE=$(PORTS_SELFTEST_DB) BAD_DATABASE=$(PORTS_SELFTEST_DIR)/bad.odb \
+	  $(OPENROAD) -exit -no_splash -log $$mutate scripts/check_ports_mutate.tcl > /dev/null \
+	  || { tail -n 5 $$mutate; echo "r2-check-ports-selftest: no bad copy of $(PORTS_SELFTEST_DB)"; exit 1; }; \
+	set -- $$(sed -n 's/^check-ports-mutate: input \([^ ]*\) meets \([^ ]*\) (\([^)]*\)),.*/\1 \2 \3/p' $$mutate); \
+	[ $$# -eq 3 ] || { tail -n 5 $$mutate; echo "r2-check-ports-selftest: the bad copy names no port"; exit 1; }; \
+	grep '^check-ports-mutate' $$mutate; \
+	port=$$1; expected="MISS input $$1 (not a buffer): $$2 ($$3),"; \
+	bad=$(PORTS_SELFTEST_DIR)/check_ports_bad.log; \
+	if DATABASE=$(PORTS_SELFTEST_DIR)/bad.odb $(CHECK_PORTS) > $$bad 2>&1; then \
+	  echo "r2-check-ports-selftest: the bad copy passed"; exit 1; fi; \
+	grep -qF -- "$$expected" $$bad && tail -n 1 $$bad | grep -q '^check-ports: FAIL' \
+	  || { grep -E '^(MISS|port query|check-ports)' $$bad; echo "r2-check-ports-selftest: '$$expected' not reported"; exit 1; }; \
+	grep -F -- "MISS input $$port " $$bad; tail -n 1 $$bad; \
+	good=$(PORTS_SELFTEST_DIR)/check_ports_good.log; \
+	DATABASE=$(PORTS_SELFTEST_DB) $(CHECK_PORTS) > $$good 2>&1; \
+	tail -n 1 $$good | grep -qE '^check-ports: (PASS|FAIL)' \
+	  || { tail -n 5 $$good; echo "r2-check-ports-selftest: the check did not finish on $(PORTS_SELFTEST_DB)"; exit 1; }; \
+	if grep -F -- "MISS input $$port " $$good; then \
+	  echo "r2-check-ports-selftest: $$port reported on $(PORTS_SELFTEST_DB) itself"; exit 1; fi; \
+	awk -v port="$$port" '$$1 == port || /^(port query|check-ports)/' $$good; \
+	echo "r2-check-ports-selftest: bad copy rejected, $$port not reported on $(PORTS_SELFTEST_DB)"
 
 r2-check-spares:
 	DATABASE=$(R2_DIR)/6_final.odb SPARES_LIST=$(R2_DIR)/reports/5_spares_cells.rpt SPARES_REACH_UM=$(SPARES_REACH_UM) \

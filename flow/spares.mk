@@ -66,8 +66,8 @@ spares-check-floorplan:
 spares-utilization:
 	@$(MAKE) --no-print-directory utilization
 
-spares-check-ports:
-	DATABASE=$(SPARE_DIR)/6_final.odb $(OPENROAD) -exit -no_splash scripts/check_ports.tcl
+spares-check-ports: $(TECH)/tech.tcl
+	DATABASE=$(SPARE_DIR)/6_final.odb $(CHECK_PORTS)
 
 # Spare cells: every listed spare placed, tied within its cluster, open at its output, off every clock
 # and chain, dont_touch, and within reach of every register

@@ -1,17 +1,21 @@
 # Port isolation check of the database named by DATABASE (run with openroad -exit)
 
+source $::env(TECH_TCL)
 read_db $::env(DATABASE)
-source [file join [file dirname [info script]] port_query.tcl]
+foreach lib [concat $cell_libs(TT,RVT) $cell_libs(TT,LVT)] {
+  read_liberty $lib
+}
+source [file join [file dirname [info script]] port_check_query.tcl]
 
-set misses [port_isolation_misses]
+set misses [port_isolation_misses 10.0 1]
 foreach miss $misses {
   dict with miss {
-    set cells [concat $driver $loads]
-    if {[llength $cells] == 0} {
+    set cells [port_cells [concat $driver $loads] $masters]
+    if {$cells eq ""} {
       set cells "no cell"
     }
     puts [format "MISS %s %s (%s): %s, %.2f um from the pin, %.2f um from the rows, half-perimeter %.2f um" \
-      $direction $port [join $reasons ,] [join $cells] $distance $offset $hpwl]
+      $direction $port [join $reasons ,] $cells $distance $offset $hpwl]
   }
 }
 if {[llength $misses] > 0} {

@@ -175,7 +175,7 @@ link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the four-state simulation, release 2.0's flow through placement, the Vt report, the floorplan and scan check with its self-test, signoff's early, placement, macro and grid checks on release 2.0's placed database, release 2.0's lock, design and bench checks, the ECO 1 configuration's lock, design and bench checks on its patched copy, the release 1.4 configuration's lock and design checks, and the release 1.5 configuration's lock, design and bench checks on ECO 2's patched copy |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks and the four-state simulation on release 2.0's patched copy of the RTL (`make r2-source`), beside release 2.0's flow through placement, the Vt report and the floorplan and scan check with its self-test; then the utilization, signoff's early, placement, macro and grid checks on release 2.0's placed database, the lock, design and bench checks of release 1.2's configuration on the frozen RTL, of the ECO 1 configuration on ECO 1's patched copy and of the release 1.5 configuration on ECO 2's patched copy, and the release 1.4 configuration's lock and design checks on ECO 1's patched copy |
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset on the RTL and, once it exists, the final netlist |
@@ -192,7 +192,7 @@ link to a cache folder.
 | `make check-spares-used` | the spare check of a metal-only change against its list of used spares (`SPARES_USED=`, by default ECO 2's `reports/5_spares_used.rpt`, on `SPARES_USED_DATABASE=`, by default ECO 2's `6_final.odb`): used spares wired as listed, free spares as in release 1.4, and the reach of free spares; `make check-spares-used-selftest` shows it passing a copy of release 1.4 with three spares wired and rejecting a bad copy and bad lists |
 | `make spares-trial` | the metal-only trial: one spare of each kind wired into existing nets on a scratch copy of release 1.4, judged by `signoff run signoff/mce_spares_trial.toml --only frozen,routing,antenna,drc,lvs` with its base layers kept; never released |
 | `make views` | hand-off views of the release 2.0 layout (GDS, netlists, SPEF, LEF abstract, early and late Liberty models per mode and corner, stand-alone SDC per mode and corner, the list of spare cells, Vt report) with their checks, the model check also at 92.16 fF and behind BUFx2 and BUFx12f drivers; `make views-selftest` shows each check rejecting a broken copy; `make views-eco2`, `make views-spares`, `make views-eco1` and `make views-frozen` build the same views of the layouts of releases 1.5, 1.4, 1.3 and 1.2 |
-| `make eco1-check-ports` | the port query on the ECO layout: every signal output driven by a buffer of its own and every signal input meeting one buffer, at the pin; `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout |
+| `make eco1-check-ports` | the port query on the ECO layout (`make r2-check-ports` on release 2.0's): every signal output driven by a buffer of its own and every signal input meeting one buffer and nothing else, within 10 um of the row point nearest the pin, where a buffer is a cell whose Liberty function is its one input (an inverter, a gate or a flop is a miss); `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout, and `make r2-check-ports-selftest` a copy of release 2.0's global route database in which one input meets a gate without its port buffer |
 | `make scan-reorder-selftest` | the scan reorder of the next release's clock tree stage (`flow/r2/scan_reorder.tcl`) on the clock tree database (`SCAN_REORDER_DB=`, by default `5_cts.odb`): it must pass on the real chains and stop on a plan that drops a flop, on one whose last flop moves and on an SI taken from another chain |
 | `make r2-stall-bench-selftest` | the release 2.0 stall bench (`tb/mce_stall_table_tb.sv`, an extra bench of signoff/mce_r2.toml with table writes and reads between frames while the last output beats are held) run by the sign-off command's coverage check on a copy whose lanes take the live table word for a held beat, which it must reject |
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
