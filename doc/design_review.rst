@@ -413,7 +413,7 @@ the work started.
      - serious
      - A guard of +20 ps on the tree's or global route's slack estimate cannot start (release 1.2 read +2.0 ps and -44.1 ps there, and +32.7 ps at sign-off), and global route's repair undoes any downsizing.
      - No downsizing and no Vt swap in any stage. The slack goals are read by the sign-off command on the extracted layout only.
-     - ``signoff run signoff/mce_r2.toml``: goals setup_slack_ns and hold_slack_ns; the routed-database stage (flow/r2/fix.tcl), which swaps nothing and stops on a miss; ``make r2-vt``
+     - ``signoff run signoff/mce_r2.toml``: goals setup_slack_ns and hold_slack_ns; the routed-database stage (flow/r2/fix.tcl), which swaps and downsizes nothing, steps cells up only on paths under 25 ps of setup on the extraction, and stops on a miss; ``make r2-vt``
    * - P-3
      - serious
      - Smaller clock leaves after the balancing pass undo it: the fast corner's clone spread rose from 7.9 ps to 21.8 ps and hold fell from +14.55 ps to +1.96 ps in a trial.
@@ -442,5 +442,5 @@ the work started.
    * - P-8
      - serious
      - A 25 fF memory clock pin behind an ICGx4 or ICGx5 sees 67 to 80 ps of slew at SS (76 ps for frame memory A's gate 27 um away), and the leaf slew pass skipped memory pins.
-     - The memory gates stand in front of their pins, ICGx6p67DC and ICGx8DC join the gate ladder, and the leaf slew pass and the clock report include the memory clock pins.
+     - The memory gates stand in front of their pins, ICGx6p67DC and ICGx8DC join the gate ladder, and the leaf slew pass and the clock report include the memory clock pins. A memory gate more than 20 um from its pin (frame memory A's) drives a BUFx12f beside it, which drives the wire, since the first layout read 60.8 ps at TT there behind the ICGx8DC alone.
      - The clock leaf stage's report (slew of each memory clock pin); ``make r2-clock-report`` (memory clock pin slew at every corner and mode); ``signoff run signoff/mce_r2.toml``: clocks
