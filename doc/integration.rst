@@ -22,16 +22,25 @@ must read ID, which reads 0x4D43_0303 in releases 2.0 and 1.5, 0x4D43_0203 in
 releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. The hand-off list of
 spare cells (``mce_spares.txt``) of release 2.0 has every spare free.
 
-Release 2.0 is not yet released. Its first layout (stage scripts of commit
-7d19634, development build) draws 49.26 mW in the workload where release 1.5
-drew 79.21 mW, and its sign-off run fails on five bus inputs without a port
-buffer, which the port stage of commit 06bd0ca mends (Not signed off, below).
-Its clock figures and power are given below where marked; the port timing,
-hold margin and timing model figures are still those of releases 1.4 and
-1.5, from the clean run of commit 6e7ea00 (release 1.4's layout, ``make
-views`` of commit 5e3b57a, ``make spares-clock-report`` and ``signoff run
-signoff/mce_spares.toml``) and of commit 4ac21ec (release 1.5, ``make
-views`` of commit f57b4ec), until release 2.0's clean run and views are made.
+Release 2.0 also carries the weight upsampler's mend (block specification,
+Release 2.0: memory clock gates, and Weight upsampler). Software sees it only
+as correct weights: after a pixel reset, with V_STEP above 65536 / BLOCK_H,
+in a bad frame of short lines and with H_STEP above 32768. In those cases
+the block can now hold the stream for a few cycles a line, or at a line
+start until the filter has written a row.
+
+Release 2.0 is not yet released. Its second layout (stage scripts of commit
+7d41e13, built from an empty build folder, judged by ``make signoff`` on
+commit 96f891e) draws 49.28 mW in the workload where release 1.5 drew 79.21
+mW. Its sign-off run fails on one short between a clock net and a signal net
+and on seven register clock pins over 60 ps at TT, and the port check fails
+on 44 outputs driven by an inverter (Not signed off, below). Its clock
+figures and power are given below where marked, and its timing models are
+from ``make views`` on that layout; the port timing and hold margin figures
+are still those of releases 1.4 and 1.5, from the clean run of commit
+6e7ea00 (release 1.4's layout, ``make views`` of commit 5e3b57a, ``make
+spares-clock-report`` and ``signoff run signoff/mce_spares.toml``) and of
+commit 4ac21ec (release 1.5).
 
 Outline and placement
 ---------------------
@@ -83,9 +92,9 @@ Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 pix_clk SS       246.3 to 298.5                          52.1
 pix_clk TT       190.0 to 228.9                          38.9
 pix_clk FF       157.8 to 189.5                          31.7
-pix_clk SS, 2.0  243.0 to 290.6                          47.6
-pix_clk TT, 2.0  188.1 to 222.1                          34.0
-pix_clk FF, 2.0  156.6 to 183.4                          26.8
+pix_clk SS, 2.0  236.8 to 286.7                          49.9
+pix_clk TT, 2.0  182.8 to 218.5                          35.7
+pix_clk FF, 2.0  151.9 to 182.2                          30.2
 hclk    SS       mean 142 at the port registers          not measured by the clock report
 hclk    TT       mean 103 at the port registers          not measured by the clock report
 hclk    FF       mean 81 at the port registers           not measured by the clock report
@@ -223,9 +232,9 @@ fakeram7_64x28     9      0.5         4.5
 
 That is 20.1 mW of memory power per copy and 40.2 mW for both, on top of
 the logic power in the workload. With every memory's clock gated, release 2.0
-draws 49.3 mW per copy in the workload (98.5 mW for both copies) where
+draws 49.3 mW per copy in the workload (98.6 mW for both copies) where
 release 1.5 drew 79.2 mW (158.4 mW), and its static drop is 1.59% (11.1 mV),
-by the sign-off run of its first layout. The memories' clock pins take
+by the sign-off run of its second layout. The memories' clock pins take
 13.7 mW of it, 11.5 mW of that in the lane tables, which are read on most
 cycles.
 
@@ -473,11 +482,13 @@ database, and a hold or timing repair at the top must keep them.
 Not signed off
 --------------
 
-The block is not signed off. On the first layout of release 2.0 the sign-off
-command fails the port buffer item (five bus inputs meet one gate each with
-no buffer, mended in the port stage since commit 06bd0ca and not yet run
-again), the project's clock report reads 60.8 ps of slew at TT at frame
-memory A's clock pin against 60 ps, and the die area goal stays open. On
+The block is not signed off. On the second layout of release 2.0 the
+sign-off command fails one short on M5 between clkbuf_h1_0_net (an H1 clock
+net) and net20191 (routing and LVS) and seven register clock pins over 60 ps
+at TT (worst 64.9 ps), the project's port check fails 44 outputs driven by
+an INVx2 of their own, and the die area goal stays open. Frame memory A's
+clock pin reads 57.2 ps at TT behind its BUFx12f, and every port has a
+buffer by the sign-off command's electrical check. On
 release 1.4's layout the command passed every check but two goals, the die
 area and the count of added cells, which it reads short of the spares placed
 (a tool item, listed). These items are open or weak, with their figures on

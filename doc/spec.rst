@@ -879,9 +879,9 @@ is enabled in about 9% of the cycles of the workload, a line buffer about 8%
 and a frame memory about 3%, while the lane tables are read on every beat. The
 clock pin power of the memories then falls from 43.4 mW to about 16 mW, and
 the block to about 52 mW, against the release's goal of 55.0 mW. On the
-first layout of release 2.0 the memory clock pins took 13.7 mW and the block
-49.3 mW; the measured duties and the power before and after are in the run
-record (Power recovery, in runs/).
+second layout of release 2.0 the memory clock pins took 13.7 mW and the
+block 49.3 mW; the measured duties and the power before and after are in the
+run record (Power recovery, in runs/).
 
 Each memory wrapper (``mce_sram_256x32``, ``mce_sram_2048x39``,
 ``mce_sram_64x28``) clocks its macro through its own ``mce_clock_gate``, on

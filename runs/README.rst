@@ -638,6 +638,51 @@ stage, macros included.
      - 0
      - n/a
      - 19,110
+   * - Release 2.0, second layout (upsampler mend)
+     - 7dda416
+     - place
+     - -0.2
+     - -0.2
+     - +5.2
+     - n/a
+     - n/a
+     - 18,895
+   * - Release 2.0, second layout
+     - 7dda416
+     - clock tree
+     - +3.3
+     - 0
+     - +13.4
+     - n/a
+     - n/a
+     - 19,101
+   * - Release 2.0, second layout
+     - 7dda416
+     - global route
+     - -42.5
+     - -103.9
+     - +19.0
+     - 0
+     - n/a
+     - 19,176
+   * - Release 2.0, second layout
+     - 7d41e13
+     - detailed route (extracted, fix stage)
+     - +31.7
+     - 0
+     - +12.1
+     - 0
+     - 1
+     - n/a
+   * - Release 2.0, second layout
+     - 7d41e13
+     - final (make signoff of 96f891e)
+     - +31.8
+     - 0
+     - +13.2
+     - 0
+     - 1 short
+     - 19,358
 
 Records:
 
@@ -663,3 +708,4 @@ Records:
 - Spare cells on release 1.3 (``spares.rst``)
 - ECO 2 in metal alone on release 1.4 (``eco2.rst``)
 - Power recovery, release 2.0 (``power_recovery.rst``)
+- Upsampler mend and the second layout of release 2.0 (``upsampler_mend.rst``)

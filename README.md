@@ -11,9 +11,9 @@ its templates, tables and controls. The SoC carries two copies.
 
 ![Routed layout of release 2.0](runs/6_final_r2.png)
 
-The picture is the first layout of release 2.0 (`make r2-picture`, fill left
-out), built in the development folder with the stage scripts of commit
-7d19634. It shows the two frame memories upright against the east edge, the
+The picture is the second layout of release 2.0 (`make r2-picture`, fill
+left out), built from an empty build folder with the stage scripts of commit
+7d41e13. It shows the two frame memories upright against the east edge, the
 nine 64 x 28 memories in a column west of them and the eight histogram banks
 in the southwest, with M1 and M2 pale, M3 and M4 blue and M5 and up orange.
 Release 1.5's final layout is in runs/6_final.png.
@@ -32,13 +32,25 @@ not, so release 1.5's 19 memory clock pins took 43.5 of its 79.2 mW in the
 workload, while most memories are idle most of the time (Power recovery, in
 runs/; the block specification, Release 2.0: memory clock gates).
 
-The flow of release 2.0 is release 1.5's with four changes, each in a stage
+Release 2.0 also mends the weight upsampler (eco/rtl4.patch, after the
+memory gates): a row is fetched only once the filter has written it, a start
+of frame is matched by its own settings and each line buffer by the column
+count it was fetched with, and the column window catches up when H_STEP is
+above 32768. Before the mend, the second frame after a pixel reset, a V_STEP
+above 65536 / BLOCK_H, a short-line bad frame after a good one and H_STEP
+above 32768 could each give pixels weights from stale states or the wrong
+columns (Upsampler mend, in runs/).
+
+The flow of release 2.0 is release 1.5's with these changes, each in a stage
 script of its own under flow/r2/, so that releases 1.2 to 1.5 still rebuild
 exactly from theirs (`make signoff-r15` compares each DEF with a committed
 checksum): every signal port gets its own buffer at its pin in the base flow,
-the scan chains are reordered inside themselves by clock leaf after the clock
-tree, the memory gates reach the kit's strongest gates and the leaf slew pass
-covers the memory clock pins before the balancing pass, and the spare
+and an input that meets anything but a buffer gets one first; the scan chains
+are reordered inside themselves by clock leaf after the clock tree; the
+memory gates reach the kit's strongest gates, frame memory A's gate drives
+its pin through a BUFx12f, and the leaf slew pass covers the memory clock
+pins before the balancing pass; the routed database gets setup sizing (only
+upward), hold buffers and a reroute of any marker's nets; and the spare
 clusters are a stage of the base flow. No step swaps Vt or downsizes a cell.
 
 Release 1.5 (ECO 2 in metal alone on release 1.4), release 1.4 (spare
@@ -48,66 +60,80 @@ signoff-eco2`.
 
 ## Status
 
-Release 2.0 is **not signed off**, and it is not yet released. Its first
-layout was built in the development build folder (stage scripts of commit
-7d19634) and judged by `signoff run signoff/mce_r2.toml --record`, whose
-figures runs/signoff.csv holds since commit a86d82f; it gave `SIGNOFF FAIL mce-r2 (not signed off): 27 passed; failed: electrical;
-open: goals`. The power, setup, hold, cell and area goals are met (Power
-recovery, in runs/). Three items stand against it:
+Release 2.0 is **not signed off**, and it is not released. Its second layout,
+with the upsampler mend, was built from an empty build folder with the stage
+scripts of commit 7d41e13 (the fix stage ran again twice as its scripts
+changed, each time from the routed database) and judged by `make signoff` on
+commit 96f891e, whose sign-off run gave `SIGNOFF FAIL mce-r2 (not signed off):
+25 passed; failed: routing, lvs, clocks, record; open: goals`. The record
+item failed only on its excepted endpoints (1,414 against the first layout's
+1,412); runs/signoff.csv was recorded again from this layout. The figures below
+are from that run unless marked. The power, setup, hold, cell and area goals
+are met, the port buffer item of the first layout now passes, and frame memory
+A's clock pin reads 57.2 ps at TT (60.8 ps on the first layout). Three items
+stand against it, each listed in `signoff/pending`:
 
-- **Port buffers (sign-off, electrical).** Five bus inputs (hready, hsel,
-  hsize[0], hsize[2], htrans[1]) meet one gate each with no buffer between.
-  The port stage ran ECO 1's port pass alone, which judges only sharing and
-  distance. Since commit 06bd0ca the stage runs release 1.2's input rule
-  first; on that layout's tree database it buffers 18 inputs and leaves none
-  meeting logic, but the flow has not been run again with it.
-- **Frame memory A's clock pin slew** (`make r2-clock-report`): 60.8 ps at TT
-  against 60 ps (68.8 ps at SS, 56.8 ps at FF; release 1.5: 59.7 ps). Its gate
-  is the kit's strongest (ICGx8DC), 30.6 um west of the pin with no row
-  nearer, and the router took the net on M2 over frame memory B, where the
-  net's wide rule does not apply. Every register clock pin passes (47.3 ps).
+- **One short (sign-off, routing and lvs).** net20191 has an M5 wire 28 nm
+  into the 0.12 um M5 wire of clkbuf_h1_0_net, an H1 clock net on the wide
+  rule, at x 81.90 um, y 44.42 to 44.91 um. The routed and fixed databases
+  have no such wire: the spare stage's incremental route rerouted net20191,
+  which it had not listed, and the stage's wide-wire check judges only the
+  nets it lists.
+- **Register clock pin slew at TT (sign-off, clocks; `make r2-clock-report`).**
+  7 of 8,523 register clock pins read over 60 ps at TT, worst 64.9 ps at
+  u_lane1.s5_b_low[0][50]_reg (76.0 ps at SS). Its leaf is an ICGx5 clone,
+  the top of the register gates' ladder, with 20 flops, which the leaf slew
+  pass could not step up. The first layout read 47.3 ps there.
+- **Port check (`make r2-check-ports`).** Since the check requires a buffer at
+  every port, 44 outputs (43 bits of out_data, and out_eol) fail: each is
+  driven by an INVx2 of its own, because the port stage buffers only inputs.
+  Every input passes. Releases 1.3 to 1.5 have 52 such misses each.
 - **Die area and utilization**, as for every release (below).
 
-Still to run for the release: one `make signoff` from a clean checkout with
-an empty build folder, `make views` on its layout, and `signoff run
-signoff/mce_r2.toml --release`. `make views` on the first layout passed
-the LEF, SDC (6 of 6) and Vt checks and every model comparison with the block,
-and failed only the models' own midpoint check (4.05 to 4.70 ps, listed). `.ci/run` from an empty build folder
-passed in 1,055 s on commit 92998f5, which runs the function checks beside
-the flow to placement (1,206 s on commit 4348558 without that, and 1,754 s
-on commit aaeaaa3, whose floorplan self-test placed release 2.0 twice).
+`make views` on this layout passed the LEF, SDC (6 of 6) and Vt checks and
+every model comparison with the block, and failed only the models' own
+midpoint check (3.76 to 4.35 ps, listed). `signoff run signoff/mce_r2.toml
+--release` was not run, since the run above fails. `.ci/run` from an empty
+build folder last passed in 1,080 s; `make ci` with the function checks on
+release 2.0's patched copy passed in 1,189 s at 4 threads beside other runs.
 
-| Target (specification) | Limit | Release 2.0, first layout | Run |
+| Target (specification) | Limit | Release 2.0, second layout | Run |
 |---|---|---|---|
-| Power in the workload | goal <= 55.0 mW | **49.26 mW** at TT (release 1.5: 79.21 mW); memory clock pins 13.71 mW (43.48) | sign-off, power; `make r2-power-table` |
-| Pixel clock setup, SS, func and shift | goal slack >= +20 ps | +27.42 ps (func, SS; release 1.5 +32.37 ps) | sign-off, slack and goals |
-| Hold, SS, TT and FF, func and shift | goal slack >= +10 ps at FF | +14.94 ps at FF (func), +15.58 ps (shift), +27.96 ps at TT, +47.23 ps at SS | sign-off, slack and goals |
-| Size | goals: no more than 71,119 placed cells and 8,807 um2 | 70,437 placed cells, 8,737.9 um2; 19 macros | sign-off, goals and size |
-| Port budgets and port register skew | as locked | met; port registers within 24.9 ps of the mean arrival at SS (limit 58.8 ps) | sign-off, sdc and clocks |
-| pix_clk insertion | <= 350 ps | 290.6 ps SS, 222.1 ps TT, 183.4 ps FF | `make r2-clock-report` |
-| pix_clk skew | <= 80 ps | 47.6 ps SS, 34.0 ps TT, 26.8 ps FF | `make r2-clock-report` |
-| Clock pin slew at TT | <= 60 ps | registers 47.3 ps; **frame memory A 60.8 ps** (miss) | sign-off, clocks; `make r2-clock-report` |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC | slew, capacitance and fanout met; **5 bus inputs without a port buffer** (miss) | sign-off, electrical |
-| Port isolation | one buffer of its own at every signal port, at the pin | 233 of 233 signal ports by the project's query | `make r2-check-ports` |
-| Routing | 0 markers, signals M1 to M7 | 0 violations, no open or short, nothing above M7 | sign-off, routing |
-| DRC and LVS | no rule beyond stock blocks' | DRC: 0 violations beyond the 52,195 markers of the 16 classes that stock blocks break; LVS 7 of 7 | sign-off, drc and lvs |
+| Power in the workload | goal <= 55.0 mW | **49.28 mW** at TT (release 1.5: 79.21 mW; first layout 49.26 mW); memory clock pins 13.71 mW (43.48) | sign-off, power; `make r2-power-table` |
+| Pixel clock setup, SS, func and shift | goal slack >= +20 ps | +31.76 ps (func, SS; first layout +27.42 ps) | sign-off, slack and goals |
+| Hold, SS, TT and FF, func and shift | goal slack >= +10 ps at FF | +13.23 ps at FF (func; first layout +14.94 ps), +46.15 ps at SS | sign-off, slack and goals |
+| Size | goals: no more than 71,119 placed cells and 8,807 um2 | 71,070 placed cells, 8,804.4 um2; 19 macros (first layout 70,437 and 8,737.9 um2; the mend adds 812 cells in synthesis) | sign-off, goals and size |
+| Port budgets and port register skew | as locked | met; port registers within 18.6 ps of the mean arrival at SS (limit 58.8 ps) | sign-off, sdc and clocks |
+| pix_clk insertion | <= 350 ps | 286.7 ps SS, 218.5 ps TT, 182.2 ps FF | `make r2-clock-report` |
+| pix_clk skew | <= 80 ps | 49.9 ps SS, 35.7 ps TT, 30.2 ps FF | `make r2-clock-report` |
+| Clock pin slew at TT | <= 60 ps | **registers 64.9 ps** (7 pins over, miss); memories 57.2 ps (frame memory A) | sign-off, clocks; `make r2-clock-report` |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC | met, every port with a buffer or pad | sign-off, electrical |
+| Port isolation | one buffer of its own at every signal port, at the pin | **189 of 233** signal ports; 44 outputs on an INVx2 (miss) | `make r2-check-ports` |
+| Routing | 0 markers, signals M1 to M7 | **1 short** (M5, clkbuf_h1_0_net to net20191, miss); no open, nothing above M7 | sign-off, routing |
+| DRC and LVS | no rule beyond stock blocks' | DRC: 0 violations beyond the 52,779 markers of the 17 classes that stock blocks break; **LVS 6 of 7** (the short) | sign-off, drc and lvs |
 | Static IR drop | <= 2% per rail | 1.59% (11.1 mV) | sign-off, ir |
 | Drop-in replacement | release 1.5's ports, pins, pin order, outline | 0 changes each | sign-off, frozen |
-| Equivalence | the layout netlist against the synthesis | 8,481 of 8,481 registers and 783 macro inputs proved; rtl 7 of 7 | sign-off, equiv and rtl |
-| Function | bench, coverage, mutants, gate-level | 16 of 16 bench items with the locked bench, lines 99.7% and branches 99.0%, mutants 30 of 30 and 19 of 20, gatesim 24 of 24; the stall bench passes and rejects a copy without the kept table words | sign-off; `make r2-stall-bench-selftest` |
+| Equivalence | the layout netlist against the synthesis | 8,542 of 8,542 registers and 783 macro inputs proved; rtl 7 of 7 | sign-off, equiv and rtl |
+| Function | bench, coverage, mutants, gate-level | 16 of 16 bench items with the locked bench, lines 99.7% and branches 99.1%, mutants 30 of 30 and 19 of 20, gatesim 24 of 24; the stall bench and the upsampler bench pass, and each rejects a copy without its fix | sign-off; `make r2-stall-bench-selftest r2-upsample-bench-selftest` |
 | Throughput | >= 1995 pixels per 1000 cycles | 2000 | bench `+test=workload` |
-| Spare cells | every register within 18 um of each kind of spare | 2,130 cells in 142 clusters, farthest register 15.9 um (flop); 0 misses | `make r2-check-spares` |
-| Scan | 8 chains, shift through each | pass on the final netlist, 8,462 flops on chains, the 142 spare flops on none; 7,816 of 8,454 shift steps on one clock leaf | `make r2-scan-sim`, the tree stage's log |
+| Spare cells | every register within 18 um of each kind of spare | 2,130 cells in 142 clusters; 0 misses | `make r2-check-spares` |
+| Scan | 8 chains, shift through each | pass on the final netlist | `make r2-scan-sim` |
 | Four-state | no control output unknown after reset | pass on the patched RTL and the final netlist | `make r2-fourstate-rtl r2-fourstate-netlist` |
-| Clock activity | no gated clock running in quiet windows | pass, 84 gates bound, the 19 memory gates among them | `make r2-clock-activity` |
-| SLVT cells, RVT share | 0, >= 30% | 0 SLVT, 93.9% RVT on the final netlist and GDS | `make r2-vt` |
-| Outline | 3:2, 53% starting utilization, die area goal 38,700 um2 | **43.4%** and **46,200 um2** (misses), release 1.5's outline | `make r2-utilization`, sign-off goals |
+| Clock activity | no gated clock running in quiet windows | pass, 85 gates bound | `make r2-clock-activity` |
+| SLVT cells, RVT share | 0, >= 30% | 0 SLVT, 93.8% RVT on the final netlist and GDS | `make r2-vt` |
+| Outline | 3:2, 53% starting utilization, die area goal 38,700 um2 | **43.5%** and **46,200 um2** (misses), release 1.5's outline | `make r2-utilization`, sign-off goals |
 
 Open items, each listed in `signoff/pending` with its figure:
 
+- **The short, the register clock pin slew and the port check on release
+  2.0**, above. Each needs the flow changed and a new run: the spare stage
+  must judge every net against the wide clock wires after its incremental
+  route, a register gate clone that stays over the slew bound at ICGx5 must
+  be split or take a DC gate, and the port stage must give an output driven
+  by an inverter a buffer of its own.
 - **Starting utilization and die area.** The frame memories can only be
   routed upright (Pin access on the rotated frame memories, in runs/), so the core must hold
-  one memory length (166.6 um), and the die is 46,200 um2 at 43.4% against
+  one memory length (166.6 um), and the die is 46,200 um2 at 43.5% against
   53% and the die area goal of 38,700 um2. The 53% outline would have a core
   151.2 um tall. Three ways to the 53% outline were tried: the router's own
   pin access to the memories turned 90 degrees (with via-in-pin access,
@@ -117,7 +143,6 @@ Open items, each listed in `signoff/pending` with its figure:
   and cannot be met with them; every utilization target fails on it, and
   every sign-off configuration lists the goal as open. Release 2.0 keeps
   release 1.5's outline.
-- **Release 2.0's port buffers and frame memory A's clock pin slew**, above.
 - **The sign-off command's cells_added on release 1.4 (tool).** It reads
   1,820 cells added where the spares stage placed 2,100. The 280 left out are
   the spare TIEHIx1 and TIELOx1, whose only pin is an open output, so the
@@ -127,11 +152,11 @@ Open items, each listed in `signoff/pending` with its figure:
   check-spares` stands in: it finds all 2,100 listed cells placed, tied, open
   and dont_touch.
 - **The models' own midpoint check fails** (`make check-views`): some
-  clock-to-output tables read up to 4.5 ps off, either way, against the bound
-  of 1.5 ps. ECO 1's port buffers drive under 1 fF of wire, and at a load of
+  clock-to-output tables read up to 4.35 ps off, either way, against the bound
+  of 1.5 ps. The port buffers drive under 1 fF of wire, and at a load of
   its own between 53 and 92 fF each of 21 port nets crosses the ratio where
   the timer's delay calculator (dmp_ceff_elmore, as in sign-off) changes
-  algorithm, so the clock-to-output steps by 4 to 9 ps. The models now give
+  algorithm, so the clock-to-output steps by 4 to 9 ps. The models give
   each such output a load axis of its own whose two index points stand
   0.0001 fF apart around the step, so they read within 1 ps everywhere but in
   that window; a straight line across a step still reads half the step at
@@ -141,30 +166,32 @@ Open items, each listed in `signoff/pending` with its figure:
 Weak points that pass, and what is still open:
 
 - Detailed routing of release 2.0 runs four times on the whole block (the
-  route, the hold buffers, the spares and the wide wire pass), and the spare
-  stage ran three times before the router reached every pin (DRT-1231 on
-  three scan pins beside new spares). The stage keeps a file of such pins and
-  runs up to four times.
+  route, the fix stage, the spares and the wide wire pass). The route left one
+  M1 spacing marker between two output pins that meet across a cell edge,
+  which the fix stage cleared by moving one cell two sites, and the spare
+  stage ran three times before the router reached every pin (DRT-1231 on two
+  scan-enable pins beside new spares).
 - In shift the timer carries no clock through a memory gate while
   `test_mode` holds its chip enable at 0, so the clock report judges the
   memory clock pins in func alone.
-- The read data of the lane tables, which are read on most cycles, keeps
-  most of the read-data activity that the memory model's unknown data gives
-  (0.55 mW of 0.57 mW).
-- Hold at FF has 14.94 ps to spare after four hold buffers on the routed
+- Global route read -42.47 ps on the classifier's sum_pair adder, which the
+  routed extraction read at +31.72 ps; the fix stage's setup sizing was not
+  needed and has run only on release 1.2's routed database with a raised
+  target.
+- Hold at FF has 13.23 ps to spare after three hold buffers on the routed
   database; a flat timing run of the SoC may read a few ps worse than the
   block alone.
-- Mutant 97 (a clock gate enable stuck at 1) survives the sign-off command's
-  mutant check on every configuration and is caught by `make
-  clock-activity`, the project's check of gated clocks in quiet windows
-  (Bench, coverage and mutants, in runs/).
+- Mutant 98 (the start record's clock gate enable stuck at 1) survives the
+  sign-off command's mutant check, as on every configuration, and is caught
+  by `make clock-activity`, the project's check of gated clocks in quiet
+  windows (Bench, coverage and mutants, in runs/).
 
 The project's own checks that stand in for what the sign-off command does
-not measure pass on the first layout of release 2.0 (scan shift, four-state,
-Vt, floorplan, port isolation, spare cells, clock activity, the power table),
-except the clock report (frame memory A) and the utilization, which are
-listed. The design has one level, so flat timing across a hierarchy does not
-apply.
+not measure pass on the second layout of release 2.0 (scan shift, four-state,
+Vt, floorplan, spare cells, clock activity, the power table and every
+self-test), except the clock report, the port check and the utilization,
+which are listed. The design has one level, so flat timing across a hierarchy
+does not apply.
 
 ## Building and testing
 
@@ -179,7 +206,7 @@ link to a cache folder.
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset on the RTL and, once it exists, the final netlist |
-| `make r2-source r2-synth r2-place r2-cts r2-groute r2-route r2-fix r2-spares r2-final` | release 2.0: the copy with the three RTL patches, its synthesis, floorplan, scan swap and placement with release 1.2's scripts, the clock tree with the memory gates and the chain reorder, the port buffers, clock leaf drive and global route, detailed route, hold buffers on the routed database, the spare clusters, and fill, extraction and GDS, in `build/mce_r2` |
+| `make r2-source r2-synth r2-place r2-cts r2-groute r2-route r2-fix r2-spares r2-final` | release 2.0: the copy with the four RTL patches, its synthesis, floorplan, scan swap and placement with release 1.2's scripts, the clock tree with the memory gates and the chain reorder, the port buffers, clock leaf drive and global route, detailed route, hold buffers on the routed database, the spare clusters, and fill, extraction and GDS, in `build/mce_r2` |
 | `make r2-power-table` | the power table of release 2.0's sign-off run (each memory with its chip enable duty and clock rate, clock network, registers, logic, hold buffers on scan inputs, read-data loads) against release 1.5's (runs/power_r15.json, from `make power-table-r15`); `make power-table-selftest` shows it rejecting broken runs |
 | `make r2-clock-report` | pix_clk insertion, skew, gate clone spread and clock slew at every clock net pin, memory clock pins included, at SS, TT and FF in func and shift |
 | `make signoff-r15` | releases 1.2 to 1.5 rebuilt from their own scripts, each final DEF compared without its header with flow/release_defs.sha256; `make signoff-r15-selftest` shows release 1.3's DEF rejected as release 1.2's |
@@ -195,6 +222,7 @@ link to a cache folder.
 | `make eco1-check-ports` | the port query on the ECO layout (`make r2-check-ports` on release 2.0's): every signal output driven by a buffer of its own and every signal input meeting one buffer and nothing else, within 10 um of the row point nearest the pin, where a buffer is a cell whose Liberty function is its one input (an inverter, a gate or a flop is a miss); `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout, and `make r2-check-ports-selftest` a copy of release 2.0's global route database in which one input meets a gate without its port buffer |
 | `make scan-reorder-selftest` | the scan reorder of the next release's clock tree stage (`flow/r2/scan_reorder.tcl`) on the clock tree database (`SCAN_REORDER_DB=`, by default `5_cts.odb`): it must pass on the real chains and stop on a plan that drops a flop, on one whose last flop moves and on an SI taken from another chain |
 | `make r2-stall-bench-selftest` | the release 2.0 stall bench (`tb/mce_stall_table_tb.sv`, an extra bench of signoff/mce_r2.toml with table writes and reads between frames while the last output beats are held) run by the sign-off command's coverage check on a copy whose lanes take the live table word for a held beat, which it must reject |
+| `make r2-upsample-bench-selftest` | the release 2.0 upsampler bench (`tb/mce_upsample_cases_tb.sv`, an extra bench of signoff/mce_r2.toml with the second frame after a pixel reset, a large V_STEP, a short-line bad frame after a good one and H_STEP above 32768) built with Verilator and run one case a run on the copy without eco/rtl4.patch, where each case must fail, and on the delivered copy, where each must pass |
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
 | `make clock-activity` | the testbench's quiet windows with a monitor on every clock gate, which fails on a gated clock that runs there; `make clock-activity-selftest` shows it rejecting a stuck enable |
 | `make picture cell-report` | the layout picture of the final DEF, and the final layout's placed cells by origin |
