@@ -226,7 +226,7 @@ link to a cache folder.
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
 | `make clock-activity` | the testbench's quiet windows with a monitor on every clock gate, which fails on a gated clock that runs there; `make clock-activity-selftest` shows it rejecting a stuck enable |
 | `make picture cell-report` | the layout picture of the final DEF, and the final layout's placed cells by origin |
-| `make signoff` | release 2.0's layout to the GDS and, beside it, `make signoff-r15` (releases 1.2 to 1.5 rebuilt and compared with their DEF checksums; release 1.5's final database is also the start of release 2.0's [frozen] table), the sign-off command on release 2.0 (signoff/mce_r2.toml) with the build folder that make uses, the project's own checks on release 2.0 (Vt, scan shift, four-state on RTL and netlist, clock report, clock activity, floorplan, utilization, port isolation, spare check and its self-test, the power table's, the chain reorder's and the stall bench's self-tests), the picture, the cell report and the power table; `make signoff-eco2`, `make signoff-r14`, `make signoff-r13` and `make signoff-r12` sign off the layouts of releases 1.5, 1.4, 1.3 and 1.2 with their own checks |
+| `make signoff` | release 2.0's layout to the GDS and, beside it, `make signoff-r15` (releases 1.2 to 1.5 rebuilt and compared with their DEF checksums; release 1.5's final database is also the start of release 2.0's [frozen] table), the sign-off command on release 2.0 (signoff/mce_r2.toml) with the build folder that make uses, the project's own checks on release 2.0 (Vt, scan shift, four-state on RTL and netlist, clock report, clock activity, floorplan, utilization, port isolation, spare check and its self-test, the power table's, the chain reorder's, the stall bench's, the upsampler bench's and the port check's self-tests), the picture, the cell report and the power table; `make signoff-eco2`, `make signoff-r14`, `make signoff-r13` and `make signoff-r12` sign off the layouts of releases 1.5, 1.4, 1.3 and 1.2 with their own checks |
 
 ## Documents
 
