@@ -70,7 +70,7 @@ item failed only on its excepted endpoints (1,414 against the first layout's
 1,412); runs/signoff.csv was recorded again from this layout. The figures below
 are from that run unless marked. The power, setup, hold, cell and area goals
 are met, the port buffer item of the first layout now passes, and frame memory
-A's clock pin reads 57.2 ps at TT (60.8 ps on the first layout). Three items
+A's clock pin reads 57.2 ps at TT (60.8 ps on the first layout). These items
 stand against it, each listed in `signoff/pending`:
 
 - **One short (sign-off, routing and lvs).** net20191 has an M5 wire 28 nm
