@@ -10,7 +10,7 @@ R2_RUN = TECH_TCL=$(TECH)/tech.tcl DESIGN_DIR=$(R2_DIR) SDC_FILE=$(FUNC_SDC) THR
   $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 # Patched copy: ECO 1's patches, ECO 2's, then the memory clock gates
-$(eval $(call content_stamp,r2_source,flow/r2/source.sh eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/rtl4.patch design.json $(RTL_FILES) $(ECO_BENCH_FILES)))
+$(eval $(call content_stamp,r2_source,flow/r2/source.sh eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/rtl4.patch eco/rtl5.patch design.json $(RTL_FILES) $(ECO_BENCH_FILES)))
 
 $(R2_DESIGN_JSON): $(STAMPS)/r2_source.sha256
 	PYTHON=$(PYTHON) flow/r2/source.sh $(R2_SRC)
@@ -53,11 +53,11 @@ $(eval $(call content_stamp,r2_groute,flow/r2/ports.tcl scripts/port_query.tcl f
 $(eval $(call content_stamp,r2_route,flow/route.tcl $(STAMPS)/r2_groute.sha256))
 # Hold buffers for the last endpoints under the hold target on the routed database, without Vt swaps or
 # downsizing
-$(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl flow/r2/fix_apply.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_route.sha256))
+$(eval $(call content_stamp,r2_fix,flow/r2/fix.tcl flow/r2/fix_apply.tcl scripts/wide_wires.tcl flow/r2/wide_wire_scan.tcl flow/route_common.tcl $(STAMPS)/r2_route.sha256))
 # Spare clusters on the routed database, then fill, extraction and GDS (release 1.2's final script). The
 # router names pins without an access point one iteration at a time, and the spare stage adds each to
 # its pin file (reports/5_spares_access.txt), so it runs up to four times.
-$(eval $(call content_stamp,r2_spares,flow/r2/spares.tcl flow/spares_mix.tcl scripts/wide_wires.tcl flow/route_common.tcl $(STAMPS)/r2_fix.sha256))
+$(eval $(call content_stamp,r2_spares,flow/r2/spares.tcl flow/spares_mix.tcl scripts/wide_wires.tcl flow/r2/wide_wire_scan.tcl flow/route_common.tcl $(STAMPS)/r2_fix.sha256))
 $(eval $(call content_stamp,r2_final,flow/final.tcl flow/stream_gds.py $(STAMPS)/r2_spares.sha256))
 
 $(R2_DIR)/5_cts.odb: $(STAMPS)/r2_cts.sha256 | $(R2_DIR)/4_place.odb
@@ -249,26 +249,35 @@ r2-stall-bench-selftest:
 	@grep 'mce_stall_table_tb' $(STALL_SELFTEST_DIR)/selftest.log
 	@echo "r2-stall-bench-selftest: copy without the kept words rejected"
 
-# Each case of the upsampler bench must fail on the copy without the upsampler mend (eco/rtl4.patch taken
-# back out) and pass on the delivered copy. The bench runs on its own Verilator build here, one case a run,
-# so that every case is seen to fail, where the sign-off command's coverage check names the first only.
+# Each case of the upsampler bench must fail on a copy without the part of the upsampler mend that it
+# answers, and pass on the delivered copy: the first four cases without eco/rtl4.patch and eco/rtl5.patch,
+# the grid outside the rules without eco/rtl5.patch alone. The bench runs on its own Verilator build
+# here, one case a run, so that every case is seen to fail, where the sign-off command's coverage check
+# names the first only. A case fails by a mismatch against the model or, for the grid outside the rules,
+# by a stuck stream.
 UPSAMPLE_SELFTEST_DIR = $(R2_CHECKS_DIR)/upsample_selftest
 UPSAMPLE_CASES = reset vstep shortlines hstep
+UPSAMPLE_RTL5_CASES = outside
 
 .PHONY: r2-upsample-bench-selftest
 r2-upsample-bench-selftest: $(R2_DESIGN_JSON)
 	PYTHON=$(PYTHON) flow/r2/source.sh $(UPSAMPLE_SELFTEST_DIR)/unmended
+	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/unmended -p1 < eco/rtl5.patch
+	rm -rf $(UPSAMPLE_SELFTEST_DIR)/without_rtl5
+	cp -a $(UPSAMPLE_SELFTEST_DIR)/unmended $(UPSAMPLE_SELFTEST_DIR)/without_rtl5
 	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/unmended -p1 < eco/rtl4.patch
 	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(UPSAMPLE_SELFTEST_DIR)/unmended \
 	  $(UPSAMPLE_SELFTEST_DIR)/unmended_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv
+	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(UPSAMPLE_SELFTEST_DIR)/without_rtl5 \
+	  $(UPSAMPLE_SELFTEST_DIR)/without_rtl5_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv
 	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(R2_SRC) \
 	  $(UPSAMPLE_SELFTEST_DIR)/mended_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv
-	@status=0; for case in $(UPSAMPLE_CASES); do \
-	  $(UPSAMPLE_SELFTEST_DIR)/unmended_bench/bench +case=$$case +seed=1 > $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log 2>&1; \
-	  if grep -q "^CASE $$case FAIL" $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log \
-	      && grep -q "MISMATCH case $$case" $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log; then \
-	    echo "r2-upsample-bench-selftest: $$case fails without the mend: $$(grep -m1 'MISMATCH' $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log)"; \
-	  else echo "r2-upsample-bench-selftest: $$case does not fail without the mend: $$(grep -m1 '^CASE' $(UPSAMPLE_SELFTEST_DIR)/unmended_$$case.log)"; status=1; fi; \
+	@status=0; for entry in $(addprefix unmended:,$(UPSAMPLE_CASES)) $(addprefix without_rtl5:,$(UPSAMPLE_RTL5_CASES)); do \
+	  copy=$${entry%%:*}; case=$${entry#*:}; log=$(UPSAMPLE_SELFTEST_DIR)/$${copy}_$$case.log; \
+	  $(UPSAMPLE_SELFTEST_DIR)/$${copy}_bench/bench +case=$$case +seed=1 > $$log 2>&1; \
+	  if grep -q "^CASE $$case FAIL" $$log && grep -Eq "MISMATCH case $$case|STUCK case $$case" $$log; then \
+	    echo "r2-upsample-bench-selftest: $$case fails on the copy $$copy: $$(grep -m1 -E 'MISMATCH|STUCK' $$log)"; \
+	  else echo "r2-upsample-bench-selftest: $$case does not fail on the copy $$copy: $$(grep -m1 '^CASE' $$log)"; status=1; fi; \
 	  $(UPSAMPLE_SELFTEST_DIR)/mended_bench/bench +case=$$case +seed=1 > $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log 2>&1; \
 	  if grep -q "^CASE $$case PASS" $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log && grep -q '^BENCH PASS' $(UPSAMPLE_SELFTEST_DIR)/mended_$$case.log; then \
 	    echo "r2-upsample-bench-selftest: $$case passes with the mend"; \

@@ -195,10 +195,11 @@ set violations [detailed_route_num_drvs]
 puts "fix_apply: [expr {[llength $sizes] / 2}] cells stepped up, [llength $endpoints] hold buffers, $violations router violations"
 
 # Wide clock wires, as in the spare stage
-source scripts/wide_wires.tcl
-set conflicts [wide_wire_conflicts $block [lsort -unique $touched]]
-if {$violations > 0 || [llength $conflicts] > 0} {
-  error "fix_apply: $violations router violations, rerouted nets meet wide clock wires: $conflicts"
+source flow/r2/wide_wire_scan.tcl
+wide_wire_mend $block $reports_dir/5_fix_drc_again.rpt fix_apply
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "fix_apply: $violations router violations"
 }
 
 write_db $design_dir/5_fix.odb

@@ -58,6 +58,72 @@ puts "ports: $port_buffers input ports buffered"
 # Every signal port then gets a buffer of its own at its pin, as ECO 1 gave release 1.3, and its net is
 # set dont_touch so that repair never shares it or moves its load away from the pin.
 source flow/eco1_ports.tcl
+
+# Output buffers
+# The isolation pass judges an output by sharing and distance alone, and on the second layout it left 43
+# bits of out_data and out_eol each on an inverter of its own near the pin, because SDFHx1 has only QN and
+# an output register ends in an inverter. Every output whose driver is not a buffer by its Liberty
+# function therefore gets a BUFx2 at the row point nearest its pin, and the driver size pass below steps
+# it up where the slew asks for it.
+set output_master [$db findMaster BUFx2_ASAP7_75t_R]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$port_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "ports: output [$bterm getName] has no driver"
+  }
+  set driver_cells [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+  if {[llength $driver_cells] == 0} {
+    error "ports: no Liberty cell for the driver of [$bterm getName]"
+  }
+  if {[get_property [lindex $driver_cells 0] is_buffer]} {
+    continue
+  }
+  set word [regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $output_master port_obuf_$word]
+  set driver_net [odb::dbNet_create $block port_drive_$word]
+  if {$buffer eq "NULL" || $driver_net eq "NULL"} {
+    error "ports: port_obuf_$word or port_drive_$word already exists"
+  }
+  $driver_net setSigType SIGNAL
+
+  # The port keeps its net, and the driver and any other loads move to the new one
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $driver_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+
+  lassign [port_box_centre [$bterm getBBox]] pin_x pin_y
+  lassign [port_row_point $block $pin_x $pin_y] row row_x row_y
+  lassign [$row getOrigin] origin_x origin_y
+  set spacing [$row getSpacing]
+  set width [$output_master getWidth]
+  set last [expr {[$row getSiteCount] - ($width + $spacing - 1) / $spacing}]
+  set site [expr {min(max(round(double($row_x - $width / 2 - $origin_x) / $spacing), 0), $last)}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation [expr {$origin_x + $site * $spacing}] $origin_y
+  $buffer setPlacementStatus PLACED
+  puts "ports: [$buffer getName] behind [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+  incr output_buffers
+}
+puts "ports: $output_buffers outputs buffered behind an inverter or a gate"
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Patched copy of the RTL and bench for release 2.0: ECO 1's and ECO 2's patches, then the memory clock gates
-# and the upsampler mend, with its own design description. The bench takes no patch of its own.
+# and the upsampler mend in two patches, with its own design description. The bench takes no patch of its own.
 set -euo pipefail
 
 [[ $# -eq 1 ]] || { echo "usage: $0 SOURCE_DIR" >&2; exit 2; }
@@ -18,7 +18,7 @@ print("\n".join(design["files"] + design["bench"]["files"]))')
 cp --parents "${files[@]}" "$source_dir/"
 
 # Patches, in order: ECO 1's RTL and bench, ECO 2's, then release 2.0's RTL
-for patch_file in eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/rtl4.patch; do
+for patch_file in eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/rtl4.patch eco/rtl5.patch; do
   [[ -f $patch_file ]] || { echo "r2-source: missing $patch_file"; exit 1; }
   patch --no-backup-if-mismatch --forward --batch -s -d "$source_dir" -p1 < "$patch_file" \
     || { echo "r2-source: $patch_file does not apply"; exit 1; }

@@ -257,35 +257,11 @@ set violations [detailed_route_num_drvs]
 puts "spares: $violations router violations"
 
 # Wide clock wires
-# As in ECO 1, a clock net whose wide wire meets a rerouted net is routed again together with it.
-source scripts/wide_wires.tcl
-set conflicts [wide_wire_conflicts $block $names]
-puts "spares: [llength $conflicts] rerouted nets meet wide clock wires: $conflicts"
-if {[llength $conflicts] > 0} {
-  set again {}
-  foreach conflict $conflicts {
-    lappend again [lindex $conflict 0] [lindex $conflict 1]
-  }
-  set again [lsort -unique $again]
-  global_route -start_incremental
-  foreach name $again {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $reports_dir/5_spares_drc_again.rpt \
-    -droute_end_iter 40 \
-    -verbose 1
-  set violations [detailed_route_num_drvs]
-  set conflicts [wide_wire_conflicts $block $names]
-  puts "spares: routed $again again, $violations router violations, [llength $conflicts] nets meet wide clock wires"
-  if {[llength $conflicts] > 0} {
-    error "spares: rerouted nets still meet wide clock wires: $conflicts"
-  }
-}
+# The route can move wires of nets that the stage never named, so every net is judged, and the nets of a
+# conflict are routed again together.
+source flow/r2/wide_wire_scan.tcl
+wide_wire_mend $block $reports_dir/5_spares_drc_again.rpt spares
+set violations [detailed_route_num_drvs]
 
 set file [open $reports_dir/5_spares_summary.rpt w]
 puts $file "clusters $cluster"
