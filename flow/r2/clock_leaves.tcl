@@ -183,6 +183,36 @@ puts "clock_leaves: leaf slew at SS on global route wires, worst [format %.1f $l
 set balance_slew_limit $clock_leaf_slew_limit
 source flow/r2/clock_balance.tcl
 
+# Register gates over the bound at ICGx5
+# The register gates' ladder ends at ICGx5, and on the second layout one ICGx5 clone of u_lane1's pipe gate
+# with 20 flops read 82.7 ps here (64.9 ps at TT once extracted, over the 60 ps limit). A register gate
+# still over the bound after balancing steps on into the kit's DC gates, which only that gate's tap net
+# sees. On that clone ICGx8DC read 67.1 ps, and the gate's clock pin arrival moved by 1.1 ps.
+set register_dc_ladder {ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set register_dc_steps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *_tap*_* $name] || [[$inst getMaster] getName] ne "ICGx5_ASAP7_75t_L"} {
+    continue
+  }
+  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  if {[lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} {
+    continue
+  }
+  set slew [leaf_worst_slew_all $inst]
+  set step 0
+  while {$slew > $clock_leaf_slew_limit && $step < [llength $register_dc_ladder] - 1} {
+    incr step
+    replace_cell $name [lindex $register_dc_ladder $step]
+    incr register_dc_steps
+    set slew [leaf_worst_slew_all $inst]
+  }
+  if {$step > 0} {
+    puts [format "clock_leaves: %s steps to %s, %.1f ps" $name [lindex $register_dc_ladder $step] $slew]
+  }
+}
+puts "clock_leaves: $register_dc_steps steps into DC gates on register gates"
+
 proc macro_clock_report {} {
   global block
   foreach inst [$block getInsts] {
