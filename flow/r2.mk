@@ -254,17 +254,18 @@ r2-stall-bench-selftest:
 # the grid outside the rules without eco/rtl5.patch alone. The bench runs on its own Verilator build
 # here, one case a run, so that every case is seen to fail, where the sign-off command's coverage check
 # names the first only. A case fails by a mismatch against the model or, for the grid outside the rules,
-# by a stuck stream.
+# by a stuck stream. Each copy is made afresh by flow/r2/source.sh, because a copy's design.json names
+# the files inside that copy.
 UPSAMPLE_SELFTEST_DIR = $(R2_CHECKS_DIR)/upsample_selftest
 UPSAMPLE_CASES = reset vstep shortlines hstep
 UPSAMPLE_RTL5_CASES = outside
 
 .PHONY: r2-upsample-bench-selftest
 r2-upsample-bench-selftest: $(R2_DESIGN_JSON)
+	PYTHON=$(PYTHON) flow/r2/source.sh $(UPSAMPLE_SELFTEST_DIR)/without_rtl5
+	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/without_rtl5 -p1 < eco/rtl5.patch
 	PYTHON=$(PYTHON) flow/r2/source.sh $(UPSAMPLE_SELFTEST_DIR)/unmended
 	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/unmended -p1 < eco/rtl5.patch
-	rm -rf $(UPSAMPLE_SELFTEST_DIR)/without_rtl5
-	cp -a $(UPSAMPLE_SELFTEST_DIR)/unmended $(UPSAMPLE_SELFTEST_DIR)/without_rtl5
 	patch --no-backup-if-mismatch -R --batch -s -d $(UPSAMPLE_SELFTEST_DIR)/unmended -p1 < eco/rtl4.patch
 	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/bench_verilate.sh $(UPSAMPLE_SELFTEST_DIR)/unmended \
 	  $(UPSAMPLE_SELFTEST_DIR)/unmended_bench mce_upsample_cases_tb tb/mce_upsample_cases_tb.sv

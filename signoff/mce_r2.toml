@@ -92,13 +92,13 @@ files = ["$build/mce_r2/src/tb/mce_ref_pkg.sv", "tb/mce_stall_table_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +hclk_phase_ps=1183", "+seed=3 +hclk_phase_ps=907", "+seed=4"]
 
 # Weight upsampler cases at the ports against the model: the second frame after a pixel reset, V_STEP of half a
-# block and more, a bad frame of short lines after a good frame, and H_STEP above 32768; one run per case, and
-# all four with the output held in a quarter of the cycles
+# block and more, a bad frame of short lines after a good frame, H_STEP above 32768, and grids outside the rules
+# followed by a legal one; one run per case, and all five with the output held in a quarter of the cycles
 [[extra_bench]]
 top = "mce_upsample_cases_tb"
 files = ["$build/mce_r2/src/tb/mce_ref_pkg.sv", "tb/mce_upsample_cases_tb.sv"]
 plusargs = ["+case=reset +seed=1", "+case=vstep +seed=2", "+case=shortlines +seed=3 +hclk_phase_ps=1183",
-            "+case=hstep +seed=4", "+seed=5 +out_gap_pct=25 +hclk_phase_ps=907"]
+            "+case=hstep +seed=4", "+seed=5 +out_gap_pct=25 +hclk_phase_ps=907", "+case=outside +seed=6"]
 
 [power]
 workload = "test=workload"

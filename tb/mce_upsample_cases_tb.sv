@@ -5,6 +5,7 @@
 //   vstep       V_STEP of half a block and more
 //   shortlines  a bad frame of short lines after a good frame, and the good frames after it
 //   hstep       H_STEP above 32768
+//   outside     grids outside the rules (ROWS x BLOCK_H over FRAME_LINES, BLOCK_H 0), then a legal grid
 `timescale 1ns/1ps
 
 module mce_upsample_cases_tb;
@@ -200,6 +201,7 @@ module mce_upsample_cases_tb;
   int accept_frame = -1;
   int accept_frame_beats = 0;
   int quiet_cycles = 0;
+  int out_quiet_cycles = 0;
 
   // The pixel reset may drop an output beat that waits
   bit reset_window = 1'b0;
@@ -216,6 +218,10 @@ module mce_upsample_cases_tb;
   int first_bad_beat[int];
   int stray_beats = 0;
 
+  // Frames of a grid outside the rules have no specified weights, so only Y and the flags are checked
+  bit grid_outside = 1'b0;
+  bit frame_luma_only[$];
+
   // Sensitivity: each frame's block weights must differ between neighbouring columns
   bit check_columns = 1'b0;
 
@@ -225,6 +231,10 @@ module mce_upsample_cases_tb;
 
   function automatic string beat_text(logic [59:0] data, logic sof, logic eol);
     return $sformatf("{%s | %s} sof %b eol %b", pixel_text(data[29:0]), pixel_text(data[59:30]), sof, eol);
+  endfunction
+
+  function automatic string luma_text(logic [59:0] data, logic sof, logic eol);
+    return $sformatf("{Y %0d | Y %0d} sof %b eol %b", data[9:0], data[39:30], sof, eol);
   endfunction
 
   function automatic void columns_differ(int frame);
@@ -283,17 +293,41 @@ module mce_upsample_cases_tb;
     end
     model.pop_beat(exp_data, exp_sof, exp_eol);
     tag = expect_tag.pop_front();
-    if (got.data !== exp_data || got.sof !== exp_sof || got.eol !== exp_eol)
+    if (frame_luma_only[tag.frame]) begin
+      if ({got.data[39:30], got.data[9:0], got.sof, got.eol} !== {exp_data[39:30], exp_data[9:0], exp_sof, exp_eol})
+        record_mismatch(tag, $sformatf("case %s: frame %0d (%s) line %0d beat %0d: expected %s, seen %s", case_name,
+                                       tag.frame, frame_label[tag.frame], tag.line, tag.beat,
+                                       luma_text(exp_data, exp_sof, exp_eol), luma_text(got.data, got.sof, got.eol)));
+    end else if (got.data !== exp_data || got.sof !== exp_sof || got.eol !== exp_eol)
       record_mismatch(tag, $sformatf("case %s: frame %0d (%s) line %0d beat %0d: expected %s, seen %s", case_name,
                                      tag.frame, frame_label[tag.frame], tag.line, tag.beat,
                                      beat_text(exp_data, exp_sof, exp_eol), beat_text(got.data, got.sof, got.eol)));
   endfunction
 
+  // The stream stopped: name the oldest beat not out
+  function automatic void report_stuck(string reason);
+    tag_t oldest = '{-1, -1, -1};
+    string label = "no frame";
+    string message;
+    if (case_abort) return;
+    if (expect_tag.size() > 0) oldest = expect_tag[0];
+    else if (source_tag.size() > 0) oldest = source_tag[0];
+    if (oldest.frame >= 0 && oldest.frame < frame_label.size()) label = frame_label[oldest.frame];
+    message = $sformatf("oldest beat not out is frame %0d (%s) line %0d beat %0d, %s, %0d beats in the block, %0d waiting at the input",
+                        oldest.frame, label, oldest.line, oldest.beat, reason, expect_tag.size(), source.size());
+    $display("STUCK case %s: %s (%0.3f ns)", case_name, message, $realtime);
+    case_problem = message;
+    case_abort = 1'b1;
+  endfunction
+
   always @(posedge pix_clk) begin
     beat_t beat;
     bit moved;
+    bit left;
+    string reason;
     cycle++;
     moved = 1'b0;
+    left = 1'b0;
     if (running) begin
       // Input handshake
       if (in_ready !== 1'b0 && in_ready !== 1'b1) fatal("in_ready unknown after reset");
@@ -321,14 +355,22 @@ module mce_upsample_cases_tb;
         check_beat(beat);
         delivered_beats++;
         moved = 1'b1;
+        left = 1'b1;
       end
 
-      // No beat moved for too long while some are waiting
+      // No beat out for too long while out_ready is high, or none moved at all, while some are waiting
+      if (left || (source.size() == 0 && expect_tag.size() == 0)) out_quiet_cycles = 0;
+      else if (out_ready) begin
+        out_quiet_cycles++;
+        if (out_quiet_cycles == stuck_cycles)
+          report_stuck($sformatf("no beat out in %0d cycles of out_ready high", stuck_cycles));
+      end
       if (moved || (source.size() == 0 && model.expected_count() == 0)) quiet_cycles = 0;
-      else if (++quiet_cycles == stuck_cycles)
-        abort_case($sformatf("no beat moved for %0d cycles: %0d beats waiting at the input, %0d expected at the output%s",
-                             stuck_cycles, source.size(), model.expected_count(),
-                             rise_armed ? ", in_ready not risen since the pixel reset" : ""));
+      else if (++quiet_cycles == stuck_cycles) begin
+        reason = $sformatf("no beat moved for %0d cycles", stuck_cycles);
+        if (rise_armed) reason = {reason, ", in_ready not risen since the pixel reset"};
+        report_stuck(reason);
+      end
     end
 
     // Start delay after in_ready rises
@@ -481,7 +523,7 @@ module mce_upsample_cases_tb;
   // Point of the group that starts at beat 'index' of line 'line'
   function automatic void draw_group(int line, int index);
     int col = (index / 4) / geom_block_w;
-    int row = line / geom_block_h;
+    int row = geom_block_h == 0 ? geom_rows - 1 : line / geom_block_h;
     if (col > geom_cols - 1) col = geom_cols - 1;
     if (row > geom_rows - 1) row = geom_rows - 1;
     if ($urandom_range(1)) begin
@@ -528,6 +570,7 @@ module mce_upsample_cases_tb;
     end
     frame_label.push_back(label);
     frame_beats.push_back(total);
+    frame_luma_only.push_back(grid_outside);
   endfunction
 
   // Set-up
@@ -618,6 +661,7 @@ module mce_upsample_cases_tb;
     last_out_valid = 1'b0;
     last_out_taken = 1'b0;
     quiet_cycles = 0;
+    out_quiet_cycles = 0;
     running = 1'b1;
   endtask
 
@@ -659,6 +703,8 @@ module mce_upsample_cases_tb;
     stray_beats = 0;
     frame_label.delete();
     frame_beats.delete();
+    frame_luma_only.delete();
+    grid_outside = 1'b0;
     bad_beats.delete();
     bad_lines.delete();
     first_bad_line.delete();
@@ -834,6 +880,35 @@ module mce_upsample_cases_tb;
     end_case();
   endtask
 
+  // Case outside: a grid whose rows cover more than the frame (ROWS 16 x BLOCK_H 39 over 32 lines) from
+  // power-up, then BLOCK_H 0, with back-to-back frames. Every beat must leave in order with Y and the flags
+  // unchanged, and a legal grid committed after them is weighted as the model says. Each grid is written
+  // only once every beat is out, because CTRL.UPDATE commits when a start of frame leaves the input buffer.
+  task automatic case_outside();
+    begin_case("outside");
+    grid_outside = 1'b1;
+    program_block(44, 32, 3, 16, 2, 39, 4096, 32768, 5, 71573);
+    add_frame("ROWS 16 x BLOCK_H 39, commit");
+    add_frame("ROWS 16 x BLOCK_H 39 frame 2");
+    add_frame("ROWS 16 x BLOCK_H 39 frame 3");
+    wait_idle();
+    if (!case_abort) begin
+      program_block(48, 8, 3, 4, 4, 0, 2048, 32768, 5, 71573);
+      add_frame("BLOCK_H 0, commit");
+      add_frame("BLOCK_H 0 frame 2");
+      wait_idle();
+    end
+    if (!case_abort) begin
+      grid_outside = 1'b0;
+      program_block(44, 32, 3, 4, 2, 8, 4096, 8192, 2, 0);
+      add_frame("legal grid, commit, no states");
+      add_frame("legal grid, states of the first");
+      add_frame("legal grid, with history");
+      wait_idle();
+    end
+    end_case();
+  endtask
+
   // Main sequence
   initial begin
     bit any = 1'b0;
@@ -854,7 +929,11 @@ module mce_upsample_cases_tb;
       any = 1'b1;
       case_hstep();
     end
-    if (!any) fatal($sformatf("unknown case '%s' (reset, vstep, shortlines, hstep or all)", case_arg));
+    if (case_arg == "all" || case_arg == "outside") begin
+      any = 1'b1;
+      case_outside();
+    end
+    if (!any) fatal($sformatf("unknown case '%s' (reset, vstep, shortlines, hstep, outside or all)", case_arg));
     if (cases_failed > 0) begin
       $display("%0d of %0d cases failed: %s", cases_failed, cases_run, failed_names);
       $display("BENCH FAIL");
