@@ -22,12 +22,12 @@ must read ID, which reads 0x4D43_0303 in releases 2.0 and 1.5, 0x4D43_0203 in
 releases 1.4 and 1.3, and 0x4D43_0103 in release 1.2. The hand-off list of
 spare cells (``mce_spares.txt``) of release 2.0 has every spare free.
 
-Release 2.0 also carries the weight upsampler's mend (block specification,
-Release 2.0: memory clock gates, and Weight upsampler). Software sees it only
-as correct weights: after a pixel reset, with V_STEP above 65536 / BLOCK_H,
-in a bad frame of short lines and with H_STEP above 32768. In those cases
-the block can now hold the stream for a few cycles a line, or at a line
-start until the filter has written a row.
+Release 2.0's weight upsampler follows the block specification's Weight
+upsampler section over the whole range of the steps, after a pixel reset, in
+bad frames and for grids outside the rules (block specification, Release 2.0:
+memory clock gates). With V_STEP above 65536 / BLOCK_H, H_STEP above 32768 or
+a bad frame of short lines, the block holds the stream for a few cycles a
+line, or at a line start until the filter has written a row.
 
 Release 2.0 is not yet released. Its second layout (stage scripts of commit
 7d41e13, built from an empty build folder, judged by ``make signoff`` on
@@ -73,12 +73,9 @@ hclk         2.5 ns     north edge, M5, x = 130.1 um     the tool's tree over th
 Both clocks run at 10 ns in scan shift. Each copy takes the ``pix_clk`` of
 its own pipe, and both copies take the same ``hclk``.
 
-Only these periods are supported (``pix_clk`` 1.176 ns and ``hclk`` 2.5 ns
-in function, both 10 ns in scan shift), because the timing of the bus
-crossing and the minimum reset lengths are derived for them. With a
-``pix_clk`` slower than ``hclk``, a bus request could already be high when the
-block's pixel side leaves a pixel reset, and the pixel side would never take
-it. A pipe whose pixel clock is slower needs those derivations redone.
+The block supports no other periods than those in the table and the 10 ns of
+scan shift. The block specification (Clocks, scan and clock gating) gives the
+reason.
 
 The SoC balances its trees to the block's clock pins. The insertion to be
 balanced is the block's own, from the clock pin to the registers, and it is

@@ -267,7 +267,13 @@ them for the memory that the filter writes during the frame, from row 0 at
 each start of frame. The memory that a frame reads may still take the previous
 frame's last row, and counts as complete once that row is written or the
 statistics path is idle. A start of frame waits (``in_ready`` low) until rows
-0 and 1 are in place. The upsampler matches the rows and the start window of a
+0 and 1 are in place. While it waits, every beat of the frame before it has
+been taken, so once the statistics path is idle both memories count as
+complete. This matters only for a grid outside the rules, where a frame can
+hand over fewer rows than the next start of frame wants. With ROWS 16,
+BLOCK_H 39 and FRAME_LINES 32, for example, block row 0 takes the whole frame
+and row 1 is never written, and the start of frame goes on with whatever row
+1 of the memory holds. The upsampler matches the rows and the start window of a
 start of frame by that frame's own ROWS and COLS, and each line buffer
 remembers the column count that it was fetched with, so no setting of an
 earlier frame or of the reset state decides a fetch or a buffer's use.
@@ -913,15 +919,18 @@ at SS. The clock tree therefore gives each memory gate a clone of its own at
 the leaf level of its tap, the same depth as every other gated group, and
 places it in front of the memory's clock pin, as it placed the memory buffers
 before. Frame memory A has no row beside its pin, so its gate stands west of
-frame memory B, where the first row is, about 30 um of wire from the pin. On
-the first layout that wire behind the kit's strongest gate gave the pin 60.8
-ps of slew at TT, so a memory gate whose pin is more than 20 um away drives a
-BUFx12f beside it, which drives the wire on the wide rule. The buffer adds
+frame memory B, where the first row is, about 30 um of wire from the pin.
+Behind the kit's strongest gate that wire is too slow for the 60 ps limit at
+TT, so a memory gate whose pin is more than 20 um away drives a BUFx12f beside
+it, which drives the wire on the wide rule. The buffer adds
 about 19 ps to that memory's clock at SS. The gate ladder reaches the kit's
 strongest gates (ICGx6p67DC and ICGx8DC). The leaf slew pass includes the
 memory clock pins, the balancing pass runs after it, and no clock cell is
 downsized after the balancing, because the balancing is what keeps the clone
-spread at the fast corner small.
+spread at the fast corner small. The register gates' ladder ends at ICGx5,
+whose clock pin loads the tap nets least. A register gate that is still over
+the leaf bound there after the balancing steps on into the DC gates
+(ICGx5p33DC to ICGx8DC).
 
 The rest of release 2.0's flow is release 1.5's, with these changes, each in
 a stage script of its own under flow/r2/ (release 1.2's scripts stay as they
@@ -929,7 +938,9 @@ are, and make signoff-r15 rebuilds releases 1.2 to 1.5 against committed DEF
 checksums):
 
 * every signal port gets a buffer of its own at its pin in the flow, as ECO 1
-  did on release 1.2's layout, and its port net is set dont_touch;
+  did on release 1.2's layout, and its port net is set dont_touch. An output
+  whose driver is not a buffer gets a BUFx2 at the pin, because every output
+  register ends in an inverter (SDFHx1 has only QN);
 * the chains are stitched at placement, as before, and after the clock tree a
   reorder pass changes the order of the flops inside each chain by clock leaf
   and placement, so that a shift step's two flops hang on the same leaf or
@@ -945,12 +956,17 @@ checksums):
   east cell at an M1 marker first moves two sites east), and any miss left
   stops the flow;
 * the spare clusters (same mix, tiles of 52 rows, 18 um reach) are a stage of
-  the base flow on the routed database.
+  the base flow on the routed database;
+* after each incremental route (the fix stage and the spare stage) every routed
+  net is judged against the wide clock wires, because the router can move
+  wires of nets that the stage never named, and the nets of a conflict are
+  routed again together.
 
-Release 2.0 also carries a fourth RTL patch (eco/rtl4.patch), applied after
-the memory clock gates, that makes the weight upsampler follow the Weight
-upsampler section over the whole range of the steps and for bad frames. It
-changes three things, all inside the pixel domain:
+Release 2.0 also carries two RTL patches for the weight upsampler
+(eco/rtl4.patch and then eco/rtl5.patch), applied after the memory clock
+gates, that make it follow the Weight upsampler section over the whole range
+of the steps, for bad frames and for grids outside the rules. They change
+four things, all inside the pixel domain:
 
 * the filter reports each block row that it finishes (``row_written`` with the
   memory and the row, from the classifier's last-block flag), the statistics
@@ -962,12 +978,16 @@ changes three things, all inside the pixel domain:
   count;
 * the column window makes an extra move without a beat when a beat lands two
   block columns past the one before it (H_STEP above 32768), and the second
-  beat of a line takes the column that its position gives.
+  beat of a line takes the column that its position gives;
+* while a start of frame waits, an idle statistics path marks both memories
+  complete (eco/rtl5.patch), so no wait of the upsampler depends on a row that
+  the filter will never write for that frame.
 
-The patch adds no port, programming register or setting. The extra testbench of release
-2.0 for the upsampler drives the cases that the mend covers (the second frame
-after a pixel reset, a large V_STEP, a short-line bad frame after a good one,
-and H_STEP above 32768), checked against the reference model.
+The patches add no port, programming register or setting. The extra testbench
+of release 2.0 for the upsampler drives the cases that they cover (the second
+frame after a pixel reset, a large V_STEP, a short-line bad frame after a good
+one, H_STEP above 32768, and grids outside the rules followed by a legal one),
+checked against the reference model.
 
 Implementation
 --------------

@@ -32,14 +32,13 @@ not, so release 1.5's 19 memory clock pins took 43.5 of its 79.2 mW in the
 workload, while most memories are idle most of the time (Power recovery, in
 runs/; the block specification, Release 2.0: memory clock gates).
 
-Release 2.0 also mends the weight upsampler (eco/rtl4.patch, after the
-memory gates): a row is fetched only once the filter has written it, a start
-of frame is matched by its own settings and each line buffer by the column
-count it was fetched with, and the column window catches up when H_STEP is
-above 32768. Before the mend, the second frame after a pixel reset, a V_STEP
-above 65536 / BLOCK_H, a short-line bad frame after a good one and H_STEP
-above 32768 could each give pixels weights from stale states or the wrong
-columns (Upsampler mend, in runs/).
+Release 2.0's weight upsampler (eco/rtl4.patch and eco/rtl5.patch, after the
+memory gates) fetches a row only once the filter has written it, matches a
+start of frame by its own settings and each line buffer by the column count
+it was fetched with, and moves its column window an extra step when H_STEP is
+above 32768. While a start of frame waits, an idle statistics path marks both
+frame memories complete, so a grid outside the rules never hangs the block
+(the block specification, Weight upsampler; Upsampler mend, in runs/).
 
 The flow of release 2.0 is release 1.5's with these changes, each in a stage
 script of its own under flow/r2/, so that releases 1.2 to 1.5 still rebuild
