@@ -139,13 +139,73 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+puts "fix: [dict size $sizes] cells stepped up in drive for setup"
+
+# Slew sizing
+# On the third layout the routed extraction left u_regs.g_template[0]'s gate enable net 0.4 to 0.7 ps over
+# the 320 ps limit at SS, at its driver and two gate clones, after the global route stage's repair had
+# met it on its own estimate. The driver of a net over the limit takes the next drive of its own function
+# and Vt, up to three steps, and keeps the step only if the worst setup slack does not drop.
+proc slew_violation_pins {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
+  set pins [slew_violation_pins]
+  if {[llength $pins] == 0} {
+    error "fix: [sta::max_slew_violation_count] slew violations, but none read from the report"
+  }
+  set drivers {}
+  foreach pin_name $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+      set pin [get_pins -quiet [regsub -all {([][])} $pin_name {\\\1}]]
+    }
+    if {[llength $pin] == 0} {
+      error "fix: no pin $pin_name"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set steps 0
+  foreach cell_name [lsort -unique $drivers] {
+    set inst [$block findInst $cell_name]
+    set original [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|TIE|fakeram)} $original]} {
+      continue
+    }
+    set larger [larger_masters $original]
+    if {[llength $larger] == 0} {
+      continue
+    }
+    set worst_before [sta::worst_slack_cmd max]
+    replace_cell $cell_name [lindex $larger 0]
+    if {[sta::worst_slack_cmd max] < $worst_before - 0.1e-12} {
+      replace_cell $cell_name $original
+      continue
+    }
+    dict set sizes $cell_name [lindex $larger 0]
+    puts "fix: $cell_name $original to [lindex $larger 0] for slew"
+    incr steps
+  }
+  puts "fix: slew pass $pass, $steps drivers stepped up, [sta::max_slew_violation_count] slew violations left"
+  if {$steps == 0} {
+    break
+  }
+}
 set file [open $design_dir/5_fix_sizes.tcl w]
-puts $file "# Cells stepped up in drive for setup on the routed database, written by flow/r2/fix.tcl"
+puts $file "# Cells stepped up in drive for setup and slew on the routed database, written by flow/r2/fix.tcl"
 dict for {cell_name master} $sizes {
   puts $file [list fix_size $cell_name $master]
 }
 close $file
-puts "fix: [dict size $sizes] cells stepped up in drive"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

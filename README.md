@@ -205,7 +205,7 @@ link to a cache folder.
 | `make tech synth floorplan scan place` | one stage each; a stage reruns when the content of its inputs changes |
 | `make vt` | Vt mix of every netlist and database built so far |
 | `make scan-sim fourstate` | scan shift simulation through every chain, four-state simulation after reset on the RTL and, once it exists, the final netlist |
-| `make r2-source r2-synth r2-place r2-cts r2-groute r2-route r2-fix r2-spares r2-final` | release 2.0: the copy with the four RTL patches, its synthesis, floorplan, scan swap and placement with release 1.2's scripts, the clock tree with the memory gates and the chain reorder, the port buffers, clock leaf drive and global route, detailed route, hold buffers on the routed database, the spare clusters, and fill, extraction and GDS, in `build/mce_r2` |
+| `make r2-source r2-synth r2-place r2-cts r2-groute r2-route r2-fix r2-spares r2-final` | release 2.0: the copy with the five RTL patches, its synthesis, floorplan, scan swap and placement with release 1.2's scripts, the clock tree with the memory gates and the chain reorder, the port buffers, clock leaf drive and global route, detailed route, hold buffers on the routed database, the spare clusters, and fill, extraction and GDS, in `build/mce_r2` |
 | `make r2-power-table` | the power table of release 2.0's sign-off run (each memory with its chip enable duty and clock rate, clock network, registers, logic, hold buffers on scan inputs, read-data loads) against release 1.5's (runs/power_r15.json, from `make power-table-r15`); `make power-table-selftest` shows it rejecting broken runs |
 | `make r2-clock-report` | pix_clk insertion, skew, gate clone spread and clock slew at every clock net pin, memory clock pins included, at SS, TT and FF in func and shift |
 | `make signoff-r15` | releases 1.2 to 1.5 rebuilt from their own scripts, each final DEF compared without its header with flow/release_defs.sha256; `make signoff-r15-selftest` shows release 1.3's DEF rejected as release 1.2's |
@@ -221,7 +221,7 @@ link to a cache folder.
 | `make eco1-check-ports` | the port query on the ECO layout (`make r2-check-ports` on release 2.0's): every signal output driven by a buffer of its own and every signal input meeting one buffer and nothing else, within 10 um of the row point nearest the pin, where a buffer is a cell whose Liberty function is its one input (an inverter, a gate or a flop is a miss); `make eco1-check-ports-frozen` shows it rejecting release 1.2's layout, and `make r2-check-ports-selftest` a copy of release 2.0's global route database in which one input meets a gate without its port buffer |
 | `make scan-reorder-selftest` | the scan reorder of the next release's clock tree stage (`flow/r2/scan_reorder.tcl`) on the clock tree database (`SCAN_REORDER_DB=`, by default `5_cts.odb`): it must pass on the real chains and stop on a plan that drops a flop, on one whose last flop moves and on an SI taken from another chain |
 | `make r2-stall-bench-selftest` | the release 2.0 stall bench (`tb/mce_stall_table_tb.sv`, an extra bench of signoff/mce_r2.toml with table writes and reads between frames while the last output beats are held) run by the sign-off command's coverage check on a copy whose lanes take the live table word for a held beat, which it must reject |
-| `make r2-upsample-bench-selftest` | the release 2.0 upsampler bench (`tb/mce_upsample_cases_tb.sv`, an extra bench of signoff/mce_r2.toml with the second frame after a pixel reset, a large V_STEP, a short-line bad frame after a good one and H_STEP above 32768) built with Verilator and run one case a run on the copy without eco/rtl4.patch, where each case must fail, and on the delivered copy, where each must pass |
+| `make r2-upsample-bench-selftest` | the release 2.0 upsampler bench (`tb/mce_upsample_cases_tb.sv`, an extra bench of signoff/mce_r2.toml with the second frame after a pixel reset, a large V_STEP, a short-line bad frame after a good one, H_STEP above 32768, and grids outside the rules followed by a legal grid) built with Verilator and run one case a run: the first four on the copy without eco/rtl4.patch and eco/rtl5.patch and the grids outside the rules on the copy without eco/rtl5.patch, where each case must fail by a mismatch or a stuck stream, and every case on the delivered copy, where each must pass |
 | `make clock-report` | pix_clk insertion and skew at every sink at SS, TT and FF, and the spread of gate clones at each tap |
 | `make clock-activity` | the testbench's quiet windows with a monitor on every clock gate, which fails on a gated clock that runs there; `make clock-activity-selftest` shows it rejecting a stuck enable |
 | `make picture cell-report` | the layout picture of the final DEF, and the final layout's placed cells by origin |
