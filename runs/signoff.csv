@@ -42,19 +42,19 @@ mce-eco2,synth_cells,58384
 mce-eco2,timed_endpoints,36357
 mce-eco2,wire_length_um,304948
 mce-r2,bench_pixels_per_kcycle,2000
-mce-r2,cell_area_um2,8804.35
+mce-r2,cell_area_um2,8801.74
 mce-r2,core_area_um2,41763.4
 mce-r2,die_area_um2,46200.4
-mce-r2,excepted_endpoints,1414
+mce-r2,excepted_endpoints,1410
 mce-r2,exceptions,16
-mce-r2,hold_slack_ns,0.013233
+mce-r2,hold_slack_ns,0.015253
 mce-r2,max_delays_ns,1.176
 mce-r2,period_ns,1.176
-mce-r2,power_mw,49.2822
-mce-r2,setup_slack_ns,0.031759
-mce-r2,synth_cells,58311
-mce-r2,timed_endpoints,35724
-mce-r2,wire_length_um,311082
+mce-r2,power_mw,49.3466
+mce-r2,setup_slack_ns,0.040861
+mce-r2,synth_cells,58336
+mce-r2,timed_endpoints,35740
+mce-r2,wire_length_um,311132
 mce-spares,bench_pixels_per_kcycle,2000
 mce-spares,cell_area_um2,8807.43
 mce-spares,core_area_um2,41763.4
