@@ -29,18 +29,17 @@ memory clock gates). With V_STEP above 65536 / BLOCK_H, H_STEP above 32768 or
 a bad frame of short lines, the block holds the stream for a few cycles a
 line, or at a line start until the filter has written a row.
 
-Release 2.0 is not yet released. Its second layout (stage scripts of commit
-7d41e13, built from an empty build folder, judged by ``make signoff`` on
-commit 96f891e) draws 49.28 mW in the workload where release 1.5 drew 79.21
-mW. Its sign-off run fails on one short between a clock net and a signal net
-and on seven register clock pins over 60 ps at TT, and the port check fails
-on 44 outputs driven by an inverter (Not signed off, below). Its clock
-figures and power are given below where marked, and its timing models are
-from ``make views`` on that layout; the port timing and hold margin figures
-are still those of releases 1.4 and 1.5, from the clean run of commit
-6e7ea00 (release 1.4's layout, ``make views`` of commit 5e3b57a, ``make
-spares-clock-report`` and ``signoff run signoff/mce_spares.toml``) and of
-commit 4ac21ec (release 1.5).
+Release 2.0 is not yet released. Its third layout (stage scripts of commit
+deffb19, judged by ``make signoff`` and by the sign-off command's own run on
+commit f6eb394) draws 49.35 mW in the workload where release 1.5 drew 79.21
+mW. The sign-off command passes every check on it and leaves only the die
+area goal open, which no layout of this outline can meet (Not signed off,
+below). Its clock figures and power are given below where marked, and its
+timing models are from ``make views`` on that layout. The port timing and
+hold margin figures are still those of releases 1.4 and 1.5, from the clean
+run of commit 6e7ea00 (release 1.4's layout, ``make views`` of commit
+5e3b57a, ``make spares-clock-report`` and ``signoff run
+signoff/mce_spares.toml``) and of commit 4ac21ec (release 1.5).
 
 Outline and placement
 ---------------------
@@ -89,9 +88,9 @@ Clock   Corner   Insertion, early to late (ps)           Skew between sinks (ps)
 pix_clk SS       246.3 to 298.5                          52.1
 pix_clk TT       190.0 to 228.9                          38.9
 pix_clk FF       157.8 to 189.5                          31.7
-pix_clk SS, 2.0  236.8 to 286.7                          49.9
-pix_clk TT, 2.0  182.8 to 218.5                          35.7
-pix_clk FF, 2.0  151.9 to 182.2                          30.2
+pix_clk SS, 2.0  239.0 to 295.1                          56.1
+pix_clk TT, 2.0  185.1 to 225.5                          40.4
+pix_clk FF, 2.0  154.2 to 188.0                          33.9
 hclk    SS       mean 142 at the port registers          not measured by the clock report
 hclk    TT       mean 103 at the port registers          not measured by the clock report
 hclk    FF       mean 81 at the port registers           not measured by the clock report
@@ -132,12 +131,11 @@ straight from one. Inputs are assumed driven by a BUFx4_ASAP7_75t_R and
 outputs loaded with 10 fF.
 
 Every signal input meets one buffer and nothing else, and every signal
-output is driven by a cell that drives only its port, each placed at the row
-point nearest its pin. The SoC's load and driver therefore reach only that
-cell. On release 2.0, 44 outputs (43 bits of ``out_data`` and ``out_eol``)
-are driven by an INVx2 of their own rather than a buffer, because the port
-stage buffers only inputs, and the port query fails them (listed as open).
-The port query (``make r2-check-ports``) fails an output without
+output is driven by a buffer that drives only its port, each placed at the
+row point nearest its pin. The SoC's load and driver therefore reach only
+that buffer. Releases 1.3 to 1.5 break the buffer rule at 52 ports (51
+outputs on an inverter of their own and ``hsize[1]`` on an inverter). The
+port query (``make r2-check-ports``) fails an output without
 a driver and any port whose net has a second cell pin, whose cell lies more
 than 10 um from that row point, or whose cell is not a buffer by its Liberty
 function (an inverter, a gate or a flop). On the east edge the rows end 55 um
@@ -230,8 +228,8 @@ fakeram7_64x28     9      0.5         4.5
 That is 20.1 mW of memory power per copy and 40.2 mW for both, on top of
 the logic power in the workload. With every memory's clock gated, release 2.0
 draws 49.3 mW per copy in the workload (98.6 mW for both copies) where
-release 1.5 drew 79.2 mW (158.4 mW), and its static drop is 1.59% (11.1 mV),
-by the sign-off run of its second layout. The memories' clock pins take
+release 1.5 drew 79.2 mW (158.4 mW), and its static drop is 1.59% (11.2 mV),
+by the sign-off run of its third layout. The memories' clock pins take
 13.7 mW of it, 11.5 mW of that in the lane tables, which are read on most
 cycles.
 
@@ -479,13 +477,10 @@ database, and a hold or timing repair at the top must keep them.
 Not signed off
 --------------
 
-The block is not signed off. On the second layout of release 2.0 the
-sign-off command fails one short on M5 between clkbuf_h1_0_net (an H1 clock
-net) and net20191 (routing and LVS) and seven register clock pins over 60 ps
-at TT (worst 64.9 ps), the project's port check fails 44 outputs driven by
-an INVx2 of their own, and the die area goal stays open. Frame memory A's
-clock pin reads 57.2 ps at TT behind its BUFx12f, and every port has a
-buffer by the sign-off command's electrical check. On
+The block is not signed off. On the third layout of release 2.0 the
+sign-off command passes every check and leaves the die area goal open, so
+its verdict is SIGNOFF OPEN and not SIGNOFF PASS, and the project's
+utilization check fails for the same reason. On
 release 1.4's layout the command passed every check but two goals, the die
 area and the count of added cells, which it reads short of the spares placed
 (a tool item, listed). These items are open or weak, with their figures on

@@ -885,7 +885,7 @@ is enabled in about 9% of the cycles of the workload, a line buffer about 8%
 and a frame memory about 3%, while the lane tables are read on every beat. The
 clock pin power of the memories then falls from 43.4 mW to about 16 mW, and
 the block to about 52 mW, against the release's goal of 55.0 mW. On the
-second layout of release 2.0 the memory clock pins took 13.7 mW and the
+third layout of release 2.0 the memory clock pins took 13.7 mW and the
 block 49.3 mW; the measured duties and the power before and after are in the
 run record (Power recovery, in runs/).
 

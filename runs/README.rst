@@ -683,6 +683,51 @@ stage, macros included.
      - 0
      - 1 short
      - 19,358
+   * - Release 2.0, third layout (grid hang mend)
+     - 4459e6f
+     - place
+     - +0.8
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 18,886
+   * - Release 2.0, third layout
+     - 4459e6f
+     - clock tree
+     - +2.6
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - 19,098
+   * - Release 2.0, third layout
+     - 7cbd12d
+     - global route
+     - -4.7
+     - -5.0
+     - +19.8
+     - 0
+     - n/a
+     - 19,172
+   * - Release 2.0, third layout
+     - deffb19
+     - detailed route (extracted, fix stage)
+     - +40.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - n/a
+   * - Release 2.0, third layout
+     - deffb19
+     - final (make signoff; signoff run of f6eb394)
+     - +40.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 19,355
 
 Records:
 
@@ -709,3 +754,4 @@ Records:
 - ECO 2 in metal alone on release 1.4 (``eco2.rst``)
 - Power recovery, release 2.0 (``power_recovery.rst``)
 - Upsampler mend and the second layout of release 2.0 (``upsampler_mend.rst``)
+- Grid hang mend and the third layout of release 2.0 (``third_layout.rst``)

@@ -33,7 +33,8 @@ frames, BLOCK_H 0 for two, then a legal grid for three, with Y and the flags
 checked on every beat of the outside grids and every pixel of the legal
 frames against the model. A stream that stops for 20,000 cycles with
 ``out_ready`` high is reported as STUCK. `make r2-upsample-bench-selftest`
-now builds three copies, each with flow/r2/source.sh:
+now builds three copies, each with flow/r2/source.sh. In ``make signoff`` on
+commit deffb19 (seed 1) it gave:
 
 ========== ========================================= =======================================================
 Case       Copy it must fail on                      What that copy gave
@@ -45,8 +46,9 @@ hstep      the same                                  MISMATCH, H_STEP 38000 fram
 outside    without eco/rtl5.patch                    STUCK at frame 2's start of frame (2,814 beats waiting)
 ========== ========================================= =======================================================
 
-Every case passes on the delivered copy, on seeds 1 to 8, and the outside case
-also with 25% output gaps and with hclk at a phase of 1183 ps (56 of 56 runs).
+Every case passes there on the delivered copy. In a separate build of the
+same copies every case also passed on seeds 1 to 8, and the outside case with
+25% output gaps and with hclk at a phase of 1183 ps (56 of 56 runs).
 A first build of the self-test copied the unmended copy to make the copy
 without eco/rtl5.patch, whose design.json still named the unmended files, so
 the outside case passed there; each copy is now made on its own.
@@ -103,6 +105,20 @@ Routing and LVS             1 short           0                  0
 Static IR drop              1.59%             1.59%              at most 2%
 =========================== ================= ================== ====================
 
-Its routing, lvs and clocks items failed only on the pending rows of the
-second layout's misses, under which nothing failed any more, and the record
-item on the excepted endpoints (1,410 against 1,414).
+In that run the routing, lvs and clocks items failed only on the pending
+rows of the second layout's misses, under which nothing failed any more, and
+the record item on the excepted endpoints (1,410 against 1,414). With those
+rows removed, ``signoff run signoff/mce_r2.toml --record`` on the same build
+wrote runs/signoff.csv (commit f6eb394), and a plain run on commit f6eb394
+gave ``SIGNOFF OPEN mce-r2 (not signed off): 29 passed; open: goals``. The die area goal stays open, as on every release,
+so no run can give SIGNOFF PASS on this outline, and the release run
+(``--release``) was not made.
+
+The project's own checks in ``make signoff`` passed: the port check (233 of
+233 signal ports), the clock report at SS, TT and FF in func and shift, scan
+shift, four-state on the RTL and the final netlist, clock activity, Vt,
+floorplan, the spare check (2,145 cells in 143 clusters, 0 misses), the power
+table and every self-test. The utilization check failed (43.5%, listed).
+``make views`` passed the LEF, SDC (6 of 6) and Vt checks and every model
+comparison, and failed the models' midpoint check (3.94 to 4.45 ps), as
+before.

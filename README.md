@@ -11,12 +11,12 @@ its templates, tables and controls. The SoC carries two copies.
 
 ![Routed layout of release 2.0](runs/6_final_r2.png)
 
-The picture is the second layout of release 2.0 (`make r2-picture`, fill
-left out), built from an empty build folder with the stage scripts of commit
-7d41e13. It shows the two frame memories upright against the east edge, the
-nine 64 x 28 memories in a column west of them and the eight histogram banks
-in the southwest, with M1 and M2 pale, M3 and M4 blue and M5 and up orange.
-Release 1.5's final layout is in runs/6_final.png.
+The picture is the third layout of release 2.0 (`make r2-picture`, fill
+left out), built with the stage scripts of commit deffb19. It shows the two
+frame memories upright against the east edge, the nine 64 x 28 memories in a
+column west of them and the eight histogram banks in the southwest, with M1
+and M2 pale, M3 and M4 blue and M5 and up orange. Release 1.5's final layout
+is in runs/6_final.png.
 
 ## Release
 
@@ -43,14 +43,25 @@ frame memories complete, so a grid outside the rules never hangs the block
 The flow of release 2.0 is release 1.5's with these changes, each in a stage
 script of its own under flow/r2/, so that releases 1.2 to 1.5 still rebuild
 exactly from theirs (`make signoff-r15` compares each DEF with a committed
-checksum): every signal port gets its own buffer at its pin in the base flow,
-and an input that meets anything but a buffer gets one first; the scan chains
-are reordered inside themselves by clock leaf after the clock tree; the
-memory gates reach the kit's strongest gates, frame memory A's gate drives
-its pin through a BUFx12f, and the leaf slew pass covers the memory clock
-pins before the balancing pass; the routed database gets setup sizing (only
-upward), hold buffers and a reroute of any marker's nets; and the spare
-clusters are a stage of the base flow. No step swaps Vt or downsizes a cell.
+checksum):
+
+- every signal port gets its own buffer at its pin in the base flow. An input
+  that meets anything but a buffer gets one first, and an output whose driver
+  is not a buffer gets a BUFx2 behind that driver;
+- the scan chains are reordered inside themselves by clock leaf after the
+  clock tree;
+- the memory gates reach the kit's strongest gates, frame memory A's gate
+  drives its pin through a BUFx12f, the leaf slew pass covers the memory clock
+  pins before the balancing pass, and a register gate still over the leaf
+  bound at ICGx5 after balancing takes a DC gate;
+- the routed database gets setup and slew sizing (only upward), hold buffers
+  and a reroute of any marker's nets;
+- the spare clusters are a stage of the base flow;
+- after each incremental route every routed net is judged against the wide
+  clock wires, and a conflict's nets are routed again.
+
+No step swaps Vt or downsizes a cell. No ECO or metal change is applied to
+release 2.0's layout.
 
 Release 1.5 (ECO 2 in metal alone on release 1.4), release 1.4 (spare
 cells), release 1.3 (ECO 1), 1.2, 1.1 and 1.0 are superseded. Release 1.5's
@@ -59,77 +70,56 @@ signoff-eco2`.
 
 ## Status
 
-Release 2.0 is **not signed off**, and it is not released. Its second layout,
-with the upsampler mend, was built from an empty build folder with the stage
-scripts of commit 7d41e13 (the fix stage ran again twice as its scripts
-changed, each time from the routed database) and judged by `make signoff` on
-commit 96f891e, whose sign-off run gave `SIGNOFF FAIL mce-r2 (not signed off):
-25 passed; failed: routing, lvs, clocks, record; open: goals`. The record
-item failed only on its excepted endpoints (1,414 against the first layout's
-1,412); runs/signoff.csv was recorded again from this layout. The figures below
-are from that run unless marked. The power, setup, hold, cell and area goals
-are met, the port buffer item of the first layout now passes, and frame memory
-A's clock pin reads 57.2 ps at TT (60.8 ps on the first layout). These items
-stand against it, each listed in `signoff/pending`:
-
-- **One short (sign-off, routing and lvs).** net20191 has an M5 wire 28 nm
-  into the 0.12 um M5 wire of clkbuf_h1_0_net, an H1 clock net on the wide
-  rule, at x 81.90 um, y 44.42 to 44.91 um. The routed and fixed databases
-  have no such wire: the spare stage's incremental route rerouted net20191,
-  which it had not listed, and the stage's wide-wire check judges only the
-  nets it lists.
-- **Register clock pin slew at TT (sign-off, clocks; `make r2-clock-report`).**
-  7 of 8,523 register clock pins read over 60 ps at TT, worst 64.9 ps at
-  u_lane1.s5_b_low[0][50]_reg (76.0 ps at SS). Its leaf is an ICGx5 clone,
-  the top of the register gates' ladder, with 20 flops, which the leaf slew
-  pass could not step up. The first layout read 47.3 ps there.
-- **Port check (`make r2-check-ports`).** Since the check requires a buffer at
-  every port, 44 outputs (43 bits of out_data, and out_eol) fail: each is
-  driven by an INVx2 of its own, because the port stage buffers only inputs.
-  Every input passes. Releases 1.3 to 1.5 have 52 such misses each.
-- **Die area and utilization**, as for every release (below).
+Release 2.0 is **not signed off**, and it is not released: the best verdict
+that its outline allows is SIGNOFF OPEN, because the die area goal cannot be
+met with the specification's frame memories (below). Its third layout was
+built once, stage by stage from synthesis to the GDS, with the stage scripts
+of commit deffb19 (every stage ran again in the second layout's build
+folder, and the fix stage ran twice, the second time from the routed
+database once its slew pass was added), and judged by `make signoff`. The
+sign-off command's run on commit f6eb394 gave `SIGNOFF OPEN mce-r2 (not
+signed off): 29 passed; open: goals`, with only the die area goal open. The
+figures below are from that run and from `make signoff` on the same build,
+and runs/signoff.csv holds them, written by a `--record` run on that build
+(commit f6eb394). Every goal of the release but the die area is
+met, and the second layout's short, register clock pin slew and output
+buffer misses are gone (Grid hang mend and the third layout, in runs/).
 
 `make views` on this layout passed the LEF, SDC (6 of 6) and Vt checks and
 every model comparison with the block, and failed only the models' own
-midpoint check (3.76 to 4.35 ps, listed). `signoff run signoff/mce_r2.toml
---release` was not run, since the run above fails. `.ci/run` from an empty
-build folder last passed in 1,080 s; `make ci` with the function checks on
-release 2.0's patched copy passed in 1,189 s at 4 threads beside other runs.
+midpoint check (3.94 to 4.45 ps, listed). `signoff run signoff/mce_r2.toml
+--release` was not run, since no run can reach SIGNOFF PASS with the die
+area goal open. `.ci/run` (`make ci`) from an empty build folder passed in 688 s
+at 8 threads on commit f6eb394 beside other runs.
 
-| Target (specification) | Limit | Release 2.0, second layout | Run |
+| Target (specification) | Limit | Release 2.0, third layout | Run |
 |---|---|---|---|
-| Power in the workload | goal <= 55.0 mW | **49.28 mW** at TT (release 1.5: 79.21 mW; first layout 49.26 mW); memory clock pins 13.71 mW (43.48) | sign-off, power; `make r2-power-table` |
-| Pixel clock setup, SS, func and shift | goal slack >= +20 ps | +31.76 ps (func, SS; first layout +27.42 ps) | sign-off, slack and goals |
-| Hold, SS, TT and FF, func and shift | goal slack >= +10 ps at FF | +13.23 ps at FF (func; first layout +14.94 ps), +46.15 ps at SS | sign-off, slack and goals |
-| Size | goals: no more than 71,119 placed cells and 8,807 um2 | 71,070 placed cells, 8,804.4 um2; 19 macros (first layout 70,437 and 8,737.9 um2; the mend adds 812 cells in synthesis) | sign-off, goals and size |
-| Port budgets and port register skew | as locked | met; port registers within 18.6 ps of the mean arrival at SS (limit 58.8 ps) | sign-off, sdc and clocks |
-| pix_clk insertion | <= 350 ps | 286.7 ps SS, 218.5 ps TT, 182.2 ps FF | `make r2-clock-report` |
-| pix_clk skew | <= 80 ps | 49.9 ps SS, 35.7 ps TT, 30.2 ps FF | `make r2-clock-report` |
-| Clock pin slew at TT | <= 60 ps | **registers 64.9 ps** (7 pins over, miss); memories 57.2 ps (frame memory A) | sign-off, clocks; `make r2-clock-report` |
+| Power in the workload | goal <= 55.0 mW | **49.35 mW** at TT (release 1.5: 79.21 mW); memory clock pins 13.71 mW (43.48) | sign-off, power; `make r2-power-table` |
+| Pixel clock setup, SS, func and shift | goal slack >= +20 ps | +40.86 ps (func, SS) | sign-off, slack and goals |
+| Hold, SS, TT and FF, func and shift | goal slack >= +10 ps at FF | +15.25 ps at FF (func), +46.57 ps at SS | sign-off, slack and goals |
+| Size | goals: no more than 71,119 placed cells and 8,807 um2 | 71,040 placed cells, 8,801.7 um2; 19 macros | sign-off, goals and size |
+| Port budgets and port register skew | as locked | met | sign-off, sdc and clocks |
+| pix_clk insertion | <= 350 ps | 295.1 ps SS, 225.5 ps TT, 188.0 ps FF | `make r2-clock-report` |
+| pix_clk skew | <= 80 ps | 56.1 ps SS, 40.4 ps TT, 33.9 ps FF | `make r2-clock-report` |
+| Clock pin slew at TT | <= 60 ps | registers 48.2 ps; memories 57.3 ps (frame memory A) | sign-off, clocks; `make r2-clock-report` |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC | met, every port with a buffer or pad | sign-off, electrical |
-| Port isolation | one buffer of its own at every signal port, at the pin | **189 of 233** signal ports; 44 outputs on an INVx2 (miss) | `make r2-check-ports` |
-| Routing | 0 markers, signals M1 to M7 | **1 short** (M5, clkbuf_h1_0_net to net20191, miss); no open, nothing above M7 | sign-off, routing |
-| DRC and LVS | no rule beyond stock blocks' | DRC: 0 violations beyond the 52,779 markers of the 17 classes that stock blocks break; **LVS 6 of 7** (the short) | sign-off, drc and lvs |
-| Static IR drop | <= 2% per rail | 1.59% (11.1 mV) | sign-off, ir |
+| Port isolation | one buffer of its own at every signal port, at the pin | 233 of 233 signal ports | `make r2-check-ports` |
+| Routing | 0 markers, signals M1 to M7 | 0 violations, no short or open, nothing above M7 | sign-off, routing |
+| DRC and LVS | no rule beyond stock blocks' | DRC: 0 violations beyond the 52,540 markers of the classes that stock blocks break; LVS 7 of 7 | sign-off, drc and lvs |
+| Static IR drop | <= 2% per rail | 1.59% (11.2 mV) | sign-off, ir |
 | Drop-in replacement | release 1.5's ports, pins, pin order, outline | 0 changes each | sign-off, frozen |
 | Equivalence | the layout netlist against the synthesis | 8,542 of 8,542 registers and 783 macro inputs proved; rtl 7 of 7 | sign-off, equiv and rtl |
-| Function | bench, coverage, mutants, gate-level | 16 of 16 bench items with the locked bench, lines 99.7% and branches 99.1%, mutants 30 of 30 and 19 of 20, gatesim 24 of 24; the stall bench and the upsampler bench pass, and each rejects a copy without its fix | sign-off; `make r2-stall-bench-selftest r2-upsample-bench-selftest` |
+| Function | bench, coverage, mutants, gate-level | 16 of 16 bench items with the locked bench, lines 99.7% and branches 99.1%, mutants 30 of 30 and 19 of 20, gatesim 24 of 24; the stall bench and the upsampler bench pass, and each rejects the copies without its fixes | sign-off; `make r2-stall-bench-selftest r2-upsample-bench-selftest` |
 | Throughput | >= 1995 pixels per 1000 cycles | 2000 | bench `+test=workload` |
-| Spare cells | every register within 18 um of each kind of spare | 2,130 cells in 142 clusters; 0 misses | `make r2-check-spares` |
+| Spare cells | every register within 18 um of each kind of spare | 2,145 cells in 143 clusters; 0 misses | `make r2-check-spares` |
 | Scan | 8 chains, shift through each | pass on the final netlist | `make r2-scan-sim` |
 | Four-state | no control output unknown after reset | pass on the patched RTL and the final netlist | `make r2-fourstate-rtl r2-fourstate-netlist` |
 | Clock activity | no gated clock running in quiet windows | pass, 85 gates bound | `make r2-clock-activity` |
-| SLVT cells, RVT share | 0, >= 30% | 0 SLVT, 93.8% RVT on the final netlist and GDS | `make r2-vt` |
+| SLVT cells, RVT share | 0, >= 30% | 0 SLVT, 93.5% RVT on the final netlist and GDS | `make r2-vt` |
 | Outline | 3:2, 53% starting utilization, die area goal 38,700 um2 | **43.5%** and **46,200 um2** (misses), release 1.5's outline | `make r2-utilization`, sign-off goals |
 
 Open items, each listed in `signoff/pending` with its figure:
 
-- **The short, the register clock pin slew and the port check on release
-  2.0**, above. Each needs the flow changed and a new run: the spare stage
-  must judge every net against the wide clock wires after its incremental
-  route, a register gate clone that stays over the slew bound at ICGx5 must
-  be split or take a DC gate, and the port stage must give an output driven
-  by an inverter a buffer of its own.
 - **Starting utilization and die area.** The frame memories can only be
   routed upright (Pin access on the rotated frame memories, in runs/), so the core must hold
   one memory length (166.6 um), and the die is 46,200 um2 at 43.5% against
@@ -146,14 +136,14 @@ Open items, each listed in `signoff/pending` with its figure:
   1,820 cells added where the spares stage placed 2,100. The 280 left out are
   the spare TIEHIx1 and TIELOx1, whose only pin is an open output, so the
   figure counts them with the cells that have no signal connection. Tried
-  again with signoff 1.6d on release 1.4's layout (`--only frozen,goals`):
-  still 1,820. The goal stays at the stage's real count, and `make
+  again with signoff 1.6d on release 1.4's layout (`--only frozen,goals`,
+  commit deffb19): still 1,820. The goal stays at the stage's real count, and `make
   check-spares` stands in: it finds all 2,100 listed cells placed, tied, open
   and dont_touch.
 - **The models' own midpoint check fails** (`make check-views`): some
-  clock-to-output tables read up to 4.35 ps off, either way, against the bound
+  clock-to-output tables read up to 4.45 ps off, either way, against the bound
   of 1.5 ps. The port buffers drive under 1 fF of wire, and at a load of
-  its own between 53 and 92 fF each of 21 port nets crosses the ratio where
+  its own between 53 and 92 fF each of 21 port nets (counted on release 1.5's layout) crosses the ratio where
   the timer's delay calculator (dmp_ceff_elmore, as in sign-off) changes
   algorithm, so the clock-to-output steps by 4 to 9 ps. The models give
   each such output a load axis of its own whose two index points stand
@@ -164,33 +154,37 @@ Open items, each listed in `signoff/pending` with its figure:
 
 Weak points that pass, and what is still open:
 
-- Detailed routing of release 2.0 runs four times on the whole block (the
-  route, the fix stage, the spares and the wide wire pass). The route left one
-  M1 spacing marker between two output pins that meet across a cell edge,
-  which the fix stage cleared by moving one cell two sites, and the spare
-  stage ran three times before the router reached every pin (DRT-1231 on two
-  scan-enable pins beside new spares).
+- Detailed routing of release 2.0 runs on the whole block after every
+  incremental change (the route, the fix stage, each spare stage attempt and
+  each wide-wire round). The spare stage ran four times before the router
+  reached every pin (DRT-1231 on one more scan-enable pin beside new spares
+  each time), and a fifth DRT-1231 would stop the stage. Its route then met
+  the wide H2 clock wires with two nets, which one more round routed clean.
+- The leaf bound of 68 ps at SS on global route wires is a proxy for the
+  60 ps limit at TT on the extraction. Two register gates took DC gates in
+  this run, and the worst register clock pin read 48.2 ps at TT.
 - In shift the timer carries no clock through a memory gate while
   `test_mode` holds its chip enable at 0, so the clock report judges the
   memory clock pins in func alone.
-- Global route read -42.47 ps on the classifier's sum_pair adder, which the
-  routed extraction read at +31.72 ps; the fix stage's setup sizing was not
-  needed and has run only on release 1.2's routed database with a raised
-  target.
-- Hold at FF has 13.23 ps to spare after three hold buffers on the routed
+- Global route read -4.73 ps of setup at SS, which the routed extraction read
+  at +40.93 ps; the fix stage's setup sizing was not needed, and its slew pass
+  stepped one driver up.
+- Hold at FF has 15.25 ps to spare after three hold buffers on the routed
   database; a flat timing run of the SoC may read a few ps worse than the
   block alone.
 - Mutant 98 (the start record's clock gate enable stuck at 1) survives the
   sign-off command's mutant check, as on every configuration, and is caught
   by `make clock-activity`, the project's check of gated clocks in quiet
   windows (Bench, coverage and mutants, in runs/).
+- The upsampler's rule for grids outside the rules (eco/rtl5.patch) is one
+  term in a condition, which line and branch coverage do not see; the
+  upsampler bench's grids-outside-the-rules case fails on the copy without it.
 
 The project's own checks that stand in for what the sign-off command does
-not measure pass on the second layout of release 2.0 (scan shift, four-state,
-Vt, floorplan, spare cells, clock activity, the power table and every
-self-test), except the clock report, the port check and the utilization,
-which are listed. The design has one level, so flat timing across a hierarchy
-does not apply.
+not measure pass on the third layout of release 2.0 (scan shift, four-state,
+Vt, floorplan, port isolation, spare cells, clock report, clock activity, the
+power table and every self-test), except the utilization, which is listed.
+The design has one level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
